@@ -1,0 +1,16 @@
+// Clock gate wrapper over the kit's integrated clock gate
+module gable_icg (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
