@@ -239,7 +239,8 @@ Regulator port
 
 The block raises ``vreg_req`` with ``vreg_code`` stable, the regulator raises
 ``vreg_ack`` once it has taken the code, the block lowers ``vreg_req``, and the
-regulator lowers ``vreg_ack``. After ``rst_aon_n`` the port is idle and
+regulator lowers ``vreg_ack``. The block raises ``vreg_req`` only while
+``vreg_ack`` is low. After ``rst_aon_n`` the port is idle and
 ``vreg_code`` holds its reset value 0x80. After either domain leaves reset, the
 controller first sends its current code, and takes no step until that
 transfer is acknowledged.
@@ -288,7 +289,8 @@ not listed read 0.
      - NUM_CORES-1:0
      - RW
      - 0
-     - run bit per core; a clear bit holds that core in reset
+     - run bit per core; a clear bit holds that core in reset, and a store
+       still in its store buffer is lost, so software ends with ``fence``
    * - 0x0104
      - ``STATUS``
      - clk_core
@@ -316,7 +318,7 @@ not listed read 0.
      - 1:0
      - RW
      - 0
-     - ``irq_out`` = OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - ``irq_out`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``
    * - 0x0120 + 4i
      - ``IRQ_MASK[i]``
      - clk_core
@@ -403,17 +405,26 @@ so the loop can take no downward step until software programs a lower limit.
 Error-rate unit and controller
 ------------------------------
 
-The frame timer counts ``FRAME`` clk_core cycles. Each core's prediction
-counter counts that core's predictions within the frame. With the loop enabled:
+The frame timer counts ``FRAME`` clk_core cycles, and each core's prediction
+counter counts that core's predictions within the frame. Timer and counters run
+whether or not the loop is enabled. A frame ends when the timer expires or at a
+high event, and ``FRAME_COUNT[i]`` then takes core i's count.
 
 - A high event occurs when any core's count reaches the high threshold before
-  the frame ends. The frame restarts, ``IRQ_STATUS`` bit 0 is set, and the
-  controller widens the window by one setting if it is below its upper limit,
-  or else raises the code by one if it is below its upper limit.
-- At the end of a frame in which every core's count stayed below the low
-  threshold, the controller lowers the code by one if it is above its lower
-  limit, or else narrows the window by one setting if it is above its lower
-  limit.
+  the timer expires. ``IRQ_STATUS`` bit 0 is set and a new frame starts.
+- A low frame is a frame that expires with every core's count below the low
+  threshold.
+
+With the loop enabled, the controller steps the supply first and the window
+second, so that the two never push the prediction rate the same way:
+
+- At a high event it raises the code by one if the code is below its upper
+  limit. With the code at its upper limit it narrows the window by one setting
+  if the window is above its lower limit, because predictions at the highest
+  supply point to a window that is too wide.
+- At the end of a low frame it lowers the code by one if the code is above its
+  lower limit. With the code at its lower limit it widens the window by one
+  setting if the window is below its upper limit.
 - No step is taken while a code transfer to the regulator is in progress.
 
 Error injection

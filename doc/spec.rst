@@ -1,9 +1,784 @@
 Gable-MCU specification
 =======================
 
-.. This file is being extended section by section. The unit interfaces and the
-   core's architectural choices below are fixed; other sections are added
-   around them.
+Gable-MCU is the sensor hub's microcontroller cluster. Two in-order RV32IMC
+cores share 16 KB of code and data in eight SRAM banks, and each core predicts
+its own timing errors with canary flops on its deepest paths. A predicted error
+flushes the pipeline and replays the instruction, so the supply and the
+prediction window can be trimmed in the field by a small control loop while
+the block is still signed off at SS, 0.63 V, 100 C. The block is hardened flat
+in ASAP7 at 960 MHz as ``gable_mcu``.
+
+What the block shows at its ports and registers is fixed in "Gable-MCU
+interface". This page describes how it works inside, how it is laid out and
+where its sizes and margins come from.
+
+Overview
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+     - cells (estimate)
+   * - core (each)
+     - five stages and a write-back register, 31 x 32 flop register file with
+       two read ports, two-stage radix-4 Booth multiplier, iterative divider,
+       machine-mode CSRs, compressed decoder, fetch buffer, store buffer,
+       canaries and delay lines, replay control
+     - 17,700
+   * - crossbar and bank controllers
+     - per-bank arbiter, request mux, merge buffer, clock gate and BIST mux,
+       per-master return mux
+     - 10,200
+   * - fabric port
+     - input skid buffer, response register
+     - 600
+   * - error-rate unit and controller
+     - per-core counters, frame timer, thresholds, window and voltage stepping,
+       error injection
+     - 600
+   * - register bridge and regulator handshake
+     - clk_aon ports, crossings into clk_core, cluster registers
+     - 900
+   * - memory BIST
+     - March C- controller for all eight banks, fail map
+     - 1,200
+   * - clock gates and synchronizers
+     - wrappers over kit cells
+     - 300
+
+Everything except the register and regulator ports runs on ``clk_core``. The
+cores fetch and load through the crossbar, which also serves the fabric port.
+The error-rate unit counts each core's predictions per frame and the
+controller moves the common window setting and the voltage code, which goes
+to the chip's regulator over the regulator port on ``clk_aon``.
+
+The core count is the parameter ``NUM_CORES`` (1 to 3, planned 2). One core
+more or less moves the count by about 18,000 cells, so we keep 2 unless the
+first synthesis is far from the target of about 50,000 placed instances.
+
+Core pipeline
+-------------
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - (fetch request)
+     - the fetch PC register drives the instruction request across the
+       crossbar, one cycle before IF
+   * - IF
+     - the 64-bit word returns into a two-word fetch buffer, which aligns 16-
+       and 32-bit instructions
+   * - ID
+     - expands compressed instructions, decodes, reads the register file,
+       checks hazards
+   * - EX
+     - ALU, branch comparator and target adder, address adder, first
+       multiplier stage (partial products), iterative divider
+   * - MEM
+     - drives the data request into the crossbar (the bank takes it at the
+       end of MEM), second multiplier stage (64-bit carry-propagate add)
+   * - WB
+     - load data crosses back and is aligned and sign-extended, and every
+       result is captured at the end of WB in the write-back register
+   * - commit
+     - the canaries are compared, and the instruction in the write-back
+       register commits at the end of the cycle unless a mismatch holds it
+
+Write-back register and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back register holds the one instruction that has finished but not
+yet committed: its destination index and value, its PC, any CSR change and,
+for a store, its address, data and byte mask. The cycle after the capture is
+its commit cycle. In that cycle the canaries of the whole core are compared,
+and at its end the register file is written, the commit PC and the CSRs are
+updated, the retired-instruction counter counts and a store is pushed into
+the store buffer. All of these are held if any canary mismatches.
+
+The architectural registers therefore always hold the state at the last
+instruction boundary, and the write-back register is the backup of the
+instruction in flight. Nothing that has committed is ever undone, which is why
+the core needs no third register-file read port for a backup of the old
+destination value. CSR instructions and traps wait in ID until every older
+instruction has committed.
+
+A store can commit only while the store buffer is empty or leaving in that
+cycle. Otherwise the write-back register and every stage behind it hold.
+
+Bypasses
+~~~~~~~~
+
+Operands are bypassed into EX from four registers, youngest first. The
+register file writes through, so a read in ID sees a value written at the end
+of the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - holds
+     - serves a consumer at distance
+   * - EX/MEM register
+     - ALU and CSR results, one cycle after EX
+     - 1
+   * - multiplier result register
+     - multiply result at the end of MEM
+     - 2 (1 after a one-cycle stall)
+   * - MEM/WB register
+     - ALU results, two cycles after EX
+     - 2
+   * - write-back register
+     - every result, loads included, three cycles after EX
+     - 3
+   * - register file write-through
+     - the value committed at the end of the cycle
+     - 4
+
+ID stalls an instruction while a load that writes one of its sources is in EX
+or MEM, and while a multiply that writes one of its sources is in EX.
+
+Worked example
+~~~~~~~~~~~~~~
+
+In the first example ``add x5, x1, x2`` is in EX in cycle 3 and each of the
+next four instructions reads x5. Each consumer reaches EX without a stall and
+takes x5 from the source shown. Cycle 6 is the commit cycle of the ``add``
+(C), so the consumer at distance 4 reads the register file in ID in that
+cycle through the write-through.
+
+=====================  ===  ===  ===  ===  ===  ===  ===  ====================
+instruction             1    2    3    4    5    6    7   x5 comes from
+=====================  ===  ===  ===  ===  ===  ===  ===  ====================
+``add x5, x1, x2``     IF   ID   EX   MEM  WB   C
+distance 1                  IF   ID   EX                  EX/MEM (cycle 4)
+distance 2                       IF   ID   EX             MEM/WB (cycle 5)
+distance 3                            IF   ID   EX        write-back (cycle 6)
+distance 4                                 IF   ID   EX   write-through (6)
+=====================  ===  ===  ===  ===  ===  ===  ===  ====================
+
+A load has its data only at the end of WB. ``lw x5, 0(x1)`` is in EX in cycle
+3, the bank grants it in cycle 4 (MEM), the word crosses back in cycle 5 (WB)
+and lands in the write-back register at the end of cycle 5. The ``add`` right
+behind it waits in ID during cycles 4 and 5 and reaches EX in cycle 6. That
+is a load-to-use of 3 cycles without a bank conflict. At distance 2 the
+consumer stalls one cycle, and from distance 3 on it does not stall.
+
+=====================  ===  ===  ===  ===  ===  ===  ===  ====================
+instruction             1    2    3    4    5    6    7   x5 comes from
+=====================  ===  ===  ===  ===  ===  ===  ===  ====================
+``lw x5, 0(x1)``       IF   ID   EX   MEM  WB   C
+``add x6, x5, x5``          IF   ID   ID   ID   EX        write-back (cycle 6)
+next instruction                 IF   IF   IF   ID   EX
+=====================  ===  ===  ===  ===  ===  ===  ===  ====================
+
+A multiply in EX in cycle t has its result in the multiplier result register
+in t+2, so its consumer is in EX in t+2 at the earliest. A bank conflict adds
+one cycle to a load for each cycle that the load waits for its grant in MEM,
+and every stage behind it holds for that cycle.
+
+Branches and jumps resolve in EX and load the redirect PC register. The
+request for the target goes out in the next cycle, so a taken branch costs
+three cycles. A loop of n instructions runs at most at n/(n+3) instructions
+per cycle, so the workload's loop body has at least 32 instructions.
+
+Memory system
+-------------
+
+Banks and interleave
+~~~~~~~~~~~~~~~~~~~~
+
+Eight single-port banks of 256 x 64 bits (``fakeram_256x64``) hold the 16 KB
+at byte addresses 0x0000 to 0x3FFF. Consecutive 64-bit words go to
+consecutive banks (bank = address bits 5:3, row = bits 13:6), so a sequential
+fabric stream or a straight-line fetch visits each bank once in eight cycles.
+The macro has no write mask, and the kit's simulation model ORs a write into
+the old word. Every simulation therefore uses the project's own model of the
+macro, in which a write replaces the word.
+
+Arbitration
+~~~~~~~~~~~
+
+Five masters share the banks with two cores: the fabric port and each core's
+instruction and data port. Each bank has its own arbiter, which grants one
+request per cycle in this order:
+
+1. a core request that has lost four cycles in a row (the starvation guard),
+   data ports by core index first, then instruction ports by core index,
+2. the fabric port,
+3. data ports by core index,
+4. instruction ports by core index.
+
+A request that is not granted is held unchanged. Requests to one bank are
+served in grant order, so two accesses to one address complete in grant
+order. The grant is combinational in the request's cycle and the bank
+captures the request at the end of it.
+
+Note that when several core requests have all lost four cycles, only the
+first of them wins the next cycle. A core request can therefore wait longer
+than four cycles, by one cycle for each other guarded request ahead of it.
+
+Read-modify-write and the merge buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric port writes whole words. A core store of 8, 16 or 32 bits is a
+read-modify-write in the bank controller. The row is read in the granted
+cycle, the store's bytes are merged in the next cycle, and the merged word
+waits in the bank's one-entry merge buffer. The buffer writes the word back
+in the bank's next cycle with no granted request. Until then:
+
+- a read of the buffered row takes its data from the buffer,
+- a store to the buffered row merges into the buffer,
+- a fabric write to the buffered row replaces the buffered word and empties
+  the buffer, and
+- a store to another row of the bank is not granted.
+
+A store blocked in that way counts as losing. When it has waited four cycles,
+the bank grants nothing in the next cycle, the buffer drains in that cycle,
+and the store is granted in the cycle after. Without this rule a fabric
+master that reads one bank every cycle would keep the buffer full, and the
+store would wait for ever.
+
+Store buffer, load check and FENCE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A store commits into the core's one-entry store buffer and requests its bank
+from the next cycle on. The store buffer has the data port ahead of a load in
+MEM. A load in MEM compares its 64-bit word address with every older store of
+its own core that has not been granted (in WB, in the write-back register and
+in the store buffer) and waits while any of them matches. Once that store is
+granted the bank's merge buffer supplies the new data. For example, with
+``sw x2, 0(x1)`` in the write-back register and ``lw x3, 4(x1)`` in MEM (x1 a multiple of 8), the
+load waits for the store's commit and grant, at least two cycles, and then
+reads the merged word from the buffer.
+
+A ``fence`` waits in ID until every older store of its core has been granted
+by its bank. Waiting for commit would not be enough, because a committed store
+can sit in the store buffer while a later load to another bank is granted
+first. A granted store is visible to every master, since a read of its row
+takes the merge buffer's word.
+
+The fetch buffer does not see fabric writes or stores. Code is loaded through
+the fabric port while the cores are held, and a core starts at 0x0000 when
+its run bit is set. Clearing a run bit resets that core at once, and a
+committed store still in its store buffer is lost.
+
+Fabric port and its share of a bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric port registers both directions at the west edge. ``fab_req_ready``
+comes from a flop of a two-entry skid buffer, so the port sustains one beat
+per cycle (64 bits at 960 MHz, 7.68 GB/s). A read that its bank grants at
+once is answered two cycles after it is accepted, as "Gable-MCU interface",
+section "Fabric port", states.
+
+A sequential stream meets each bank once in eight cycles and is rarely
+delayed. A stream whose every beat hits one bank competes with the cores
+there. The fabric loses a cycle only to a guarded core request or to the idle
+cycle that drains a merge buffer, which bounds its loss on such a stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core traffic on the same bank, every cycle
+     - fabric beats lost
+   * - one load or fetch port
+     - 1 in 5 (four wins, then the guard)
+   * - one port storing to rows other than the buffered one
+     - 2 in 6 (four wins, the drain cycle, the store)
+   * - each further port
+     - about one more beat in five, or two in six for a store port
+
+The workload run, with both cores in a multiply loop and the fabric streaming
+sequentially, must still reach 950 beats per 1,000 cycles.
+
+Error prediction and replay
+---------------------------
+
+Canary groups
+~~~~~~~~~~~~~
+
+Each core has canaries on four groups of end registers. The main value of
+every group is a plain register, so each compare is a two-input XOR of two
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - end register
+     - captured at the end of
+     - compared in
+   * - 0 ALU result
+     - EX/MEM register
+     - EX
+     - MEM
+   * - 1 branch target
+     - redirect PC register
+     - EX
+     - MEM
+   * - 2 multiplier result
+     - multiplier result register
+     - MEM
+     - WB
+   * - 3 load return
+     - write-back register (every result)
+     - WB
+     - commit cycle
+
+With 32 canaries per group that is about 130 canaries a core. A canary flop
+takes the same D input as its main flop through a ``gable_delay_line``: seven
+kit delay cells and an 8:1 tap mux, with setting 0 the mux alone. The setting
+is one 3-bit register for both cores. The delay lines are instantiated
+in RTL and kept with dont_touch so that optimization cannot remove them.
+
+A transition on D that comes later than the edge less the window reaches the
+canary after the edge, so the canary and the main flop differ in the next
+cycle. The window before the edge costs no hold padding. The canary's D path
+is the main path plus the delay line, so its hold check is no harder than the
+main flop's while its window is positive (see below), and STA checks hold on
+the shortest tap.
+
+From the library's SS table, one delay cell lightly loaded is about 25 ps and
+the mux about 30 ps, so the eight settings give windows of roughly 30 to
+205 ps at SS. These are estimates until the delay lines are placed and timed.
+
+Compare, reduction and commit enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each cycle the XOR of every canary with its main flop is OR-reduced over
+all of a core's canaries. The result drives, in the same cycle, the hold
+enables of that core's commit registers: the register-file write enable, the
+commit PC, the CSRs, the store-buffer push and the retired-instruction
+counter. Every group is compared no later than the commit cycle of its own
+instruction, so a mismatch always concerns an instruction that has not
+committed, and the instruction in the write-back register does not commit
+either.
+
+The compare paths are timed normally. Their slack at SS is the time a canary
+that samples moving data has to resolve before the commit enables take its
+value, so it has a floor. With late resolutions at a rate N over all
+canaries, a flop time constant tau at SS and a mean time between failures T,
+the floor is
+
+.. math::
+
+   t_{floor} = \tau \, \ln(N \, T)
+
+We take N = 48,000 per second (one per 48 kHz frame) and T = ten years
+(3.16e8 s). Then N T = 1.5e13, ln(N T) = 30.3, and the floor is about 30
+time constants. The floor of 200 ps holds for tau up to 6.6 ps (200 / 30.3).
+The tau figure of the canary flop at SS is an estimate until it has been
+simulated, and the floor is recomputed from the simulated value. Each factor
+of ten in N adds 2.3 time constants. A compare path of about 550 ps leaves
+about 430 ps of slack (see "Timing budgets"), which would cover tau up to
+about 14 ps.
+
+Canary windows
+~~~~~~~~~~~~~~
+
+Setup to the canaries' D pins is false-pathed, one line per group with its
+reason, because a canary that misses setup is doing its job. That leaves
+each canary's real window unchecked by STA, so a script of our own checks it
+at SS on the placed and routed design. The window of a canary at a setting is
+its extra data delay (the delay line at that setting) less its clock skew to
+its main flop (canary clock arrival minus main clock arrival). The check
+fails if, at any of the eight settings, a window is
+
+- below 0 ps, because the canary would then sample later than its main flop
+  and its hold check would become harder than the main flop's,
+- above 250 ps, because the canaries would then flag paths with a quarter of
+  the period to spare and cost replays for no margin, or
+- more than 40 ps wider or narrower than another canary's window at the
+  same setting, because one common setting must mean about the same margin
+  on every path.
+
+The script reports every canary's window at every setting.
+
+Flush and restart
+~~~~~~~~~~~~~~~~~
+
+A mismatch pulses the core's ``predict`` output, flushes the whole pipeline,
+the write-back register included, and restarts fetch at the PC of the
+instruction in the write-back register, or at the oldest younger instruction
+if the write-back register was empty.
+
+The first instruction of a replay runs alone. Its stage registers capture
+only every second edge, so its paths have two periods, and its compares are
+ignored, so every replay commits at least one instruction even with the
+window at its widest and the code at its highest. Each SRAM read that it makes
+(its fetch and its load) carries ``repeat``. The bank repeats the read in the
+next cycle and grants nothing else in it, so the read data is steady for two
+cycles. A replay costs roughly 20 cycles (estimate), so 200 predictions in a
+frame of 20,000 cycles take about a fifth of the core's time.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+The ``INJECT`` register forces a mismatch on a chosen core and group, once or
+every Nth capture, as "Gable-MCU interface", section "Error injection",
+states. The testbench uses it to prove that a prediction only ever forces a
+safe replay: every result must still match the reference model.
+
+Error-rate unit and controller
+------------------------------
+
+The loop follows the DVS and DWS module of "Negative Design Margin
+Realization through Deep Path Activity Detection Combined with Dynamic
+Voltage Scaling in a 55 nm Near-Threshold 32-Bit Microcontroller", section
+3.4. Its timer, counter and comparator with a high and a low threshold are
+kept. That design widens the window on errors found by a separate detection
+circuit and raises the supply on a high prediction rate or when the window
+is about to overflow. We have no detection circuit, so the prediction count
+alone drives both, and we leave out its table of window settings per voltage.
+
+The frame timer counts ``FRAME`` cycles (20,000 at reset, one 48 kHz frame)
+and each core's counter counts that core's predictions. Both run whether or
+not the loop is enabled. A high event is a core's count reaching the high
+threshold before the timer expires; it sets ``IRQ_STATUS`` bit 0 and starts a
+new frame. A low frame is one that expires with every count below the low
+threshold. With ``LOOP`` enabled the controller moves the supply first and the
+window second:
+
+- at a high event it raises the code by one if the code is below its upper
+  limit, and otherwise narrows the window by one setting if the window is
+  above its lower limit,
+- at the end of a low frame it lowers the code by one if the code is above its
+  lower limit, and otherwise widens the window by one setting if the window is
+  below its upper limit,
+- no step is taken while a code transfer to the regulator is in progress.
+
+We step the window only at the ends of the code range because a wider window
+flags more paths. Had high events widened it, each step would raise the rate
+that caused it, and the window would sit at its upper limit. With the supply
+moving first, a high rate at the highest code means the window is too wide,
+and a low rate at the lowest code means there is room to warn earlier. A
+window change can flag one spurious prediction, which only replays. Software
+that wants a fixed window sets its two limits equal.
+
+Each new code crosses to the clk_aon half by a level handshake and goes out
+on the regulator port. After either clock domain leaves reset, the controller
+first sends its current code and takes no step until that transfer has been
+acknowledged, so the regulator and the controller agree again (after a
+clk_core reset the code is the reset code 0x80). The port raises
+``vreg_req`` only while ``vreg_ack`` is low.
+
+The lower code limit resets to the reset code, so no downward step is
+possible until software programs it. Software must keep the lower limit at or
+above the code that gives 0.63 V. The block is signed off at SS, 0.63 V, and
+the fabric-to-SRAM request path and the other crossbar paths have no canary,
+so a lower supply could make them fail without any prediction.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk_core
+     - clk_aon
+     - use
+   * - ``func``
+     - 960 MHz (1041.6 ps)
+     - 19.2 MHz (52.083 ns)
+     - operation
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - scan shift, ``test_mode`` and ``scan_en`` high
+   * - ``mbist``
+     - 960 MHz
+     - 19.2 MHz
+     - memory BIST at speed
+
+The two clocks are asynchronous. Every crossing is a ``gable_sync2`` or a
+four-phase level handshake whose data is held while the request level is
+high, constrained to one clk_core period with clock latency ignored, and
+false-pathed for hold.
+
+Each reset is asserted asynchronously and leaves its ``gable_reset_sync`` on
+the second edge of its clock. Every other flop has a synchronous reset,
+because ASAP7's scan flops have no asynchronous reset. In ``test_mode`` the
+reset synchronizers are bypassed. A core's own reset is the domain reset
+ANDed with its run bit.
+
+Reset of clk_core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cores, the crossbar, the error-rate unit, the controller and the fabric
+port are reset. ``fab_req_ready`` and ``fab_rsp_valid`` are gated by the
+synchronizer's asynchronously asserted output, so no beat is accepted in the
+cycle the reset arrives, and reads outstanding at that moment are discarded.
+The fabric master must be reset with ``rst_core_n``. The banks keep their
+contents, but a word waiting in a merge buffer and a store in a store buffer
+are lost. Every clk_core register returns to its reset value, the run bits
+included, so the cores stay held until software sets them again. ``irq_out``,
+``mbist_done`` and ``mbist_fail`` are low.
+
+The clk_aon registers keep answering. A transfer to a clk_core register waits
+with ``reg_ack`` low, because the clk_aon half holds its request level while
+the synchronized clk_core reset is active, and completes once the domain has
+left reset. The regulator port finishes any transfer it has begun. Once the
+domain leaves reset, the controller sends its reset code 0x80 before any step.
+
+Reset of clk_aon alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register and regulator ports return to idle, with ``vreg_code`` at 0x80
+and ``VREG_STATUS`` at its reset value. A register transfer in flight gets no
+acknowledge. The clk_core half of each crossing drops a transfer that it has
+not yet acknowledged, and a register write that has already been performed
+stays done. The cores, the banks and the fabric port run on. The controller
+takes no step while the domain is in reset, and after it leaves reset sends
+its current code before any step.
+
+Each half of a crossing ignores the other's level until its own synchronizer
+has settled after its reset. An idle crossing has no request level, so a
+reset on either side can neither create nor repeat a transfer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``gable_icg`` wrappers placed in the RTL: one per register-file
+word, per multiplier and divider stage, per bank request register, per SRAM
+macro and for the BIST. The macro's gate is enabled with the bank's chip
+enable, because the kit view charges its clock power on every edge whatever
+the chip enable. Every enable is ORed with its domain's synchronized reset, so
+a synchronous reset reaches the flops behind a closed gate. The test enable
+of every gate is ``scan_en``.
+
+Scan
+----
+
+Full scan has 16 chains, with lengths within one flop of each other, on
+``scan_in[15:0]`` and ``scan_out[15:0]`` at the south edge. Chains are
+stitched by location after global placement. A lock-up latch is inserted
+wherever a chain passes from one clock to the other. In shift both clocks run
+at 100 MHz, ``scan_en`` is high and ``test_mode`` bypasses the reset
+synchronizers. We expect about 8,000 flops with two cores, so about 500 per
+chain and 5 us per load at 100 MHz (estimate). The SRAMs are not on the
+chains and are tested by the BIST. Their read data is unknown during a scan
+capture.
+
+Memory BIST
+-----------
+
+One controller runs March C- on all eight banks in parallel at speed:
+
+1. up or down, write 0,
+2. up, read 0 and write 1,
+3. up, read 1 and write 0,
+4. down, read 0 and write 1,
+5. down, read 1 and write 0,
+6. up or down, read 0.
+
+With 10 operations per row and 256 rows that is 2,560 cycles, about 2.7 us
+at 960 MHz. A start comes from the synchronized rising edge of
+``mbist_start`` or from a write to ``MBIST``. It is refused, with ``STATUS``
+refused set and nothing else changed, while any run bit is set or while the
+BIST runs.
+
+On an accepted start the fabric port stops accepting requests, the BIST waits
+until every accepted fabric request has been granted and answered, and the
+merge buffers are emptied without being written, since the test overwrites
+every row. While the BIST runs, ``fab_req_ready`` is low and the arbiters
+grant nothing. At the end ``mbist_done``, ``mbist_fail``, ``STATUS`` and its
+per-bank fail map are set, ``IRQ_STATUS`` bit 1 is set, and every bank holds
+zero.
+
+Floorplan
+---------
+
+Cell and area estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The units above add up to about 49,200 synthesized cells with two cores.
+Repair, about five hold buffers on each of the 74 inputs of each macro at FF
+(8 x 74 x 5 = 2,960), and the clock tree bring that to 53,000 to 57,000
+placed cells, taps and fill not counted. We size the outline for 55,000 cells
+of about 0.105 um2 each on average, which is 5,800 um2 (estimate). The eight
+macros take 8 x 16.72 x 42.0 = 5,618 um2.
+
+Outline
+~~~~~~~
+
+Utilization is counted as cell and macro area over the core area less the
+keep-out. For a 4:3 outline of width W the keep-out is (W/5)^2 = 0.04 W^2, so
+the usable area is 0.75 W^2 - 0.04 W^2 = 0.71 W^2. At 54%:
+
+- area needed = (5,800 + 5,618) / 0.54 = 21,140 um2,
+- W = sqrt(21,140 / 0.71) = 172.6 um and H = 0.75 W = 129.4 um,
+- keep-out side = W / 5 = 34.5 um, area 1,190 um2.
+
+The outline is fixed at RTL freeze from the measured cell area, by the same
+arithmetic.
+
+Bank array
+~~~~~~~~~~
+
+The macros form two rows of four west of centre, next to the fabric port.
+Each row is two back-to-back pairs. Within a pair one macro is mirrored (MY)
+and one is not (R0), so their pin edges face one vertical channel of
+14 um. That width gives the channel rows their well taps and room for the
+hold buffers on the macro inputs. The array measures
+
+- width: 4 x 16.72 + 2 x 14 = 94.9 um, about 100 um with halos,
+- height: 2 x 42.0 + a 12 um crossbar channel between the rows = 96 um.
+
+The pin channels open into the east-west crossbar channel, which runs to the
+cores.
+
+Placement
+~~~~~~~~~
+
+The fabric port logic sits in a strip about 5 um wide along the west edge,
+with the array east of it. That leaves about 67 um east of the array for the
+two cores, core 0 to the northeast and core 1 below it. At 0.105 um2 a cell
+the cores need 2 x 17,700 x 0.105 = 3,720 um2, or about 6,200 um2 at 60%
+local density. The region east of the array is about 67 x 129 = 8,640 um2,
+less the keep-out and the strip that lines it, so the cores are tight there.
+The crossbar logic therefore takes the strips of 16.5 um north and south of
+the array ((129 - 96) / 2). The low-power logic (the BIST controller, the
+clk_aon logic, the register bridge and the error-rate unit) lines the north
+and west sides of the keep-out, so core 1 does not abut the corner without a
+bump.
+
+The keep-out is the southeast square of 34.5 um. It holds a hard placement
+blockage and routing blockages on M1 to M7, and no power shapes below M8.
+Only M8 and M9 straps cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - fabric port
+   * - north
+     - register port, regulator port, interrupts, clocks and resets
+   * - south
+     - scan and test pins, ``mbist_*``
+
+The SRAM clock pins hang on the register clock tree behind their clock gates,
+with no separate tree for the macros.
+
+Power grid and bumps
+--------------------
+
+Bumps
+~~~~~
+
+Supply enters only from the package bumps over the block, at a 45 um pitch,
+VDD and VSS alternating as a checkerboard centred on the outline. Along
+172.6 um, four columns span 3 x 45 = 135 um and leave (172.6 - 135) / 2 =
+18.8 um at each side. Along 129.4 um, three rows span 90 um and leave 19.7 um.
+That is twelve sites:
+
+========  ======  ======  =======  =======
+y (um)    x 18.8  x 63.8  x 108.8  x 153.8
+========  ======  ======  =======  =======
+109.7     VDD     VSS     VDD      VSS
+64.7      VSS     VDD     VSS      VDD
+19.7      VDD     VSS     VDD      (none)
+========  ======  ======  =======  =======
+
+The southeast site lies over the keep-out (x above 138.1 um, y below 34.5 um)
+and is left out. VDD has six bumps and VSS five, and the grid is sized for
+VSS. The VSS bumps serve 22,300 um2, one per about 4,450 um2, and the cells
+beside the keep-out are up to about 70 um from the nearest VSS bump (from the
+east edge at y = 35 um to the bump at 108.8, 64.7). We model each bump as a
+20 um square on M9 that feeds the M9 straps under it.
+
+Grid
+~~~~
+
+Signals use M1 to M7 and only power uses M8 and M9. The grid has M1 and M2
+rails on every row, M5 and M6 straps that are sparser over the crossbar
+channel, thin M7 straps, and wide M8 and M9 straps that carry most of the
+current.
+
+Power and IR budget
+~~~~~~~~~~~~~~~~~~~
+
+The limit is a static drop of 3% of 0.7 V (21 mV) on each of VDD and VSS at
+1.25 times the peak workload's power. Static drop scales with current, so the
+limit at the workload's own power is 3% / 1.25 = 2.4% (16.8 mV), which is the
+figure the sign-off configuration holds.
+
+We estimate 20 to 30 mW of logic at TT. The macros are the other part. The
+specification's estimate is 2.0 mW for a macro accessed every cycle. The kit
+view charges about 1.35 pJ on each clock edge, 2.7 pJ a cycle, or 2.6 mW for a
+macro clocked every cycle at 960 MHz. Because the view's figure is above the
+estimate, we let the view's figure stand. With the macro clocks gated by their
+chip enables, the workload clocks about 2.5 to 3 macros a cycle (the fabric
+stream, fetches and data accesses), about 7 mW. The total is about 30 to
+40 mW, or up to 1.8 W/mm2 over 0.0223 mm2. At 1.25 times 40 mW and 0.7 V the
+supply current is 71 mA, 14 mA for each of the five VSS bumps, and the whole
+VSS net must stay within 21 mV / 71 mA = 0.30 ohm from bumps to the worst
+cell. These figures rest on the typical-only SRAM view and are estimates.
+IR drop is a main design driver from the first grid.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V, 100 C the period is 1041.6 ps. Less 30 ps of setup
+uncertainty it is 1011.6 ps, and a path estimated at D needs 1.05 D with 5%
+OCV. The SRAM clock-to-output of 218 ps is taken 10% higher (240 ps) because
+the view is typical only, so the crossbar figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - contents
+     - estimate (ps)
+     - with OCV (ps)
+     - left (ps)
+   * - crossbar request
+     - core flop, bank decode, wire, arbiter, mux, about five hold buffers,
+       SRAM setup
+     - 650
+     - 683
+     - 329
+   * - grant
+     - arbiter to the core's stall logic and clock-gate enables
+     - 520
+     - 546
+     - 466
+   * - return
+     - SRAM output (240), return mux, wire, align, write-back register
+     - 600
+     - 630
+     - 382
+   * - multiplier stage
+     - each of the two stages
+     - 400
+     - 420
+     - 592
+   * - canary compare
+     - flop, XOR, OR tree over about 130 canaries, commit enables
+     - 550
+     - 578
+     - 434
+
+The crossbar paths leave about 350 ps for wire that the estimates do not
+already hold, with the request path tightest at about 330 ps. The floorplan
+keeps the array next to the cores for that reason. The canary compare leaves
+about 430 ps against its floor of 200 ps in LVT cells.
+
+The fabric port has 470 ps outside the block in each direction, which leaves
+about 540 ps inside, so each fabric signal is one flop from the west edge.
+The register port has 40% and the regulator port 50% of the clk_aon period
+outside the block (20.8 ns and 26.0 ns). Hold is checked at SS and FF with
+8 ps of uncertainty.
 
 Unit interfaces
 ---------------

@@ -1,0 +1,281 @@
+Gable-MCU design review
+=======================
+
+The plan was reviewed from the requirements and the plan alone, for ordinary
+operation, for limits, errors and mode changes, and against its budgets. Each
+fault below is given with the case that fails, its severity, the fix now in
+the specification (or why there is none) and the testbench run or flow run
+that covers it. The testbench runs are named by their ``test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``add x5`` writes the register file at the end of WB, and an
+       instruction three later reads x5 in ID in that same cycle. In the next
+       cycle it is in EX with no bypass source left and uses the old x5.
+     - serious
+     - Every result stays in the write-back register until it commits and is
+       bypassed from there. Bypasses from EX/MEM, the multiplier result
+       register and MEM/WB, and a write-through register file.
+     - test=isa (distances 1 to 5 from ALU, multiplier and load)
+   * - R2
+     - ``sw`` in WB and ``lw`` to the same word in MEM in one cycle. The store
+       reaches the store buffer only at its commit, so the load reads the
+       bank before the store's read-modify-write.
+     - serious
+     - A load compares its word address with every older store of its core
+       that is not yet granted and waits for that grant. The merge buffer
+       then gives it the new data.
+     - test=ordering (byte, half and word stores, then loads, distances 1
+       to 4)
+   * - R3
+     - The replay's first instruction holds its stages for two cycles, but
+       SRAM read data is valid for one. In the second cycle the output is
+       unknown or another master's word, and it commits with its compares
+       ignored. Fetch has the same exposure.
+     - serious
+     - Reads of that instruction carry ``repeat``. The bank repeats the read
+       in the next cycle and grants nothing else in it.
+     - test=replay (load and branch groups while the fabric streams into the
+       same bank, RTL and both netlists)
+   * - R4
+     - The second cycle of a store's read-modify-write holds the bank exactly
+       when a sequential fabric stream comes back to it. With two cores
+       storing every eighth cycle the port falls to about 969 beats per 1,000
+       cycles and never catches up.
+     - serious
+     - A one-entry merge buffer per bank writes the merged word in the bank's
+       next cycle with no grant. Reads, stores and fabric writes to that row
+       use the buffer.
+     - test=workload (``fabric_beats_per_kcycle`` at least 950 with stores in
+       the loop)
+   * - R5
+     - The kit's macro model ORs a write into the old word. A byte store of
+       0x00 over 0xFF leaves 0xFF, and March C- fails on every bank.
+     - major
+     - Every simulation uses the project's own macro model, in which a write
+       replaces the word.
+     - test=isa (stores that clear bits), test=bist
+   * - R6
+     - A taken branch costs three cycles, so a loop of n instructions runs at
+       n/(n+3) at best and cannot show one instruction per cycle.
+     - minor
+     - The workload loop body has at least 32 instructions, and a straight
+       run shows the peak.
+     - test=workload (``core_ipc_milli`` at least 800)
+   * - R7
+     - Backing up the old destination value needs a third register-file read
+       port, about 1,000 cells a core.
+     - minor
+     - Results wait in the write-back register instead, so nothing committed
+       is undone and no third port is needed.
+     - synthesis cell count
+   * - R8
+     - A toggle crossing gets out of step when one domain resets. After an
+       odd number of transfers a clk_core reset repeats the last write (the
+       run bits, for example), and a clk_aon reset creates an access.
+     - serious
+     - Four-phase level handshakes. The clk_aon half holds its request
+       during a clk_core reset, and each half ignores the other until its
+       own synchronizer has settled.
+     - test=reset_core, test=reset_aon (odd and even counts, idle and
+       mid-transfer, access in the first cycle after)
+   * - R9
+     - The fabric port accepts a beat as a reset arrives, and outstanding
+       reads never answer, so later responses pair with the wrong requests.
+     - serious
+     - ``fab_req_ready`` and ``fab_rsp_valid`` are gated by the reset
+       synchronizer's asynchronous output. Outstanding reads are discarded
+       and the fabric master is reset with ``rst_core_n``.
+     - test=reset_core (reset mid-stream, beat in the first cycle after)
+   * - R10
+     - A synchronous reset cannot reach flops behind a closed clock gate. The
+       BIST's state, ``mbist_done`` and ``mbist_fail`` keep their power-up
+       values.
+     - major
+     - Every clock gate's enable is ORed with its domain's synchronized
+       reset.
+     - four-state reset simulation
+   * - R11
+     - A BIST start during traffic either loses acknowledged fabric writes or
+       reads fabric data and fails good banks, and erases loaded code.
+     - major
+     - A start is accepted only with every run bit clear. The fabric is held
+       off and nothing is granted while it runs. Banks are left at zero.
+     - test=bist (start in mid-traffic refused, start with cores held passes)
+   * - R12
+     - The kit view charges clock power on every edge whatever the chip
+       enable, so eight ungated macros draw about 21 mW, not 16 mW.
+     - major
+     - One clock gate per macro, enabled with the chip enable. The view's
+       figure stands while it is at or above 2.0 mW per macro accessed every
+       cycle.
+     - sign-off IR (macro power against the estimate)
+   * - R13
+     - A 45 um array over the outline has 12 sites and one lies over the
+       keep-out, so one net has five bumps and cells beside the keep-out are
+       about 70 um from one. The plan had core 1 there.
+     - major
+     - The array is stated with the site left out, the low-power logic lines
+       the keep-out, core 1 moves away, and the grid is sized for five bumps.
+     - sign-off IR with the 11 bumps as sources
+   * - R14
+     - Pin channels of 9.6 um between macro pairs leave rows too short for
+       well taps and no room for about five hold buffers per SRAM input.
+     - major
+     - Channels of at least 14 um, the request budget counts the hold
+       buffers (about 650 ps), and 53,000 to 57,000 placed cells are
+       expected.
+     - early sign-off tap rule, placed timing at SS and FF
+   * - R15
+     - Comparing the load-return canaries with the register file needs a
+       31:1 read mux before the XOR, which leaves less than 200 ps on the
+       compare path.
+     - major
+     - The load-return group is the write-back register itself, so every
+       compare is an XOR of two flops.
+     - own canary slack report
+   * - R16
+     - The 400 ps wire margin left out uncertainty and OCV.
+     - minor
+     - Recomputed as about 350 ps (330 ps on the request path).
+     - placed timing at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A fabric master reads one bank every cycle while its merge buffer is
+       full. A core store to another row of that bank wins the guard but
+       cannot be granted, and the buffer only drains in a cycle without a
+       grant, so the store waits for ever.
+     - serious
+     - After a blocked store has waited four cycles, the bank grants nothing
+       for one cycle, the buffer drains, and the store is granted next. The
+       fabric then loses up to two beats in six on a single-bank stream.
+     - test=ordering (fabric polling one bank against stores to other rows)
+   * - S2
+     - The 200 ps resolution floor was not derived. Canaries sample moving
+       data on purpose, and a late resolution that reaches the commit
+       enables can commit part of an instruction.
+     - major
+     - The floor is tau ln(N T), about 30 time constants for ten years at
+       48,000 late resolutions per second. 200 ps holds for tau up to
+       6.6 ps, an estimate until simulated.
+     - own canary slack report
+   * - S3
+     - The loop lowers the code while predictions stay rare, below the
+       signed-off 0.63 V, where the crossbar and fabric paths without
+       canaries fail with no prediction.
+     - serious
+     - The lower code limit resets to the reset code, and software keeps it
+       at or above the code for 0.63 V.
+     - test=regs (no downward step before the limit is written)
+   * - S4
+     - ``fence`` had no rule. Waiting for commit does not order a store
+       before a later load, because the store can sit in the store buffer
+       while the load is granted at another bank.
+     - major
+     - ``fence`` waits in ID until every older store of its core has been
+       granted.
+     - test=ordering (store, ``fence``, load of a flag written by the other
+       master)
+   * - S5
+     - After a clk_core reset the controller's code is 0x80 while the
+       regulator holds the last code it took. After a clk_aon reset the
+       port's code is 0x80 while the controller holds another.
+     - major
+     - After either domain leaves reset the controller sends its current
+       code and takes no step until it is acknowledged.
+     - test=reset_core, test=reset_aon
+   * - S6
+     - The setup false path to the canaries hides each canary's real window.
+       A canary whose clock skew eats its delay line never predicts, and one
+       with a large window predicts all the time.
+     - major
+     - Each canary's window (delay less skew to its main flop) must lie
+       within 0 to 250 ps and within 40 ps of the other canaries at every
+       setting, checked by a script at SS.
+     - own canary slack report (window table)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S7
+     - The plan cites section 2 of "Negative Design Margin Realization
+       through Deep Path Activity Detection Combined with Dynamic Voltage
+       Scaling in a 55 nm Near-Threshold 32-Bit Microcontroller" for the
+       policy. Its DVS and DWS policy is in section 3.4.
+     - minor
+     - The specification cites section 3.4 and states where our loop
+       differs.
+     - none needed
+   * - S8
+     - The one-in-five loss holds only with one competing core port. With
+       both data ports loading from the bank the fabric loses two beats in
+       five, and two guarded requests cannot both win the next cycle.
+     - minor
+     - The specification orders guarded requests (data ports, then
+       instruction ports, by core index) and states the loss per port.
+     - test=ordering
+   * - S9
+     - A BIST start is accepted with fabric reads outstanding or a merged
+       word waiting. The reads would never answer, and the word would be
+       written into the test.
+     - major
+     - The BIST waits for every accepted fabric request to be answered and
+       empties the merge buffers without writing them.
+     - test=bist (start just after fabric reads and a store)
+   * - S10
+     - After a clk_aon reset during a regulator transfer ``vreg_ack`` can
+       still be high, and a new request raised at once would look
+       acknowledged.
+     - major
+     - The port raises ``vreg_req`` only while ``vreg_ack`` is low.
+     - test=reset_aon
+   * - S11
+     - The policy widens the window on a high prediction rate, which flags
+       more paths and raises the rate further, so the window tends to sit at
+       its upper limit. The reference widens it on detected errors, and
+       this design has no error detection.
+     - minor
+     - The controller moves the code first and the window only at the ends
+       of the code range: a high event at the highest code narrows the
+       window, and a low frame at the lowest code widens it.
+     - test=regs (controller stepping at the limits)
+   * - S12
+     - Clearing a run bit while its core runs resets the core at once, and a
+       committed store still in the store buffer is lost although
+       ``RETIRED`` counted it.
+     - minor
+     - None in the hardware. The outcome is specified, and software stops a
+       core through memory before clearing its run bit.
+     - test=regs
