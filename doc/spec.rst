@@ -948,3 +948,209 @@ The reference model follows them exactly.
 - ``wfi`` and ``fence.i`` execute as no operation. ``fence`` waits in ID until
   every older store of its core has been granted by its bank.
 - Division by zero and overflow give the results that the ISA defines.
+
+Clocks, resets and register crossing
+------------------------------------
+
+Two handshakes cross between the clocks: the register crossing from the
+clk_aon half of the register bridge (``gable_reg_bridge_aon``) to its clk_core
+half (``gable_reg_bridge``), and the code crossing from the controller
+(``gable_eru_controller``) to the regulator port (``gable_vreg_port``). Both
+are four-phase level handshakes. The sender loads its data into flops and
+then raises a request level, the receiver raises an acknowledge level, the
+sender drops the request, and the receiver drops the acknowledge. The data
+does not change while the request is high, so it passes through a
+``gable_sync2`` beside the request and is taken a cycle after the
+synchronized request is seen. Read data comes back the same way, held while
+the acknowledge is high. An idle crossing has both levels low, so a reset on
+either side finds nothing to repeat.
+
+Each side also watches the other domain's reset where it needs to. The
+clk_aon half of the register bridge passes ``rst_core_n`` through a
+``gable_reset_sync`` of its own on clk_aon and then a ``gable_sync2``. The
+synchronizer asserts at once, so even a clk_core reset much shorter than a
+clk_aon cycle is seen within two clk_aon edges, and it is seen for at least
+two. The controller watches ``rst_aon_n`` on clk_core in the same way.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: clk_aon half
+   :header-rows: 1
+
+   * - state
+     - outputs
+     - leaves when
+   * - settle
+     - ``reg_ack`` low, no request
+     - four cycles after reset
+   * - idle
+     - ``reg_ack`` low, no request
+     - ``reg_req`` for a clk_aon register (answered at once, to ack), or for
+       any other address while the clk_core reset is not seen and the
+       synchronized acknowledge is low (request raised, to wait)
+   * - wait
+     - request high
+     - the synchronized acknowledge is high
+   * - take
+     - request high
+     - next cycle: back to wait if the clk_core reset is seen, otherwise the
+       read data is taken, ``reg_ack`` rises, the request drops, to ack
+   * - ack
+     - ``reg_ack`` high
+     - ``reg_req`` is low, then ``reg_ack`` drops, to idle
+
+.. list-table:: clk_core half
+   :header-rows: 1
+
+   * - state
+     - outputs
+     - leaves when
+   * - arm
+     - acknowledge low
+     - four cycles after reset
+   * - idle
+     - acknowledge low
+     - the synchronized request is high
+   * - wait, sample
+     - acknowledge low
+     - one cycle each; sample takes write, address and data
+   * - access
+     - one bus access if the request is still high
+     - next cycle: the read data is held, to ack, or to idle if the request
+       has dropped
+   * - ack
+     - acknowledge high from the cycle after the read data
+     - the synchronized request is low, then the acknowledge drops, to idle
+
+A clk_aon register answers at the first clk_aon edge that sees ``reg_req``.
+Any other address raises the request at that edge, and while clk_core runs
+``reg_ack`` rises at the fifth edge, inside the 8 cycles that "Gable-MCU
+interface" allows. The next transfer to a
+clk_core register waits until the previous acknowledge has been seen low on
+clk_aon.
+
+We wait a cycle after the acknowledge before taking the read data because
+the two can be caught on different sides of one clk_aon edge. A clk_core
+reset reaches the watching synchronizer before it can clear the read data
+flops (they reset at the next clk_core edge), so a read sampled while that
+reset arrived is always marked by it, and the take state returns to wait.
+
+Regulator crossing
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: controller, clk_core
+   :header-rows: 1
+
+   * - state
+     - request
+     - leaves when
+   * - quiet
+     - low
+     - 512 cycles after its own reset or after the clk_aon reset is no
+       longer seen, and the synchronized acknowledge is low
+   * - idle
+     - low
+     - a code is pending: it is copied into the held code, to load
+   * - load
+     - low
+     - one cycle, so the code leads the request
+   * - request
+     - high
+     - the synchronized acknowledge is high, then the request drops
+   * - drain
+     - low
+     - the synchronized acknowledge is low, to idle
+
+A code is pending after the controller's own reset, after a clk_aon reset,
+after a step of the code, and after a software write that changes the code
+field while the loop is disabled. The controller is busy, and takes no step,
+while a code is pending or the state is other than idle.
+
+.. list-table:: regulator port, clk_aon
+   :header-rows: 1
+
+   * - state
+     - port
+     - leaves when
+   * - arm
+     - idle, ``vreg_code`` 0x80
+     - four cycles after reset and the synchronized request seen low
+   * - idle
+     - idle
+     - the synchronized request is high
+   * - sample
+     - idle
+     - one cycle; ``vreg_code`` takes the synchronized code
+   * - check
+     - idle
+     - the request has dropped (to idle), or ``vreg_ack`` is low
+       (``vreg_req`` rises)
+   * - port
+     - ``vreg_req`` high
+     - ``vreg_ack`` is high, ``vreg_req`` drops and ``VREG_STATUS`` takes the
+       code
+   * - release
+     - ``vreg_req`` low
+     - ``vreg_ack`` is low: the acknowledge rises unless the request dropped
+       at any time since sample, in which case the transfer ends unanswered
+
+``VREG_STATUS`` busy is set in sample, check, port and release. A dropped
+request still lets the port finish its four phases, so the regulator never
+sees ``vreg_req`` fall before ``vreg_ack``.
+
+The quiet time exists because the regulator may hold ``vreg_ack`` for
+several clk_aon cycles. A clk_core reset drops the request for only a few
+clk_core cycles, which the clk_aon side could miss. It would then take the
+next request as the old one and acknowledge the reset code 0x80 without
+having sent it. With 512 cycles (533 ns, about ten clk_aon cycles) the drop
+is always seen.
+
+Reset of one domain in mid-transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clk_core reset during a register transfer, seen from clk_aon:
+
+1. The clk_core half drops its acknowledge and its read data at the first
+   clk_core edge of the reset, and from four cycles after the release
+   serves a request that is still high. A write may therefore reach the
+   registers twice, once before the reset and once after, and only the
+   second one remains. A write whose acknowledge reached the port before the
+   reset is not made again.
+2. Within two clk_aon edges the clk_aon half sees the reset. From then on it
+   starts no new clk_core transfer and does not take an acknowledge, but it
+   keeps its request and held data high.
+3. Two clk_aon edges after ``rst_core_n`` rises the watching synchronizer
+   releases, and two edges later the clk_aon half sees the domain running.
+   The acknowledge from the repeated access then completes the transfer, so
+   a read returns the value after the reset.
+
+A transfer held in this way completes about five clk_aon cycles after
+``rst_core_n`` rises. During the same reset the controller
+returns to quiet with the reset code 0x80 pending. The regulator port
+finishes a transfer already on the port but does not acknowledge it, and
+then sends 0x80 when the new request comes.
+
+A clk_aon reset during a transfer, seen from clk_core:
+
+1. At the first clk_aon edge of the reset ``reg_ack``, ``vreg_req`` and the
+   register crossing's request drop, and ``vreg_code`` returns to 0x80.
+2. The clk_core half of the register crossing sees the request low two or
+   three clk_core cycles later. If it has not yet reached its access state
+   the access is dropped. If it has, the access stays done and the
+   acknowledge is dropped.
+3. Within three clk_core cycles the controller sees the reset, drops its own
+   request, and marks its code pending. After the reset is no longer seen
+   it waits out the quiet time and sends its current code, and takes no step
+   until the regulator has acknowledged it.
+4. After its release the clk_aon half of the register bridge waits four
+   cycles before it serves ``reg_req``, so a request raised in the first
+   cycle after the reset is answered normally.
+
+For verification, a register transfer that overlaps a clk_core reset is
+acknowledged once. Its write is in the register after the reset, unless the
+acknowledge came before the reset, and its read returns either the value
+after the reset or, when the acknowledge came first, the value before it. No
+register write appears on the register bus after a reset of either domain
+unless the port requested it after that reset or had it in flight across a
+clk_core reset.
