@@ -218,7 +218,11 @@ buffer, so one beat per cycle is sustained.
 ``fab_req_ready`` and ``fab_rsp_valid`` are low while the clk_core domain is in
 reset, and while the memory BIST runs. Reads outstanding when ``rst_core_n`` is
 asserted are discarded, and the fabric master must be reset with
-``rst_core_n``.
+``rst_core_n``. A reset keeps the SRAM contents and every write that a bank
+has granted. Beats accepted but not yet granted are dropped, and so is a core
+store whose merged word still waits in a merge buffer. The fabric master must
+be idle before it starts the BIST, because ``fab_req_ready`` is a flop and
+can be high in the first cycle of the BIST.
 
 Register port
 -------------
@@ -381,7 +385,7 @@ not listed read 0.
      - 7:0 code, 15:8 lower limit, 23:16 upper limit
      - RW
      - code 0x80, limits 0x80 and 0xFF
-     - voltage code and the controller's limits; writing a new code field sends it to the regulator
+     - voltage code and the controller's limits; writing a code that differs from the current one sends it to the regulator
    * - 0x0220 + 4i
      - ``FRAME_COUNT[i]``
      - clk_core
@@ -406,7 +410,8 @@ Error-rate unit and controller
 ------------------------------
 
 The frame timer counts ``FRAME`` clk_core cycles, and each core's prediction
-counter counts that core's predictions within the frame. Timer and counters run
+counter counts that core's predictions within the frame (saturating at 0xFFFF).
+A high threshold of 0 makes every prediction a high event. Timer and counters run
 whether or not the loop is enabled. A frame ends when the timer expires or at a
 high event, and ``FRAME_COUNT[i]`` then takes core i's count.
 
@@ -435,7 +440,8 @@ The groups are 0 ALU result, 1 branch target, 2 multiplier result, 3 load return
 is forced to mismatch at its next capture of a valid result. Without the repeat
 bit, ``INJECT`` enable clears itself after that capture. With it, every Nth
 capture of that group is forced, starting with the Nth after the write (N of 0
-acts as 1).
+acts as 1). Compares are off for the first instruction of a replay and in the
+flush cycle, so an injection that lands there is used up without a prediction.
 
 Requests that meet
 ------------------
@@ -448,8 +454,14 @@ Requests that meet
    * - two masters on one bank in one cycle
      - the arbiter grants one: fabric, then data ports by core index, then
        instruction ports by core index; a core request that has lost four
-       cycles in a row wins the next cycle. Accesses to one address complete
-       in grant order.
+       cycles in a row wins the next cycle, and among several such requests
+       the same order decides. Accesses to one address complete in grant
+       order.
+   * - a read with repeat, then any request on the same port
+     - the port makes no new request in the second cycle of a repeat read,
+       because a grant at another bank would move its return select
+   * - a drain cycle that meets a repeat cycle
+     - the bank grants nothing in either, so two cycles pass without a grant
    * - a core store, then a load of that core to the same 64-bit word
      - the load waits until the store is granted and returns the stored data
    * - a fabric write against a merged word that waits in the bank's buffer

@@ -933,11 +933,19 @@ The core implements RV32IMC in machine mode only, with the following choices.
 The reference model follows them exactly.
 
 - Reset and run start at PC 0x0000.
-- CSRs: ``mstatus`` (MIE and MPIE only), ``misa`` (read only), ``mie`` (MEIE
+- CSRs: ``mstatus`` (MIE and MPIE only, MPP reads 0), ``misa`` (reads
+  0x40001104, writes ignored), ``mie`` (MEIE
   only), ``mip`` (MEIP only, read only), ``mtvec`` (direct mode, bits 1:0 read
   0), ``mscratch``, ``mepc`` (bit 0 reads 0), ``mcause``, ``mtval`` (reads 0),
   ``mhartid`` (the core index), ``mcycle``, ``mcycleh``, ``minstret``,
-  ``minstreth``. Any other CSR address is an illegal instruction.
+  ``minstreth``. Any other CSR address, and a write to ``mhartid``, is an
+  illegal instruction. Writes to ``mip`` and ``mtval`` are ignored, and every
+  bit of ``mcause`` is writable.
+- ``minstret`` and ``RETIRED`` count committed instructions. An instruction
+  that traps (``ecall``, ``ebreak``, a fault, an interrupt taken before it) is
+  not counted; ``mret`` is.
+- A 32-bit instruction that starts at 0x3FFE raises an instruction access
+  fault with ``mepc`` = 0x3FFE.
 - Traps set ``mepc``, ``mcause``, MPIE from MIE, clear MIE and jump to
   ``mtvec``. ``mret`` restores MIE from MPIE and jumps to ``mepc``. Causes: 1
   instruction access fault, 2 illegal instruction, 3 breakpoint, 4 load address
