@@ -1,0 +1,177 @@
+# Outline, keep-out, bank array, scan flops, pins, taps and grid
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+set floorplan_dir $build_dir/floorplan
+file mkdir $floorplan_dir
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# The die is 4:3 and the keep-out a square of a fifth of its width, so the
+# free core area is about 0.71 W^2 less the margins. Iterate on W until the
+# cells fill 54% of it.
+set utilization 0.54
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set die_width [expr {sqrt($needed / 0.71)}]
+for {set i 0} {$i < 30} {incr i} {
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {0.75 * $die_width - 2 * $core_margin}]
+  set keepout_in_core [expr {$die_width / 5.0 - $core_margin}]
+  set free [expr {$core_width * $core_height - $keepout_in_core * $keepout_in_core}]
+  set die_width [expr {$die_width * sqrt($needed / $free)}]
+}
+
+set core_width [expr {$site_width * round(($die_width - 2 * $core_margin) / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {$row_height * round((0.75 * $die_width - 2 * $core_margin) / $row_height)}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Keep-out
+# The side is rounded up to whole rows and sites, so its edges meet the row grid.
+set keepout_rows [expr {int(ceil(($die_width / 5.0 - $core_margin) / $row_height))}]
+set keepout_sites [expr {int(ceil(($die_width / 5.0 - $core_margin) / $site_width))}]
+set keepout_x [expr {$core_margin + $core_width - $keepout_sites * $site_width}]
+set keepout_y [expr {$core_margin + $keepout_rows * $row_height}]
+set keepout_box [list [expr {round($keepout_x * $dbu)}] 0 \
+                   [expr {round($die_width * $dbu)}] [expr {round($keepout_y * $dbu)}]]
+
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
+}
+
+# The tap inserter cuts rows only around macros, so the rows under the
+# keep-out are shortened here to end at its west edge. The row just above it
+# is shortened too, because its lower rail would lie on the keep-out's edge.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [lindex $keepout_box 3] && [$box xMax] > [lindex $keepout_box 0]} {
+    lassign [$row getOrigin] x y
+    set spacing [$row getSpacing]
+    set sites [expr {([lindex $keepout_box 0] - $x) / $spacing}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
+  }
+}
+
+set free_area [expr {$core_width * $core_height
+                     - ($core_margin + $core_width - $keepout_x) * ($keepout_y - $core_margin)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+        $die_width $die_height $core_width $core_height]
+puts [format "floorplan: keep-out %.3f x %.3f um at x %.3f" \
+        [expr {$die_width - $keepout_x}] $keepout_y $keepout_x]
+puts [format "floorplan: utilization %.1f%% of %.1f um2 free core" \
+        [expr {100.0 * ($cell_area + $macro_area) / $free_area}] $free_area]
+
+# Bank array
+# Each row holds two pairs. The left macro of a pair is mirrored (MY), so its
+# pins face the right one's across the channel between them, and the pairs stand
+# back to back. The rows are split by the crossbar channel.
+set macro_width 16.72
+set macro_height 42.0
+set fabric_strip 12.96
+set pin_channel 17.28
+set crossbar_channel 12.15
+set array_height [expr {2 * $macro_height + $crossbar_channel}]
+set array_x [expr {$core_margin + $fabric_strip}]
+set array_y [expr {$core_margin + $row_height * round(($core_height - $array_height) / 2.0 / $row_height)}]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+      error "no bank index in [$inst getName]"
+    }
+    lappend banks [list $index $inst]
+  }
+}
+if {[llength $banks] != 8} {
+  error "expected 8 banks, found [llength $banks]"
+}
+
+foreach bank [lsort -integer -index 0 $banks] {
+  lassign $bank index inst
+  set row [expr {$index / 4}]
+  set pair [expr {($index % 4) / 2}]
+  set side [expr {$index % 2}]
+  set x [expr {$array_x + $pair * (2 * $macro_width + $pin_channel)
+               + $side * ($macro_width + $pin_channel)}]
+  set y [expr {$array_y + (1 - $row) * ($macro_height + $crossbar_channel)}]
+  set orientation [expr {$side == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: bank %d %s %s at %.3f %.3f" $index [$inst getName] $orientation \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Scan flops
+scan_replace_flops
+read_sdc $sdc_file
+
+# Pins
+set north {}
+set south {}
+set west {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -regexp -- $name {
+    {^fab_} { lappend west $name }
+    {^(reg_|vreg_|irq_|clk_|rst_)} { lappend north $name }
+    {^(scan_|test_mode|mbist_)} { lappend south $name }
+    default { error "port $name has no edge" }
+  }
+}
+
+set pin_end [format %.3f [expr {$keepout_x - 2.0}]]
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:2-$pin_end
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
+  -exclude bottom:$pin_end-$die_width -exclude right:*
+
+# Taps
+# Rows are cut around the macros with a halo. The pin channels keep rows
+# over 14 um wide, so they get taps too.
+set macro_halo 1.08
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+source $flow_dir/pdn.tcl
+
+write_db $floorplan_dir/floorplan.odb
+write_def $floorplan_dir/floorplan.def

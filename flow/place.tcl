@@ -1,0 +1,79 @@
+# Global placement, scan chains, repair and detailed placement
+
+# A run can start again from any saved step: PLACE_FROM names the first step.
+set place_steps {global scan repair detail}
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "[file dirname $flow_dir]/build"}]
+set place_dir $build_dir/place
+set first_step [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "global"}]
+set first [lsearch -exact $place_steps $first_step]
+if {$first < 0} {
+  error "PLACE_FROM must be one of $place_steps"
+}
+if {$first == 0} {
+  set start_db $build_dir/floorplan/floorplan.odb
+} else {
+  set start_db $place_dir/[lindex $place_steps [expr {$first - 1}]].odb
+}
+
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+file mkdir $place_dir
+
+proc save_step {name} {
+  global place_dir
+  write_db $place_dir/$name.odb
+  write_def $place_dir/$name.def
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set place_density 0.62
+
+# The scan enable gets its own tree after stitching, so placement must not
+# buffer it before.
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
+# Timing-driven global placement
+if {$first <= 0} {
+  global_placement -timing_driven -density $place_density
+  save_step global
+}
+
+# Scan chains
+# They are stitched in the order the placement gives, and the new latches
+# and enable buffers are then placed among the rest.
+if {$first <= 1} {
+  scan_stitch_chains
+  scan_build_enable_tree
+  set_dont_touch [get_cells scan_lockup_*]
+  global_placement -incremental -timing_driven -density $place_density
+  save_step scan
+}
+
+# Electrical repair
+if {$first <= 2} {
+  estimate_parasitics -placement
+  repair_design
+  save_step repair
+}
+
+# Detailed placement
+if {$first <= 3} {
+  detailed_placement
+  improve_placement
+  check_placement -verbose
+  save_step detail
+}
+
+# Placed views
+write_def $place_dir/gable_mcu.def
+write_verilog -remove_cells [get_lib_cells */TAPCELL*] $place_dir/gable_mcu.v
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout}
+report_checks -corner ss -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5
+report_checks -corner ff -path_delay min -group_path_count 3
+report_worst_slack -max
+report_tns

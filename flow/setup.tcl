@@ -1,0 +1,70 @@
+# Design, libraries and constraints for every layout stage
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir [env_or BUILD_DIR $repo_dir/build]
+
+set design gable_mcu
+set netlist [env_or NETLIST $repo_dir/build/synth/gable_mcu.v]
+set sdc_file [env_or SDC $repo_dir/constraints/func.sdc]
+
+set_thread_count [env_or LAYOUT_THREADS 4]
+
+# Timing libraries
+define_corners ss ff
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # The macro has a typical view only, used at both corners
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+# Physical views and netlist, or a saved stage
+if {[info exists start_db]} {
+  if {![file exists $start_db]} {
+    error "missing $start_db: run the stage before"
+  }
+  read_db $start_db
+} else {
+  if {![file exists $netlist]} {
+    error "missing netlist $netlist"
+  }
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeram_256x64.lef
+  read_verilog $netlist
+  link_design $design
+}
+
+# Constraints
+# On a fresh netlist the floorplan reads them after the scan flop swap,
+# because the timer drops exceptions on the pins of a replaced cell.
+if {![file exists $sdc_file]} {
+  error "missing constraints $sdc_file"
+}
+if {[info exists start_db]} {
+  read_sdc $sdc_file
+}
+
+# Parasitic estimates
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Cells kept out of repair
+set_dont_use {*x1p*_ASAP7* DFFHQx4_* SDF* ICG* DLL* DHL*}
