@@ -437,7 +437,9 @@ Error injection
 
 The groups are 0 ALU result, 1 branch target, 2 multiplier result, 3 load return
 (write-back register). With ``INJECT`` enabled, the chosen core's chosen group
-is forced to mismatch at its next capture of a valid result. Without the repeat
+is forced to mismatch at its next capture. A capture is a valid result
+entering the group's end register; for the branch group it is every branch,
+jump, ``mret`` or trap that resolves in EX, taken or not. Without the repeat
 bit, ``INJECT`` enable clears itself after that capture. With it, every Nth
 capture of that group is forced, starting with the Nth after the write (N of 0
 acts as 1). Compares are off for the first instruction of a replay and in the

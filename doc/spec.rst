@@ -84,7 +84,8 @@ Stages
        multiplier stage (partial products), iterative divider
    * - MEM
      - drives the data request into the crossbar (the bank takes it at the
-       end of MEM), second multiplier stage (64-bit carry-propagate add)
+       end of MEM), second multiplier stage (the last two carry-save levels and the 64-bit
+       carry-propagate add)
    * - WB
      - load data crosses back and is aligned and sign-extended, and every
        result is captured at the end of WB in the write-back register

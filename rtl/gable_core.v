@@ -90,6 +90,19 @@ module gable_core #(
   reg        ex_interrupt_q;
   reg        ex_serial_q;
   reg        ex_redirected_q;
+  reg        div_owned_q;
+
+  // Operand sources of the instruction in EX, one-hot per operand
+  reg        ex_from_mem1_q;
+  reg        ex_from_wb1_q;
+  reg        ex_from_mul1_q;
+  reg        ex_from_wbreg1_q;
+  reg        ex_from_reg1_q;
+  reg        ex_from_mem2_q;
+  reg        ex_from_wb2_q;
+  reg        ex_from_mul2_q;
+  reg        ex_from_wbreg2_q;
+  reg        ex_from_reg2_q;
 
   // EX/MEM
   reg        mem_valid_q;
@@ -234,7 +247,6 @@ module gable_core #(
   wire        id_div;
   wire        id_csr;
   wire        id_mret;
-  wire        id_fence;
   wire        id_ecall;
   wire        id_ebreak;
   wire [3:0]  id_csr_index;
@@ -263,7 +275,7 @@ module gable_core #(
     .is_div    (id_div),
     .is_csr    (id_csr),
     .is_mret   (id_mret),
-    .is_fence  (id_fence),
+    .is_fence  (),
     .is_ecall  (id_ecall),
     .is_ebreak (id_ebreak),
     .csr_index (id_csr_index),
@@ -320,6 +332,50 @@ module gable_core #(
   wire id_trap = id_interrupt || id_fetch_fault || id_instruction_trap;
   wire id_serial = id_trap || id_csr || id_mret;
 
+  // Issue class
+  // The issue decision takes its class from a second decoder on the raw bits,
+  // which runs beside the compressed expander. No compressed instruction
+  // expands to a system or fence instruction other than c.ebreak.
+  wire raw_illegal;
+  wire raw_ecall;
+  wire raw_ebreak;
+  wire raw_csr;
+  wire raw_mret;
+  wire raw_fence;
+
+  gable_core_decode u_class_decode (
+    .instr     (id_bits),
+    .rs1       (),
+    .rs2       (),
+    .rd        (),
+    .rs1_used  (),
+    .rs2_used  (),
+    .rd_write  (),
+    .imm       (),
+    .alu_op    (),
+    .alu_imm   (),
+    .alu_pc    (),
+    .alu_zero  (),
+    .is_branch (),
+    .is_jal    (),
+    .is_jalr   (),
+    .is_load   (),
+    .is_store  (),
+    .is_mul    (),
+    .is_div    (),
+    .is_csr    (raw_csr),
+    .is_mret   (raw_mret),
+    .is_fence  (raw_fence),
+    .is_ecall  (raw_ecall),
+    .is_ebreak (raw_ebreak),
+    .csr_index (),
+    .csr_write (),
+    .illegal   (raw_illegal)
+  );
+
+  wire class_serial = id_compressed ? (id_compressed_illegal || id_bits[15:0] == 16'h9002) : (raw_illegal || raw_ecall || raw_ebreak || raw_csr || raw_mret);
+  wire class_fence = !id_compressed && raw_fence;
+
   // Issue rules
   wire pipe_busy = ex_valid_q || mem_valid_q || wb_valid_q || wbreg_valid_q;
   wire serial_busy = (ex_valid_q && ex_serial_q) || (mem_valid_q && mem_serial_q) || (wb_valid_q && wb_serial_q) || (wbreg_valid_q && wbreg_serial_q);
@@ -332,9 +388,9 @@ module gable_core #(
       id_go = !pipe_busy;
     else if (!id_available)
       id_go = 1'b0;
-    else if (id_serial)
+    else if (class_serial)
       id_go = !pipe_busy;
-    else if (id_fence)
+    else if (class_fence)
       id_go = !serial_busy && !store_busy;
     else
       id_go = !serial_busy;
@@ -348,23 +404,16 @@ module gable_core #(
 
   // Execute
 
-  // Bypass, youngest source first
-  wire mem_hit1 = mem_valid_q && mem_rd_write_q && (mem_rd_q == ex_rs1_q);
-  wire mem_hit2 = mem_valid_q && mem_rd_write_q && (mem_rd_q == ex_rs2_q);
-  wire wb_hit1 = wb_valid_q && wb_rd_write_q && (wb_rd_q == ex_rs1_q);
-  wire wb_hit2 = wb_valid_q && wb_rd_write_q && (wb_rd_q == ex_rs2_q);
-  wire wbreg_hit1 = wbreg_valid_q && wbreg_rd_write_q && (wbreg_rd_q == ex_rs1_q);
-  wire wbreg_hit2 = wbreg_valid_q && wbreg_rd_write_q && (wbreg_rd_q == ex_rs2_q);
-
-  wire [31:0] wb_bypass = wb_mul_q ? mul_result_q : wb_result_q;
-
-  wire [31:0] operand1 = mem_hit1 ? mem_result_q : (wb_hit1 ? wb_bypass : (wbreg_hit1 ? wbreg_value_q : ex_operand1_q));
-  wire [31:0] operand2 = mem_hit2 ? mem_result_q : (wb_hit2 ? wb_bypass : (wbreg_hit2 ? wbreg_value_q : ex_operand2_q));
+  // Bypass
+  // The sources are picked a cycle ahead (see "Bypass selects" below), so the
+  // operand muxes are steered straight from flops.
+  wire [31:0] operand1 = ({32{ex_from_mem1_q}} & mem_result_q) | ({32{ex_from_wb1_q}} & wb_result_q) | ({32{ex_from_mul1_q}} & mul_result_q) | ({32{ex_from_wbreg1_q}} & wbreg_value_q) | ({32{ex_from_reg1_q}} & ex_operand1_q);
+  wire [31:0] operand2 = ({32{ex_from_mem2_q}} & mem_result_q) | ({32{ex_from_wb2_q}} & wb_result_q) | ({32{ex_from_mul2_q}} & mul_result_q) | ({32{ex_from_wbreg2_q}} & wbreg_value_q) | ({32{ex_from_reg2_q}} & ex_operand2_q);
 
   // Loads and multiplies not yet in a register stall their users
   wire mem_late = mem_load_q || mem_mul_q;
-  wire wait1 = ex_rs1_used_q && (mem_hit1 ? mem_late : (wb_hit1 && wb_load_q));
-  wire wait2 = ex_rs2_used_q && (mem_hit2 ? mem_late : (wb_hit2 && wb_load_q));
+  wire wait1 = ex_rs1_used_q && ((ex_from_mem1_q && mem_late) || (ex_from_wb1_q && wb_load_q));
+  wire wait2 = ex_rs2_used_q && ((ex_from_mem2_q && mem_late) || (ex_from_wb2_q && wb_load_q));
   wire ex_hazard = wait1 || wait2;
 
   // ALU
@@ -389,18 +438,8 @@ module gable_core #(
   wire less_unsigned = (operand1 < operand2);
   wire less_signed = ($signed(operand1) < $signed(operand2));
 
-  reg taken;
-
-  always @(*) begin
-    case (ex_funct3_q)
-      3'b000:  taken = equal;
-      3'b001:  taken = !equal;
-      3'b100:  taken = less_signed;
-      3'b101:  taken = !less_signed;
-      3'b110:  taken = less_unsigned;
-      default: taken = !less_unsigned;
-    endcase
-  end
+  wire less = ex_funct3_q[1] ? less_unsigned : less_signed;
+  wire taken = (ex_funct3_q[2] ? less : equal) ^ ex_funct3_q[0];
 
   // Access checks
   wire misaligned = (ex_funct3_q[1:0] == 2'b01 && address[0]) || (ex_funct3_q[1:0] == 2'b10 && address[1:0] != 2'b00);
@@ -441,14 +480,18 @@ module gable_core #(
   wire        div_step;
   wire [31:0] div_result;
   wire        ex_advance;
-  wire        div_start = ex_valid_q && ex_div_q && !ex_hazard && !div_busy && !div_done && slow_ok && !flush_q;
+  // The divider keeps its result until the next start, so its done flag is
+  // taken only for the divide that started it. Clearing the divider as the
+  // divide leaves EX would put the data grant on every divider flop.
+  wire        div_finished = div_done && div_owned_q;
+  wire        div_start = ex_valid_q && ex_div_q && !ex_hazard && !div_busy && !div_finished && slow_ok && !flush_q;
 
   gable_core_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .start       (div_start),
-    .clear       (flush_q || (ex_advance && ex_div_q)),
+    .clear       (flush_q),
     .step_enable (slow_ok && !flush_q),
     .op          (ex_funct3_q[1:0]),
     .dividend    (operand1),
@@ -492,9 +535,10 @@ module gable_core #(
   wire [31:0] ex_aux = ex_csr_q ? csr_new : address;
 
   // Redirect, once per instruction and only with its operands ready
-  wire redirect_wanted = ex_valid_q && (ex_trap || ex_mret_q || ex_jal_q || ex_jalr_q || (ex_branch_q && taken));
+  wire redirect_ready = ex_valid_q && !ex_hazard && !ex_redirected_q && slow_ok && !flush_q;
+  wire redirect_known = ex_trap_q || ex_mret_q || ex_jal_q || ex_jalr_q;
 
-  assign redirect_ex = redirect_wanted && !ex_hazard && !ex_redirected_q && slow_ok && !flush_q;
+  assign redirect_ex = redirect_ready && (redirect_known || access_trap || (ex_branch_q && taken));
 
   reg [31:0] target;
 
@@ -513,7 +557,7 @@ module gable_core #(
 
   // Stage advance
   wire mem_free;
-  wire ex_ready = !ex_hazard && (!ex_div_q || div_done);
+  wire ex_ready = !ex_hazard && (!ex_div_q || div_finished);
 
   assign ex_advance = ex_valid_q && ex_ready && mem_free && slow_ok && !flush_q;
   assign ex_free = !ex_valid_q || ex_advance;
@@ -570,7 +614,10 @@ module gable_core #(
   );
 
   // Multiplier result register input
-  wire [31:0] mul_result_next = (mem_advance && mem_mul_q) ? mul_product : mul_result_q;
+  // A multiply in MEM never waits for the data port, so its advance is written
+  // without the grant.
+  wire        mul_result_load = mem_valid_q && mem_mul_q && wb_free && !flush_q && slow_ok;
+  wire [31:0] mul_result_next = mul_result_load ? mul_product : mul_result_q;
 
   // Write-back
 
@@ -593,14 +640,82 @@ module gable_core #(
 
   assign wb_free = !wb_valid_q || wb_advance;
 
+  // Bypass selects
+  // Each source is matched against the instruction that will be in EX next
+  // cycle, as the stages will stand after this edge. A commit is left out on
+  // purpose: the write-back register keeps the committed value, so it still
+  // gives the right operand for that one cycle and the canary compare stays
+  // off this path.
+  wire id_rs1_ex = (id_rs1 == ex_rd_q);
+  wire id_rs1_mem = (id_rs1 == mem_rd_q);
+  wire id_rs1_wb = (id_rs1 == wb_rd_q);
+  wire id_rs1_wbreg = (id_rs1 == wbreg_rd_q);
+  wire ex_rs1_mem = (ex_rs1_q == mem_rd_q);
+  wire ex_rs1_wb = (ex_rs1_q == wb_rd_q);
+  wire ex_rs1_wbreg = (ex_rs1_q == wbreg_rd_q);
+
+  wire id_rs2_ex = (id_rs2 == ex_rd_q);
+  wire id_rs2_mem = (id_rs2 == mem_rd_q);
+  wire id_rs2_wb = (id_rs2 == wb_rd_q);
+  wire id_rs2_wbreg = (id_rs2 == wbreg_rd_q);
+  wire ex_rs2_mem = (ex_rs2_q == mem_rd_q);
+  wire ex_rs2_wb = (ex_rs2_q == wb_rd_q);
+  wire ex_rs2_wbreg = (ex_rs2_q == wbreg_rd_q);
+
+  wire next_mem_write = ex_advance ? (ex_rd_write_q && !access_trap) : (mem_valid_q && mem_rd_write_q && !flush_q && !mem_advance);
+  wire next_wb_write = mem_advance ? mem_rd_write_q : (wb_valid_q && wb_rd_write_q && !flush_q && !wb_advance);
+  wire next_wb_mul = mem_advance ? mem_mul_q : wb_mul_q;
+  wire next_wbreg_write = wb_advance ? wb_rd_write_q : (wbreg_valid_q && wbreg_rd_write_q && !flush_q);
+
+  wire next_mem_hit1 = next_mem_write && (issue ? (ex_advance ? id_rs1_ex : id_rs1_mem) : ex_rs1_mem);
+  wire next_wb_hit1 = next_wb_write && (issue ? (mem_advance ? id_rs1_mem : id_rs1_wb) : (mem_advance ? ex_rs1_mem : ex_rs1_wb));
+  wire next_wbreg_hit1 = next_wbreg_write && (issue ? (wb_advance ? id_rs1_wb : id_rs1_wbreg) : (wb_advance ? ex_rs1_wb : ex_rs1_wbreg));
+
+  wire next_mem_hit2 = next_mem_write && (issue ? (ex_advance ? id_rs2_ex : id_rs2_mem) : ex_rs2_mem);
+  wire next_wb_hit2 = next_wb_write && (issue ? (mem_advance ? id_rs2_mem : id_rs2_wb) : (mem_advance ? ex_rs2_mem : ex_rs2_wb));
+  wire next_wbreg_hit2 = next_wbreg_write && (issue ? (wb_advance ? id_rs2_wb : id_rs2_wbreg) : (wb_advance ? ex_rs2_wb : ex_rs2_wbreg));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ex_from_mem1_q <= 1'b0;
+      ex_from_wb1_q <= 1'b0;
+      ex_from_mul1_q <= 1'b0;
+      ex_from_wbreg1_q <= 1'b0;
+      ex_from_reg1_q <= 1'b1;
+      ex_from_mem2_q <= 1'b0;
+      ex_from_wb2_q <= 1'b0;
+      ex_from_mul2_q <= 1'b0;
+      ex_from_wbreg2_q <= 1'b0;
+      ex_from_reg2_q <= 1'b1;
+    end else begin
+      ex_from_mem1_q <= next_mem_hit1;
+      ex_from_wb1_q <= !next_mem_hit1 && next_wb_hit1 && !next_wb_mul;
+      ex_from_mul1_q <= !next_mem_hit1 && next_wb_hit1 && next_wb_mul;
+      ex_from_wbreg1_q <= !next_mem_hit1 && !next_wb_hit1 && next_wbreg_hit1;
+      ex_from_reg1_q <= !next_mem_hit1 && !next_wb_hit1 && !next_wbreg_hit1;
+      ex_from_mem2_q <= next_mem_hit2;
+      ex_from_wb2_q <= !next_mem_hit2 && next_wb_hit2 && !next_wb_mul;
+      ex_from_mul2_q <= !next_mem_hit2 && next_wb_hit2 && next_wb_mul;
+      ex_from_wbreg2_q <= !next_mem_hit2 && !next_wb_hit2 && next_wbreg_hit2;
+      ex_from_reg2_q <= !next_mem_hit2 && !next_wb_hit2 && !next_wbreg_hit2;
+    end
+  end
+
   // End register inputs, one per canary group
 
-  wire [31:0] mem_result_next = ex_advance ? ex_result : mem_result_q;
+  // The ALU result register loads whenever it holds nothing that is needed.
+  // A load in MEM needs no result, so the data grant stays off this enable.
+  wire mem_result_open = !mem_valid_q || mem_load_q || (wb_free && !flush_q && slow_ok);
+  wire [31:0] mem_result_next = mem_result_open ? ex_result : mem_result_q;
   wire [31:0] wbreg_value_next = wb_advance ? wb_value : wbreg_value_q;
 
   assign capture[0] = ex_advance;
-  assign capture[1] = redirect_ex;
-  assign capture[2] = mem_advance && mem_mul_q;
+  // Every branch, jump, mret or trap from ID that resolves in EX counts as a
+  // capture of the redirect PC register, and a branch counts taken or not, so
+  // the flag comes from flops and not from the branch compare. An access fault
+  // found in EX redirects without a capture.
+  assign capture[1] = redirect_ready && (redirect_known || ex_branch_q);
+  assign capture[2] = mul_result_load;
   assign capture[3] = wb_advance;
 
   gable_canary_group #(.WIDTH(32)) u_canary_alu (
@@ -773,6 +888,15 @@ module gable_core #(
       ex_operand1_q <= operand1;
       ex_operand2_q <= operand2;
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      div_owned_q <= 1'b0;
+    else if (flush_q || issue)
+      div_owned_q <= 1'b0;
+    else if (div_start)
+      div_owned_q <= 1'b1;
   end
 
   always @(posedge clk) begin

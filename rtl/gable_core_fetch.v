@@ -35,6 +35,7 @@ module gable_core_fetch (
   reg [63:0] buffer_word1_q;
   reg [63:0] buffer_word2_q;
   reg [31:0] id_pc_q;
+  reg [3:0]  head_q;
 
   assign fetch_pc = fetch_pc_q;
   assign id_pc = id_pc_q;
@@ -50,57 +51,63 @@ module gable_core_fetch (
   wire response_valid_next = (live_grant && !imem_repeat) || (response_wait_q && !redirect);
   wire capture = response_valid_q && !redirect;
 
+  // The same without a redirect, which empties the buffer anyway
+  wire plain_grant = granted && !stale_q;
+  wire plain_wait_next = plain_grant && imem_repeat;
+  wire plain_valid_next = (plain_grant && !imem_repeat) || response_wait_q;
+
   assign captured = capture;
 
   // Instruction at the decode PC
-  wire [1:0] head = id_pc_q[2:1];
-  reg [15:0] half_low;
-  reg [15:0] half_high;
-
-  always @(*) begin
-    case (head)
-      2'd0: begin
-        half_low = buffer_word0_q[15:0];
-        half_high = buffer_word0_q[31:16];
-      end
-      2'd1: begin
-        half_low = buffer_word0_q[31:16];
-        half_high = buffer_word0_q[47:32];
-      end
-      2'd2: begin
-        half_low = buffer_word0_q[47:32];
-        half_high = buffer_word0_q[63:48];
-      end
-      default: begin
-        half_low = buffer_word0_q[63:48];
-        half_high = buffer_word1_q[15:0];
-      end
-    endcase
-  end
+  // The halfword select comes from a one-hot copy of id_pc_q[2:1], because it
+  // starts every path through decode.
+  wire [15:0] half_low = ({16{head_q[0]}} & buffer_word0_q[15:0]) | ({16{head_q[1]}} & buffer_word0_q[31:16]) | ({16{head_q[2]}} & buffer_word0_q[47:32]) | ({16{head_q[3]}} & buffer_word0_q[63:48]);
+  wire [15:0] half_high = ({16{head_q[0]}} & buffer_word0_q[31:16]) | ({16{head_q[1]}} & buffer_word0_q[47:32]) | ({16{head_q[2]}} & buffer_word0_q[63:48]) | ({16{head_q[3]}} & buffer_word1_q[15:0]);
 
   wire wide = (half_low[1:0] == 2'b11);
 
-  assign id_available = buffer_valid_q[0] && (!wide || head != 2'd3 || buffer_valid_q[1]);
+  assign id_available = buffer_valid_q[0] && (!wide || !head_q[3] || buffer_valid_q[1]);
   assign id_bits = {half_high, half_low};
   assign id_half_available = buffer_valid_q[0];
 
   // Consume and shift
-  wire [2:0] head_end = {1'b0, head} + (wide ? 3'd2 : 3'd1);
-  wire       shift = consume && head_end[2];
+  wire       head_wraps = head_q[3] || (wide && head_q[2]);
+  wire [3:0] head_next = wide ? {head_q[1:0], head_q[3:2]} : {head_q[2:0], head_q[3]};
+  wire       shift = consume && head_wraps;
 
-  wire [2:0]  kept_valid = shift ? {1'b0, buffer_valid_q[2:1]} : buffer_valid_q;
-  wire [63:0] kept_word0 = shift ? buffer_word1_q : buffer_word0_q;
-  wire [63:0] kept_word1 = shift ? buffer_word2_q : buffer_word1_q;
+  wire [2:0] kept_valid = shift ? {1'b0, buffer_valid_q[2:1]} : buffer_valid_q;
 
-  wire fill0 = capture && !kept_valid[0];
-  wire fill1 = capture && kept_valid[0] && !kept_valid[1];
-  wire fill2 = capture && kept_valid[1] && !kept_valid[2];
+  wire fill0 = response_valid_q && !kept_valid[0];
+  wire fill1 = response_valid_q && kept_valid[0] && !kept_valid[1];
+  wire fill2 = response_valid_q && kept_valid[1] && !kept_valid[2];
 
   wire [2:0] valid_next = kept_valid | {fill2, fill1, fill0};
-  wire [1:0] count_next = {1'b0, valid_next[0]} + {1'b0, valid_next[1]} + {1'b0, valid_next[2]};
-  wire [2:0] occupancy = {1'b0, count_next} + {2'b00, response_valid_next} + {2'b00, response_wait_next};
 
-  wire room = (occupancy <= 3'd2) && !(repeat_next && (response_valid_next || response_wait_next));
+  // Next words, with the late shift as the last select
+  wire [63:0] held_word0 = (response_valid_q && !buffer_valid_q[0]) ? imem_rdata : buffer_word0_q;
+  wire [63:0] held_word1 = (response_valid_q && buffer_valid_q[0] && !buffer_valid_q[1]) ? imem_rdata : buffer_word1_q;
+  wire [63:0] moved_word0 = (response_valid_q && !buffer_valid_q[1]) ? imem_rdata : buffer_word1_q;
+  wire [63:0] moved_word1 = (response_valid_q && buffer_valid_q[1] && !buffer_valid_q[2]) ? imem_rdata : buffer_word2_q;
+
+  // Room for one more word, worked out for both cases of the shift
+  function room_for;
+    input [2:0] valid;
+    input       arriving;
+    input       in_flight;
+    input       waiting;
+    input       repeated;
+    reg   [2:0] filled;
+    reg   [2:0] occupancy;
+    begin
+      filled = valid | {arriving && valid[1], arriving && valid[0], arriving};
+      occupancy = {2'b00, filled[0]} + {2'b00, filled[1]} + {2'b00, filled[2]} + {2'b00, in_flight} + {2'b00, waiting};
+      room_for = (occupancy <= 3'd2) && !(repeated && (in_flight || waiting));
+    end
+  endfunction
+
+  wire room_kept = room_for(buffer_valid_q, response_valid_q, plain_valid_next, plain_wait_next, repeat_next);
+  wire room_shifted = room_for({1'b0, buffer_valid_q[2:1]}, response_valid_q, plain_valid_next, plain_wait_next, repeat_next);
+  wire room = shift ? room_shifted : room_kept;
 
   // Next word to request
   wire [28:0] next_word = pending_q ? fetch_pc_q[31:3] : (fetch_pc_q[31:3] + 29'd1);
@@ -174,8 +181,8 @@ module gable_core_fetch (
       response_wait_q <= response_wait_next;
       response_valid_q <= response_valid_next;
       buffer_valid_q <= redirect ? 3'd0 : valid_next;
-      buffer_word0_q <= fill0 ? imem_rdata : kept_word0;
-      buffer_word1_q <= fill1 ? imem_rdata : kept_word1;
+      buffer_word0_q <= shift ? moved_word0 : held_word0;
+      buffer_word1_q <= shift ? moved_word1 : held_word1;
       if (fill2)
         buffer_word2_q <= imem_rdata;
     end
@@ -183,12 +190,16 @@ module gable_core_fetch (
 
   // Decode PC
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       id_pc_q <= 32'd0;
-    else if (redirect)
+      head_q <= 4'b0001;
+    end else if (redirect) begin
       id_pc_q <= redirect_pc;
-    else if (consume)
+      head_q <= 4'b0001 << redirect_pc[2:1];
+    end else if (consume) begin
       id_pc_q <= id_pc_q + (wide ? 32'd4 : 32'd2);
+      head_q <= head_next;
+    end
   end
 
 endmodule

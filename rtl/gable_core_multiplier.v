@@ -1,8 +1,10 @@
 // Two-stage multiplier for MUL, MULH, MULHSU and MULHU.
 // The first stage forms 17 radix-4 Booth partial products of the operands,
-// extended to 33 bits by their signedness, and reduces them with a carry-save
-// tree to a sum and a carry word, which it registers. The second stage adds the
-// two words and picks the low or high half of the 64-bit product.
+// extended to 33 bits by their signedness, and reduces them with four levels of
+// a carry-save tree to four words, which it registers. The second stage takes
+// the last two levels down to a sum and a carry word, adds them and picks the
+// low or high half of the 64-bit product. The two levels in the second stage
+// keep the bypassed operands off most of the tree.
 module gable_core_multiplier (
   input  wire        clk,
   input  wire        rst_n,
@@ -53,10 +55,11 @@ module gable_core_multiplier (
     end
   endgenerate
 
-  // Carry-save tree: adder n takes rows 3n to 3n+2, giving six levels for 18 rows
+  // Carry-save tree: adder n takes rows 3n to 3n+2, giving six levels for 18 rows.
+  // Adders 0 to 13 (four levels) are here and leave rows 42 to 45.
   genvar n;
   generate
-    for (n = 0; n < 16; n = n + 1) begin : g_csa
+    for (n = 0; n < 14; n = n + 1) begin : g_csa
       wire [63:0] x = row[3*n];
       wire [63:0] y = row[3*n+1];
       wire [63:0] z = row[3*n+2];
@@ -69,8 +72,10 @@ module gable_core_multiplier (
 
   // Stage register
   wire        gated_clk;
-  reg  [63:0] sum_q;
-  reg  [63:0] carry_q;
+  reg  [63:0] partial0_q;
+  reg  [63:0] partial1_q;
+  reg  [63:0] partial2_q;
+  reg  [63:0] partial3_q;
   reg         high_q;
 
   gable_icg u_icg (
@@ -82,18 +87,32 @@ module gable_core_multiplier (
 
   always @(posedge gated_clk) begin
     if (!rst_n) begin
-      sum_q <= 64'd0;
-      carry_q <= 64'd0;
+      partial0_q <= 64'd0;
+      partial1_q <= 64'd0;
+      partial2_q <= 64'd0;
+      partial3_q <= 64'd0;
       high_q <= 1'b0;
     end else begin
-      sum_q <= row[48];
-      carry_q <= row[49];
+      partial0_q <= row[42];
+      partial1_q <= row[43];
+      partial2_q <= row[44];
+      partial3_q <= row[45];
       high_q <= (op != 2'b00);
     end
   end
 
-  // Second stage
-  wire [63:0] total = sum_q + carry_q;
+  // Second stage: adders 14 and 15 as one 4:2 compressor, then the
+  // carry-propagate add. The inner carry depends on three words only, so it
+  // runs beside the four-word XOR.
+  wire [63:0] inner_majority = (partial0_q & partial1_q) | (partial0_q & partial2_q) | (partial1_q & partial2_q);
+  wire [63:0] inner_carry = {inner_majority[62:0], 1'b0};
+  wire [63:0] all_four = (partial0_q ^ partial1_q) ^ (partial2_q ^ partial3_q);
+
+  wire [63:0] sum = all_four ^ inner_carry;
+  wire [63:0] outer_majority = (all_four & inner_carry) | (~all_four & partial3_q);
+  wire [63:0] carry = {outer_majority[62:0], 1'b0};
+
+  wire [63:0] total = sum + carry;
 
   assign product = high_q ? total[63:32] : total[31:0];
 
