@@ -1,0 +1,29 @@
+// Simulation models of the kit cells that the RTL instantiates
+
+module HB1xp67_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = A;
+
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
