@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the plan alone, for ordinary
 operation, for limits, errors and mode changes, and against its budgets. Each
 fault below is given with the case that fails, its severity, the fix now in
 the specification (or why there is none) and the testbench run or flow run
-that covers it. The testbench runs are named by their ``test=`` argument.
+that covers it. The testbench runs are named by their ``test=`` argument,
+and program runs also by their ``case=``.
 
 First review
 ------------
@@ -27,7 +28,7 @@ First review
      - Every result stays in the write-back register until it commits and is
        bypassed from there. Bypasses from EX/MEM, the multiplier result
        register and MEM/WB, and a write-through register file.
-     - test=isa (distances 1 to 5 from ALU, multiplier and load)
+     - test=program, case=isa (distances 1 to 5 from ALU, multiplier and load)
    * - R2
      - ``sw`` in WB and ``lw`` to the same word in MEM in one cycle. The store
        reaches the store buffer only at its commit, so the load reads the
@@ -65,7 +66,7 @@ First review
      - major
      - Every simulation uses the project's own macro model, in which a write
        replaces the word.
-     - test=isa (stores that clear bits), test=bist
+     - test=program, case=isa (stores that clear bits), test=bist
    * - R6
      - A taken branch costs three cycles, so a loop of n instructions runs at
        n/(n+3) at best and cannot show one instruction per cycle.
@@ -88,7 +89,7 @@ First review
      - Four-phase level handshakes. The clk_aon half holds its request
        during a clk_core reset, and each half ignores the other until its
        own synchronizer has settled.
-     - test=reset_core, test=reset_aon (odd and even counts, idle and
+     - test=resets (odd and even counts, idle and
        mid-transfer, access in the first cycle after)
    * - R9
      - The fabric port accepts a beat as a reset arrives, and outstanding
@@ -97,7 +98,7 @@ First review
      - ``fab_req_ready`` and ``fab_rsp_valid`` are gated by the reset
        synchronizer's asynchronous output. Outstanding reads are discarded
        and the fabric master is reset with ``rst_core_n``.
-     - test=reset_core (reset mid-stream, beat in the first cycle after)
+     - test=resets (reset mid-stream, beat in the first cycle after)
    * - R10
      - A synchronous reset cannot reach flops behind a closed clock gate. The
        BIST's state, ``mbist_done`` and ``mbist_fail`` keep their power-up
@@ -206,7 +207,7 @@ Second review
      - major
      - After either domain leaves reset the controller sends its current
        code and takes no step until it is acknowledged.
-     - test=reset_core, test=reset_aon
+     - test=resets
    * - S6
      - The setup false path to the canaries hides each canary's real window.
        A canary whose clock skew eats its delay line never predicts, and one
@@ -260,7 +261,7 @@ Found while writing the specification
        acknowledged.
      - major
      - The port raises ``vreg_req`` only while ``vreg_ack`` is low.
-     - test=reset_aon
+     - test=resets
    * - S11
      - The policy widens the window on a high prediction rate, which flags
        more paths and raises the rate further, so the window tends to sit at
@@ -270,7 +271,7 @@ Found while writing the specification
      - The controller moves the code first and the window only at the ends
        of the code range: a high event at the highest code narrows the
        window, and a low frame at the lowest code widens it.
-     - test=regs (controller stepping at the limits)
+     - test=loop (controller stepping at the limits)
    * - S12
      - Clearing a run bit while its core runs resets the core at once, and a
        committed store still in the store buffer is lost although
@@ -279,3 +280,69 @@ Found while writing the specification
      - None in the hardware. The outcome is specified, and software stops a
        core through memory before clearing its run bit.
      - test=regs
+
+Found by the protocol models
+----------------------------
+
+The two Murphi models in "Protocol models" found four rules of the plan that
+did not hold. Each model case named below is a broken copy that the models'
+make target reruns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A store to another row than the buffered one has lost four cycles,
+       and the single withheld cycle is the repeat cycle of a replayed read
+       or the cycle in which the buffer still fills. The buffer cannot write
+       back in either, the store stays blocked, and a fabric or fetch port
+       that requests every cycle holds it off for ever
+       (``one_cycle_drain``).
+     - serious
+     - From the fifth cycle in a row with a store blocked, the bank grants
+       nothing until the buffer has written back, which takes two cycles
+       when the first is a repeat cycle. In the RTL the filling cycle is
+       never withheld.
+     - test=ordering (stores to three rows of one bank while the fabric
+       polls the flag every cycle). No run puts a repeat cycle on the drain.
+   * - M2
+     - "A request that has lost four cycles wins the next" fails when two
+       core requests are guarded at once, or when the next cycle is withheld
+       or a repeat cycle. With both instruction ports and repeated fetches
+       the instruction port of core 1 lost 13 cycles in a row.
+     - major
+     - The interface gives the guard order and no next-cycle promise. The
+       memory model proves 8 lost cycles for its configuration, and no
+       bound is proved for five masters. The RTL starts its drain from the
+       bank's count of blocked cycles, and a store then loses 10 cycles in
+       the specification's example.
+     - memory model only. No bench run measures lost cycles.
+   * - M3
+     - ``sw A; sw B; lw C`` with the fabric holding the bank of A. The first
+       store waits in the store buffer and the second in the write-back
+       register when the load is granted. The second store cannot commit, so
+       WB holds and the word returned by the bank is gone before the
+       write-back register takes it (``two_older_stores``).
+     - serious
+     - A load in MEM requests only with no older store in the write-back
+       register, not both WB and the store buffer holding one, and none of
+       them to its word.
+     - test=program, case=random_a and case=random_b (random loads and
+       stores with the fabric streaming), test=replay. The model's sequence
+       is not a directed test.
+   * - M4
+     - While an instruction runs alone, its capture edges are counted from
+       the start of the replay. A load granted at an odd edge then has its
+       read data at the wrong edge even as a repeated read, and the
+       write-back register takes a word that is not valid.
+     - serious
+     - A stage that waits for a grant moves at its grant edge, and the next
+       stage counts its two cycles from there.
+     - test=replay (injection on every group of each core, the load return
+       included, while the fabric streams)

@@ -236,6 +236,9 @@ answer in a few clk_aon cycles. All others cross into clk_core through a
 four-phase level handshake and answer in at most 8 clk_aon cycles while
 clk_core runs. While the clk_core domain is in reset, ``reg_ack`` stays low for
 a clk_core register, and the transfer completes once the domain leaves reset.
+Each half of the crossing waits for its synchronizers to settle after either
+reset ends, so a clk_core register access that starts within 16 clk_aon cycles
+of the end of a reset can take up to 16 clk_aon cycles.
 An address that holds no register reads 0 and ignores writes.
 
 Regulator port
@@ -455,22 +458,23 @@ Requests that meet
      - outcome
    * - two masters on one bank in one cycle
      - the arbiter grants one: fabric, then data ports by core index, then
-       instruction ports by core index; a core request that has lost four
-       cycles in a row wins the next cycle, and among several such requests
-       the same order decides. Accesses to one address complete in grant
-       order.
+       instruction ports by core index. A core request that has lost four
+       cycles in a row goes ahead of every request that has not, and among
+       several such requests the same order decides, so a core request can
+       lose more than four cycles in a row. Accesses to one address complete
+       in grant order.
    * - a read with repeat, then any request on the same port
      - the port makes no new request in the second cycle of a repeat read,
        because a grant at another bank would move its return select
-   * - a drain cycle that meets a repeat cycle
-     - the bank grants nothing in either, so two cycles pass without a grant
    * - a core store, then a load of that core to the same 64-bit word
      - the load waits until the store is granted and returns the stored data
    * - a fabric write against a merged word that waits in the bank's buffer
      - the fabric word replaces the buffered word
-   * - a store blocked by a full merge buffer for four cycles
-     - the bank grants nothing for one cycle, so the buffer drains, and then
-       grants the store
+   * - a store blocked by a full merge buffer, after four cycles in a row in
+       which a store of that bank was blocked
+     - the bank grants nothing until the buffer has written back, one cycle,
+       or two when the first is a repeat cycle, and the store then goes ahead
+       by the guard
    * - a BIST start while any run bit is set, or while the BIST runs
      - refused; ``STATUS`` refused is set and nothing else changes
    * - a register access while clk_core is in reset

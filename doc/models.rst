@@ -170,51 +170,8 @@ Four rules of the plan did not hold as written.
    wrong edge even with the repeated read. The model moves a waiting stage at
    its grant edge and counts the two cycles of the next stage from there.
 
-Decisions for the specification
--------------------------------
-
-The models had to fix the following. Each is a rule that the RTL and the
-testbench need.
-
-1. The merge buffer takes the store's lanes at the grant edge, and the SRAM
-   word for the other lanes at the end of the next cycle. It can drain at the
-   earliest in the second cycle after the grant.
-2. The merge buffer drains in a cycle with no grant and no repeated read,
-   because the repeated read uses the SRAM.
-3. A fabric write to the buffered row writes the SRAM and empties the buffer.
-   A read of the buffered row, also while the buffer fills, returns the
-   buffer's lanes merged with the SRAM word.
-4. A store that waits for the merge buffer counts its cycles like any lost
-   request, with one counter per port cleared at the grant.
-5. From the cycle in which such a store has lost four cycles in a row, the
-   bank grants nothing until the merge buffer has drained, and the store then
-   wins by the guard (finding 1).
-6. When several core requests have lost four or more cycles, the fixed order
-   (data ports by core index, then instruction ports by core index) decides.
-   The interface must state the bound on lost cycles instead of "wins the next
-   cycle": 8 for the modelled ports (finding 2). The bound for five masters
-   with repeated fetches is still open.
-7. When a core's data port is free, the store buffer goes before a load in
-   MEM. A raised request is held until it is granted, also across a flush, and
-   the data of a flushed request is dropped.
-8. A store in the write-back register commits when the store buffer is empty
-   or its store is granted in that cycle. Otherwise the commit waits and WB
-   holds.
-9. A load in MEM raises its request only when no older store of its core to
-   the same 64-bit word and at most one older store to any word is still
-   waiting (finding 3).
-10. FENCE leaves ID in the cycle in which the last older store of its core is
-    granted.
-11. After a flush, fetch restarts at the write-back register's instruction,
-    else at the oldest younger instruction in the pipeline, else at the
-    instruction of a fetch still in flight, else at the fetch PC.
-12. While an instruction runs alone, each stage register captures at the
-    second edge after it was loaded. A stage that waits for a grant moves at
-    the grant edge, and the next stage counts from there (finding 4). Both
-    its fetch and its load are repeated reads. Running alone ends when that
-    instruction commits.
-13. A canary can only mismatch in the cycle after its group captured a valid
-    result. A mismatch while an instruction runs alone is ignored.
+The rules that the models had to settle, the fixes for these four among
+them, are stated in "Gable-MCU specification".
 
 Left out
 --------

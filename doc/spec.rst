@@ -111,8 +111,10 @@ the core needs no third register-file read port for a backup of the old
 destination value. CSR instructions and traps wait in ID until every older
 instruction has committed.
 
-A store can commit only while the store buffer is empty or leaving in that
-cycle. Otherwise the write-back register and every stage behind it hold.
+A store can commit only while the store buffer is empty. The buffer empties
+at the edge at which its own store is granted, so a store waiting in the
+write-back register commits at the earliest in the cycle after that grant.
+Until then the write-back register and every stage behind it hold.
 
 Bypasses
 ~~~~~~~~
@@ -217,54 +219,142 @@ request per cycle in this order:
 3. data ports by core index,
 4. instruction ports by core index.
 
-A request that is not granted is held unchanged. Requests to one bank are
-served in grant order, so two accesses to one address complete in grant
-order. The grant is combinational in the request's cycle and the bank
-captures the request at the end of it.
+A request that is not granted is held unchanged, also when its core flushes
+its pipeline. Requests to one bank are served in grant order, so two accesses
+to one address complete in grant order. The grant is combinational in the
+request's cycle and the bank captures the request at the end of it.
 
-Note that when several core requests have all lost four cycles, only the
-first of them wins the next cycle. A core request can therefore wait longer
-than four cycles, by one cycle for each other guarded request ahead of it.
+Each core port counts the cycles in a row in which its request is raised and
+not granted, whatever the reason: another master, a blocked store, a withheld
+cycle or a repeat cycle. The count is cleared at the grant, and at four the
+request is guarded. Guarded requests take the fixed order among themselves,
+so a guarded request can still lose cycles to the guarded requests ahead of
+it, and to the cycles in which its bank grants nothing.
 
 Read-modify-write and the merge buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fabric port writes whole words. A core store of 8, 16 or 32 bits is a
-read-modify-write in the bank controller. The row is read in the granted
-cycle, the store's bytes are merged in the next cycle, and the merged word
-waits in the bank's one-entry merge buffer. The buffer writes the word back
-in the bank's next cycle with no granted request. Until then:
+read-modify-write in the bank controller, through the bank's one-entry merge
+buffer. The row is read in the granted cycle, and at the end of that cycle
+the buffer is marked full with the store's row while the store's lanes wait
+in the request register. In the next cycle the SRAM returns the old word, and
+at its end the buffer captures the merged word. The buffer writes the word
+back in a later cycle in which the bank grants nothing and repeats no read,
+because the write-back uses the SRAM's only port. The earliest such cycle is
+the second after the store's grant. Until then:
 
-- a read of the buffered row takes its data from the buffer,
+- a read of the buffered row takes its data from the buffer, also when it is
+  granted in the cycle in which the buffer is still filling,
 - a store to the buffered row merges into the buffer,
-- a fabric write to the buffered row replaces the buffered word and empties
-  the buffer, and
-- a store to another row of the bank is not granted.
+- a fabric write to the buffered row writes the SRAM and empties the buffer,
+  which gives the same result as replacing the buffered word, and
+- a store to another row of the bank is blocked and not granted.
 
-A store blocked in that way counts as losing. When it has waited four cycles,
-the bank grants nothing in the next cycle, the buffer drains in that cycle,
-and the store is granted in the cycle after. Without this rule a fabric
-master that reads one bank every cycle would keep the buffer full, and the
-store would wait for ever.
+A blocked store loses like any other request. Without a further rule a
+fabric master that reads one bank every cycle would keep the buffer full, and
+the store would wait for ever. The bank therefore counts the cycles in a row
+in which any core store is blocked by its buffer. From the fifth such cycle
+it grants nothing until the buffer has written back, and the store can then
+be granted by the guard. The write-back normally takes that one cycle. When
+the first withheld cycle is the repeat cycle of a repeated read, the
+write-back waits for the next cycle, so the bank grants nothing for two
+cycles. The filling cycle is never among them, because a store can only fill
+an empty buffer, and the count starts again after every cycle with no store
+blocked.
+
+Longest wait of a core request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory model (see "Protocol models") proves that no core request loses
+more than 8 cycles in a row. That bound holds for the model's configuration:
+one bank with the fabric, both data ports and the instruction port of core 1,
+no repeated fetches, and a drain that starts when the blocked store itself
+has lost four cycles. No bound is proved for all five masters. With both
+instruction ports and repeated fetches the model showed the instruction port
+of core 1 losing 13 cycles in a row.
+
+Note that the bank starts its drain from the count of blocked cycles, which
+leaves out the cycles that a store lost before the buffer blocked it. The
+model's bound therefore does not hold for the RTL. In the following sequence
+on one bank the fabric requests every cycle, and the stores of both cores (to
+two different rows) and the fetch of core 1 are raised in cycle 1. The store
+of core 1 loses 10 cycles in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - granted
+     - store of core 1
+   * - 1 to 4
+     - fabric
+     - loses, guarded from cycle 5
+   * - 5
+     - store of core 0 (guard), fills the buffer
+     - loses
+   * - 6
+     - fetch of core 1 (guard)
+     - blocked, first counted cycle
+   * - 7 to 9
+     - fabric
+     - blocked, second to fourth counted cycle
+   * - 10
+     - nothing, the buffer writes back
+     - loses
+   * - 11
+     - store of core 1 (guard)
+     - granted
+
+If the fabric pauses in cycle 9 and a repeated read of core 0 takes that
+cycle, the write-back moves to cycle 11 and the store loses 11 cycles.
 
 Store buffer, load check and FENCE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A store commits into the core's one-entry store buffer and requests its bank
-from the next cycle on. The store buffer has the data port ahead of a load in
-MEM. A load in MEM compares its 64-bit word address with every older store of
-its own core that has not been granted (in WB, in the write-back register and
-in the store buffer) and waits while any of them matches. Once that store is
-granted the bank's merge buffer supplies the new data. For example, with
-``sw x2, 0(x1)`` in the write-back register and ``lw x3, 4(x1)`` in MEM (x1 a multiple of 8), the
-load waits for the store's commit and grant, at least two cycles, and then
-reads the merged word from the buffer.
+A store commits into the core's one-entry store buffer. The data port takes a
+new request in this order:
 
-A ``fence`` waits in ID until every older store of its core has been granted
-by its bank. Waiting for commit would not be enough, because a committed store
-can sit in the store buffer while a later load to another bank is granted
-first. A granted store is visible to every master, since a read of its row
-takes the merge buffer's word.
+1. the store in the store buffer,
+2. a store that commits in this cycle, which goes onto the port at its
+   commit edge and requests its bank from the next cycle on,
+3. a load waiting in MEM,
+4. a load entering MEM.
+
+The buffer goes first because it waits for nothing but its bank, while the
+load in MEM may be waiting for that very store. The read data of a load
+flushed while its request waits is dropped. No new request is raised at the
+grant edge of a repeated read, because the bank keeps the next cycle for the
+repeat.
+
+A load with no older store of its core in MEM, WB, the write-back register or
+the store buffer requests as it enters MEM, so the bank can grant it in its
+first cycle there. Any other load waits in MEM and requests from the cycle
+after the one in which all of the following hold:
+
+- no older store of its core is in the write-back register,
+- WB and the store buffer do not both hold a store, and
+- a store in WB or in the store buffer is to another 64-bit word.
+
+The first two conditions make sure that the instruction ahead of a granted
+load can commit in the next cycle, so the load moves on from WB while its
+read data is valid. With one store in the store buffer and another behind it
+in the write-back register, that store could not commit, WB would hold, and
+the returned word would be gone. The last condition orders the load after an
+older store to its word, whose new data the merge buffer supplies once the
+store is granted. For example, with ``sw x2, 0(x1)`` in the write-back
+register and ``lw x3, 4(x1)`` in MEM (x1 a multiple of 8), the store commits
+and can be granted in the next cycle. The load requests in the cycle after
+that grant and reads the merged word from the buffer, three cycles later than
+it would without the store.
+
+A ``fence`` waits in ID until no older store of its core is left in EX, MEM,
+WB, the write-back register or the store buffer. The store buffer empties at
+the grant edge of its store, so the fence leaves ID at the earliest in the
+cycle after the last older store is granted. Waiting for commit would not be
+enough, because a committed store can sit in the store buffer while a later
+load to another bank is granted first. A granted store is visible to every
+master, since a read of its row takes the merge buffer's word.
 
 The fetch buffer does not see fabric writes or stores. Code is loaded through
 the fabric port while the cores are held, and a core starts at 0x0000 when
@@ -282,8 +372,9 @@ section "Fabric port", states.
 
 A sequential stream meets each bank once in eight cycles and is rarely
 delayed. A stream whose every beat hits one bank competes with the cores
-there. The fabric loses a cycle only to a guarded core request or to the idle
-cycle that drains a merge buffer, which bounds its loss on such a stream:
+there. The fabric loses a cycle only to a guarded core request, to a cycle
+withheld to drain a merge buffer and to the repeat cycle of a replayed read,
+which bounds its loss on such a stream outside replays:
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +454,16 @@ instruction, so a mismatch always concerns an instruction that has not
 committed, and the instruction in the write-back register does not commit
 either.
 
+A canary can only differ from its main flop in the cycle after an edge at
+which the end register took a new value. For the multiplier and load-return
+groups that edge is a valid capture (``capture`` high). The EX/MEM register
+also loads in cycles without a valid ALU result (a bubble, or while a load
+waits in MEM), and the redirect PC register is also the fetch PC register,
+which moves with every sequential fetch request. These two groups can
+therefore predict after such edges too, and the flush then only costs a
+replay. An injected mismatch comes only at a valid capture. Compares are off
+in the flush cycle.
+
 The compare paths are timed normally. Their slack at SS is the time a canary
 that samples moving data has to resolve before the commit enables take its
 value, so it has a floor. With late resolutions at a rate N over all
@@ -406,19 +507,32 @@ The script reports every canary's window at every setting.
 Flush and restart
 ~~~~~~~~~~~~~~~~~
 
-A mismatch pulses the core's ``predict`` output, flushes the whole pipeline,
-the write-back register included, and restarts fetch at the PC of the
-instruction in the write-back register, or at the oldest younger instruction
-if the write-back register was empty.
+A mismatch flushes the pipeline in the next cycle, the flush cycle, in which
+the core's ``predict`` output pulses and every stage, the write-back register
+included, is emptied. Fetch restarts at the oldest instruction that has not
+committed, taken from the mismatch cycle: the instruction in the write-back
+register, else the oldest in WB, MEM or EX, else the instruction at the
+decode PC. The decode PC is the next instruction for ID, whether it is in the
+fetch buffer, still being fetched or not yet requested.
 
-The first instruction of a replay runs alone. Its stage registers capture
-only every second edge, so its paths have two periods, and its compares are
-ignored, so every replay commits at least one instruction even with the
-window at its widest and the code at its highest. Each SRAM read that it makes
-(its fetch and its load) carries ``repeat``. The bank repeats the read in the
-next cycle and grants nothing else in it, so the read data is steady for two
-cycles. A replay costs roughly 20 cycles (estimate), so 200 predictions in a
-frame of 20,000 cycles take about a fifth of the core's time.
+The first instruction of a replay runs alone until it commits. Its compares
+are ignored, so every replay commits at least one instruction even with the
+window at its widest and the code at its highest, and no interrupt is taken
+in the meantime. Each stage register captures it at the second edge after
+the edge at which it last moved, so its paths have two periods (the divider
+steps every second cycle). A load that waits in MEM for its grant is the
+exception. It moves to WB at its grant edge, which can be the first edge
+after it entered MEM, and WB counts its two cycles from there. Counting from the start of the replay instead would put
+the read data at the wrong edge for a load granted at an odd edge.
+
+Every fetch request from the flush until the instruction leaves ID carries
+``repeat``, with one fetch in flight at a time, and so does its load. The
+bank repeats the read in the next cycle and grants nothing else in it, so the
+read data is steady for two cycles, and the fetch buffer takes the word at
+the second edge after the grant.
+
+A replay costs roughly 20 cycles (estimate), so 200 predictions in a frame of
+20,000 cycles take about a fifth of the core's time.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -948,7 +1062,7 @@ The reference model follows them exactly.
 - A 32-bit instruction that starts at 0x3FFE raises an instruction access
   fault with ``mepc`` = 0x3FFE.
 - Traps set ``mepc``, ``mcause``, MPIE from MIE, clear MIE and jump to
-  ``mtvec``. ``mret`` restores MIE from MPIE and jumps to ``mepc``. Causes: 1
+  ``mtvec``. ``mret`` restores MIE from MPIE, sets MPIE and jumps to ``mepc``. Causes: 1
   instruction access fault, 2 illegal instruction, 3 breakpoint, 4 load address
   misaligned, 5 load access fault, 6 store address misaligned, 7 store access
   fault, 11 environment call, and 0x8000000B machine external interrupt.
