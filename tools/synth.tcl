@@ -1,0 +1,74 @@
+# Synthesis of gable_mcu at the SS corner
+# Words: output folder, thread count, top module, SDC file, then the RTL sources.
+
+lassign $argv out threads top sdc
+set sources [lrange $argv 4 end]
+set_thread_count $threads
+
+# Libraries
+# The first library sets the units and the flops come from LVT alone, so LVT's sequential cells
+# lead. The macro's view, in ns and pF, comes last.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [glob $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend libraries {*}[glob $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+lappend libraries $kit/fakeram_256x64.lib
+read_liberty $libraries
+
+# Cells left out
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN for the scan swap after the floorplan.
+# Scan flops, latches and clock gates come only from that swap and from the RTL's wrappers.
+set_dont_use [get_lib_cells {*/DFFHQx4_* */SDF* */ICG* */DLL* */DHL* */*x1p*_ASAP7_*}]
+
+read_rtl -top $top {*}$sources
+
+# Registers keep their names and values
+# Canary flops load the same data as their main flops and must never be joined with them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -no_loops
+
+link_design
+
+# Delay lines and clock gates
+foreach delay [get_cells -hierarchical *.u_delay1] {
+    set_dont_touch [get_cells [string range [get_full_name $delay] 0 end-9]]
+}
+set_dont_touch [get_cells -hierarchical *.u_cell]
+
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+
+# Reports
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_design_area > $out/area.txt
+report_checks -path_delay max -group_path_count 20 > $out/setup.txt
+report_estimate -path_count 20 > $out/estimate.txt
+report_wns > $out/wns.txt
+report_tns > $out/tns.txt
+
+# Threshold voltage shares, which the SLVT limit counts by instances
+set count [dict create LVT 0 RVT 0 SLVT 0 other 0]
+foreach cell [get_cells *] {
+    switch -regexp -- [get_property $cell ref_name] {
+        {_ASAP7_75t_L$} { dict incr count LVT }
+        {_ASAP7_75t_R$} { dict incr count RVT }
+        {_ASAP7_75t_SL$} { dict incr count SLVT }
+        default { dict incr count other }
+    }
+}
+set total 0
+dict for {flavour number} $count { incr total $number }
+set report [open $out/vt.txt w]
+dict for {flavour number} $count {
+    puts $report [format "%-6s %7d %6.2f%%" $flavour $number [expr {100.0 * $number / $total}]]
+}
+puts $report [format "%-6s %7d" total $total]
+close $report
+
+write_netlist $out/$top.v

@@ -1,0 +1,38 @@
+# Team tools and their common options
+
+# Synthesis
+SYNTH         := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Warnings that stop the synthesis step: an SDC line that failed or matched nothing,
+# flops that no clock reaches, and ports without a delay
+SYNTH_LOG_STOP := \[SDC-002\]|\[SDC-003\]|\[SDC-006\]
+
+# Equivalence
+EQUIV         := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL_S  := 3600
+EQUIV_REF      = $(SYNTH) ref --threads $(EQUIV_THREADS)
+EQUIV_RUN      = $(EQUIV) --config
+
+# Layout
+LAYOUT         := laypnr
+LAYOUT_THREADS := 4
+LAYOUT_RUN      = $(LAYOUT) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+# Simulation
+SIM       := poppy
+SIM_RUN    = $(SIM) sim
+VERILATOR := verilator
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+
+# Kit views that every tool reads
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Equivalence of a netlist with the RTL: folder, netlist, synthesis stages, scan or no-scan, sources
+EQUIV_CHECK = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
+
+# Static timing for constraint checks
+STA := sta -no_init -no_splash -exit
