@@ -1,0 +1,158 @@
+# Gable-MCU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP    := gable_mcu
+BUILD  := build
+DESIGN := design.json
+CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Placed layout, unless the layout include names it
+PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
+PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
+
+# Sources
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
+
+RTL_FILES := $(call design_field,["files"])
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+endif
+RTL_INCLUDES := $(call design_field,["inc"])
+MODEL_FILES  := $(sort $(wildcard tb/models/*.v))
+BENCH_TOP    := $(call design_field,["bench"]["top"])
+BENCH_FILES  := $(call design_field,["bench"]["files"])
+BENCH_INCS   := $(call design_field,["bench"]["inc"])
+PERIOD_NS    := $(call design_field,["clocks"][0]["period_ns"])
+
+# Content stamps
+# A stamp holds the sums of a stage's inputs and its command line. Its date moves only when they
+# change, so a stage is redone for new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# Simulation
+SIM_DIR   := $(BUILD)/sim
+SIM_BENCH := $(SIM_DIR)/$(BENCH_TOP)
+SIM_BUILD_CMD = $(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) \
+	--Mdir $(SIM_DIR)/obj -o $(abspath $(SIM_BENCH)) \
+	$(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCS)) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+$(SIM_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$(SIM_BUILD_CMD))
+
+$(SIM_BENCH): $(SIM_DIR)/inputs.sha256
+	rm -rf $(SIM_DIR)/obj
+	$(SIM_BUILD_CMD) > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+# Every run of the design file, or RUN=NAME alone (a run is named by its plusargs, as test=stalls,seed=2).
+# The simulator's own closing lines begin with "- " and are passed over.
+.PHONY: sim
+sim: $(SIM_BENCH)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
+	failed=0; ran=0; \
+	while IFS= read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  if [ -n "$(RUN)" ] && [ "$$name" != "$(RUN)" ]; then continue; fi; \
+	  ran=$$((ran + 1)); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  $(SIM_BENCH) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "pass $$name"; \
+	  else \
+	    echo "FAIL $$name (see $$log)"; failed=1; \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	if [ $$ran -eq 0 ]; then echo "no run named '$(RUN)'"; exit 1; fi; \
+	exit $$failed
+
+# Synthesis
+# The sources are copied first, and the equivalence check reads the same copy, so that an edit
+# during a run cannot part the netlist from its reference.
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := constraints/func.sdc
+SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/source/,$(RTL_FILES))
+SYNTH_CMD      = $(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_THREADS) $(TOP) $(SYNTH_SDC) $(SYNTH_SOURCES)
+MODES         := func shift mbist
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_CMD))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/source
+	mkdir -p $(SYNTH_DIR)/source
+	cp --parents $(RTL_FILES) $(SYNTH_DIR)/source/
+	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	! grep -E '$(SYNTH_LOG_STOP)' $(SYNTH_DIR)/synth.log
+
+# Constraints of every mode against a netlist: no name that matches nothing, no untimed endpoint
+define check_constraints
+	for mode in $(MODES); do \
+	  NETLIST=$(1) SDC=constraints/$$mode.sdc $(STA) constraints/check.tcl > $(2).$$mode.log 2>&1 || true; \
+	  if ! grep -q '^checked' $(2).$$mode.log || sed -n '/^constraints:/,$$p' $(2).$$mode.log | grep -E 'Warning|Error'; then \
+	    echo "constraints of mode $$mode fail on $(1) (see $(2).$$mode.log)"; exit 1; \
+	  fi; \
+	done
+	touch $(2)
+endef
+
+$(SYNTH_DIR)/constraints.ok: $(SYNTH_NETLIST) constraints/check.tcl $(wildcard constraints/*.sdc)
+	$(call check_constraints,$(SYNTH_NETLIST),$@)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/constraints.ok
+	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/vt.txt
+
+# Equivalence with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
+	$(EQUIV_CHECK) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages no-scan $(SYNTH_SOURCES)
+	touch $@
+
+$(EQUIV_DIR)/placed.pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CHECK) $(EQUIV_DIR)/placed $(PLACED_NETLIST) $(SYNTH_DIR)/stages scan $(SYNTH_SOURCES)
+	touch $@
+
+.PHONY: equiv equiv-placed
+equiv: $(EQUIV_DIR)/synth.pass
+equiv-placed: $(EQUIV_DIR)/placed.pass
+
+# Constraints and taps on the placed layout
+$(BUILD)/place/constraints.ok: $(PLACED_NETLIST) constraints/check.tcl $(wildcard constraints/*.sdc)
+	$(call check_constraints,$(PLACED_NETLIST),$@)
+
+.PHONY: early
+early: $(PLACED_DEF) $(BUILD)/place/constraints.ok
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# Reference models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
+# What CI runs after the bench
+.PHONY: ci
+ci: place equiv-placed early check-floorplan
+
+# Full sign-off from a clean checkout
+.PHONY: signoff
+signoff: synth equiv final
+	signoff run $(CONFIG)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*
