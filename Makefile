@@ -148,6 +148,13 @@ model:
 .PHONY: ci
 ci: place equiv-placed early check-floorplan
 
+# The test command: function checks of the RTL and bench, then the flow through placement
+SIGNOFF_JOBS ?= 8
+.PHONY: test
+test:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(MAKE) ci
+
 # Full sign-off from a clean checkout
 .PHONY: signoff
 signoff: synth equiv final

@@ -215,7 +215,7 @@ proc scan_stitch_chains {} {
         scan_connect $flop SI [scan_port_net $block "scan_in\[$chain\]"]
       } elseif {[scan_clock_root $previous] ne [scan_clock_root $flop]} {
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
-        set latch_output [odb::dbNet_create $block "scan_lockup_${chain}_$latches"]
+        set latch_output [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
         scan_connect $latch D [scan_pin_net $previous QN]
         scan_connect $latch CLK [scan_pin_net $previous CLK]
         scan_connect $latch Q $latch_output
@@ -290,7 +290,7 @@ proc scan_build_enable_tree {} {
     set group_index 0
     foreach group [scan_split_groups $points $scan_enable_fanout] {
       set name "scan_en_l${level}_$group_index"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       set x [expr {round([::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
       set y [expr {round([::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
