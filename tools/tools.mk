@@ -36,3 +36,6 @@ EQUIV_CHECK = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/
 
 # Static timing for constraint checks
 STA := sta -no_init -no_splash -exit
+
+# Netlist simulation in four states from a file list: $(call SIM_NETLIST,FILES.f,TOP)
+SIM_NETLIST = $(SIM_RUN) --threads 4 -f $(1) --top $(2)
