@@ -19,9 +19,14 @@ set sdc_file [env_or SDC $repo_dir/constraints/func.sdc]
 set_thread_count [env_or LAYOUT_THREADS 4]
 
 # Timing libraries
-define_corners ss ff
+# A script may name its own corners before it sources this file.
+if {![info exists layout_corners]} {
+  set layout_corners {ss ff}
+}
+define_corners {*}$layout_corners
 set lib_dir $platform_dir/lib/NLDM
-foreach {corner tag} {ss SS ff FF} {
+foreach corner $layout_corners {
+  set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -29,7 +34,7 @@ foreach {corner tag} {ss SS ff FF} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  # The macro has a typical view only, used at both corners
+  # The macro has a typical view only, used at every corner
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
 }
 
@@ -68,3 +73,12 @@ set_wire_rc -clock -layer M5
 
 # Cells kept out of repair
 set_dont_use {*x1p*_ASAP7* DFFHQx4_* SDF* ICG* DLL* DHL*}
+
+# Delay lines
+# Their delay cells and tap muxes are the canary window, so neither repair nor
+# buffer removal may touch them.
+set delay_line_cells [get_cells -quiet *u_delay_line.u_*]
+if {[llength $delay_line_cells] == 0} {
+  error "no delay-line cells found"
+}
+set_dont_touch $delay_line_cells

@@ -1,11 +1,14 @@
-// Canary delay line: seven kit delay cells and an 8:1 tap mux
+// Canary delay line: seven kit delay cells and an 8:1 tap mux of kit cells
 module gable_delay_line (
   input  wire       d,
   input  wire [2:0] setting,
-  output reg        q
+  output wire       q
 );
 
   wire [7:0] tap;
+  wire [2:0] setting_n;
+  wire [3:0] level1;
+  wire [1:0] level2;
 
   assign tap[0] = d;
 
@@ -17,18 +20,22 @@ module gable_delay_line (
   HB1xp67_ASAP7_75t_L u_delay6 (.A(tap[5]), .Y(tap[6]));
   HB1xp67_ASAP7_75t_L u_delay7 (.A(tap[6]), .Y(tap[7]));
 
-  // Setting 0 is the mux alone, the shortest path and the one timed for hold
-  always @(*) begin
-    case (setting)
-      3'd0:    q = tap[0];
-      3'd1:    q = tap[1];
-      3'd2:    q = tap[2];
-      3'd3:    q = tap[3];
-      3'd4:    q = tap[4];
-      3'd5:    q = tap[5];
-      3'd6:    q = tap[6];
-      default: q = tap[7];
-    endcase
-  end
+  // Tap mux
+  // Kit cells, so that neither synthesis nor repair can fold the taps into
+  // other logic. Setting 0 passes the mux alone, the shortest path and the one
+  // timed for hold.
+  INVx1_ASAP7_75t_L u_select0_n (.A(setting[0]), .Y(setting_n[0]));
+  INVx1_ASAP7_75t_L u_select1_n (.A(setting[1]), .Y(setting_n[1]));
+  INVx1_ASAP7_75t_L u_select2_n (.A(setting[2]), .Y(setting_n[2]));
+
+  AO22x1_ASAP7_75t_L u_mux1_0 (.A1(tap[0]), .A2(setting_n[0]), .B1(tap[1]), .B2(setting[0]), .Y(level1[0]));
+  AO22x1_ASAP7_75t_L u_mux1_1 (.A1(tap[2]), .A2(setting_n[0]), .B1(tap[3]), .B2(setting[0]), .Y(level1[1]));
+  AO22x1_ASAP7_75t_L u_mux1_2 (.A1(tap[4]), .A2(setting_n[0]), .B1(tap[5]), .B2(setting[0]), .Y(level1[2]));
+  AO22x1_ASAP7_75t_L u_mux1_3 (.A1(tap[6]), .A2(setting_n[0]), .B1(tap[7]), .B2(setting[0]), .Y(level1[3]));
+
+  AO22x1_ASAP7_75t_L u_mux2_0 (.A1(level1[0]), .A2(setting_n[1]), .B1(level1[1]), .B2(setting[1]), .Y(level2[0]));
+  AO22x1_ASAP7_75t_L u_mux2_1 (.A1(level1[2]), .A2(setting_n[1]), .B1(level1[3]), .B2(setting[1]), .Y(level2[1]));
+
+  AO22x1_ASAP7_75t_L u_mux3 (.A1(level2[0]), .A2(setting_n[2]), .B1(level2[1]), .B2(setting[2]), .Y(q));
 
 endmodule

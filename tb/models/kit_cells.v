@@ -9,6 +9,27 @@ module HB1xp67_ASAP7_75t_L (
 
 endmodule
 
+module INVx1_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_L (
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2,
+  output wire Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
 module ICGx1_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
