@@ -172,6 +172,7 @@ tapcell -distance 25 \
 
 # Power grid
 source $flow_dir/pdn.tcl
+source $flow_dir/check_supply.tcl
 
 write_db $floorplan_dir/floorplan.odb
 write_def $floorplan_dir/floorplan.def

@@ -9,8 +9,8 @@ FLOORPLAN_DB   := $(BUILD)/floorplan/floorplan.odb
 PLACED_DEF     := $(BUILD)/place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
-FLOORPLAN_SOURCES = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/bumps.csv
-PLACE_SOURCES = flow/setup.tcl flow/place.tcl flow/scan.tcl
+FLOORPLAN_SOURCES = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/bumps.csv flow/check_supply.tcl
+PLACE_SOURCES = flow/setup.tcl flow/place.tcl flow/scan.tcl flow/check_supply.tcl
 
 .PHONY: floorplan place check-floorplan layout-picture
 
@@ -37,3 +37,102 @@ check-floorplan: $(PLACED_DEF)
 layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=$(BUILD)/place/layout.png WIDTH=700 \
 	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# Clock tree, routing, ECO and the final views
+CTS_DB   := $(BUILD)/cts/cts.odb
+ROUTE_DB := $(BUILD)/route/route.odb
+
+LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
+
+# Each stage below keeps a stamp of its scripts' content, so that a file
+# that is only touched redoes nothing.
+$(BUILD)/%/scripts.sha256: FORCE
+	$(call stamp,$(LAYOUT_COMMON) $(STAGE_SCRIPTS_$*),$(LAYOUT_RUN) $(DETAIL_ROUTE_THREADS))
+
+STAGE_SCRIPTS_cts   = flow/cts.tcl flow/clock_report.tcl
+STAGE_SCRIPTS_route = flow/route.tcl flow/clock_report.tcl
+STAGE_SCRIPTS_eco   = flow/eco.tcl
+STAGE_SCRIPTS_final = flow/finish.tcl
+
+.PHONY: cts route eco final
+
+cts: $(CTS_DB)
+
+# Clock latency and slew by sink group, one corner a session
+define clock_report
+	for corner in $(3); do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $(1)) CLOCK_SPEF=$(4) $(LAYOUT_ENV) $(LAYOUT_RUN) \
+	    flow/clock_report.tcl > $(2)/clock_$$corner.log 2>&1 || { tail -20 $(2)/clock_$$corner.log; exit 1; }; \
+	  grep '^clock ' $(2)/clock_$$corner.log; \
+	done
+endef
+
+$(CTS_DB): $(PLACED_DEF) $(BUILD)/cts/scripts.sha256
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -40 $(@D)/cts.log; exit 1; }
+	grep -E '^worst slack|^tns|^Design area' $(@D)/cts.log
+	$(call clock_report,$@,$(@D),ss tt,)
+
+# Detailed routing may take more threads than the other steps.
+DETAIL_ROUTE_THREADS ?= 8
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB) $(BUILD)/route/scripts.sha256
+	mkdir -p $(@D)
+	DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 \
+	  || { grep -E '^route:' $(@D)/route.log; tail -40 $(@D)/route.log; exit 1; }
+	grep -E '^route:|^Design area' $(@D)/route.log
+	$(call clock_report,$@,$(@D),ss tt,$(abspath $(@D)/gable_mcu.spef))
+
+# Setup and hold of the placed design in every mode
+.PHONY: timing-modes
+timing-modes: $(PLACED_DEF)
+	for mode in func mbist shift; do \
+	  $(LAYOUT_ENV) STAGE_DB=$(abspath $(BUILD)/place/detail.odb) SDC=$(abspath constraints/$$mode.sdc) MODE=$$mode \
+	    $(LAYOUT_RUN) flow/timing_modes.tcl > $(BUILD)/place/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/place/timing_$$mode.log; exit 1; }; \
+	  grep '^mode ' $(BUILD)/place/timing_$$mode.log; \
+	done
+
+# Timing ECO on the routed database
+ECO_DB := $(BUILD)/eco/eco.odb
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) $(BUILD)/eco/scripts.sha256
+	mkdir -p $(@D)
+	DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -40 $(@D)/eco.log; exit 1; }
+	grep -E '^eco:' $(@D)/eco.log
+
+# Final views
+# They are made from the ECO's database once an ECO has been run.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FINAL_DIR  := $(BUILD)/final
+FINAL_DEF  := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS  := $(FINAL_DIR)/$(TOP).gds
+FINAL_FROM := $(if $(wildcard $(ECO_DB)),$(ECO_DB),$(ROUTE_DB))
+
+final: $(FINAL_GDS) $(FINAL_DIR)/layout.png
+
+$(FINAL_DEF) $(FINAL_DIR)/$(TOP).v &: $(FINAL_FROM) $(BUILD)/final/scripts.sha256
+	mkdir -p $(@D)
+	FINAL_DB=$(abspath $(FINAL_FROM)) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	  || { tail -40 $(@D)/finish.log; exit 1; }
+	grep -E '^worst slack|^tns|^Design area' $(@D)/finish.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(FINAL_DEF)) -rd gds_file=$(abspath $@) \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP) > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	grep '^gds:' $(@D)/gds.log
+
+$(FINAL_DIR)/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ WIDTH=700 SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# The documents' picture is taken from a final run on request.
+doc/layout.png: $(FINAL_DIR)/layout.png
+	cp $< $@

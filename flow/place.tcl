@@ -65,6 +65,8 @@ if {$first <= 3} {
   save_step detail
 }
 
+source $flow_dir/check_supply.tcl
+
 # Placed views
 write_def $place_dir/gable_mcu.def
 write_verilog -remove_cells [get_lib_cells */TAPCELL*] $place_dir/gable_mcu.v

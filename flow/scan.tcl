@@ -6,7 +6,7 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 
 # Synchronizer first stages must not end a chain.
-set scan_sync_pattern {(^|[./_])stage1([_\[.]|$)}
+set scan_sync_pattern {(^|[./_])stage1([_.$\\\[]|$)}
 
 proc scan_connect {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -158,24 +158,26 @@ proc scan_order_chains {flops chain_count} {
     foreach flop $ordered {
       dict lappend by_domain [scan_clock_root $flop] $flop
     }
+    # The last flop of each domain drives a lock-up latch or the scan output,
+    # and a synchronizer's first stage may feed its second stage alone.
     set chain_flops {}
     foreach domain [lsort [dict keys $by_domain]] {
-      lappend chain_flops {*}[dict get $by_domain $domain]
-    }
-
-    if {[scan_is_sync_first_stage [lindex $chain_flops end]]} {
-      set last [expr {[llength $chain_flops] - 1}]
-      for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-        if {![scan_is_sync_first_stage [lindex $chain_flops $i]]} {
-          break
+      set group [dict get $by_domain $domain]
+      set last [expr {[llength $group] - 1}]
+      if {[scan_is_sync_first_stage [lindex $group $last]]} {
+        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+          if {![scan_is_sync_first_stage [lindex $group $i]]} {
+            break
+          }
         }
+        if {$i < 0} {
+          error "chain $chain: domain $domain holds only synchronizer first stages"
+        }
+        set tail [lindex $group $last]
+        set group [lreplace $group $last $last [lindex $group $i]]
+        set group [lreplace $group $i $i $tail]
       }
-      if {$i < 0} {
-        error "chain $chain holds only synchronizer first stages"
-      }
-      set tail [lindex $chain_flops $last]
-      set chain_flops [lreplace $chain_flops $last $last [lindex $chain_flops $i]]
-      set chain_flops [lreplace $chain_flops $i $i $tail]
+      lappend chain_flops {*}$group
     }
     lappend chains $chain_flops
     set start $end
