@@ -12,6 +12,7 @@ CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 -include flow/layout.mk
+include scripts/checks.mk
 
 # Placed layout, unless the layout include names it
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
@@ -146,7 +147,7 @@ model:
 
 # What CI runs after the bench
 .PHONY: ci
-ci: place equiv-placed early check-floorplan
+ci: place timing-modes equiv-placed early check-floorplan
 
 # The test command: function checks of the RTL and bench, then the flow through placement
 SIGNOFF_JOBS ?= 8

@@ -1,0 +1,169 @@
+Own checks
+==========
+
+Sign-off measures most targets of Gable-MCU itself. Six targets are left to
+short scripts of our own: the SLVT share, the canary compare slack, the canary
+windows, the scan chains, the memory BIST on the netlist and the state of the
+control outputs after reset. Each runs from a make target in
+``scripts/checks.mk``, and ``make checks`` runs all six. They read the routed
+design (``build/final/gable_mcu.def`` and ``.v``) unless told otherwise, and
+``make checks CHECK_STAGE=place`` runs them on the placed design. A missing
+input fails the check, so an older stage is never read in its place. Each check
+copies its input into ``build/checks/STAGE/`` first, because the layout can be
+rebuilt while a check runs, and writes its logs there.
+
+A check passes only when it exits with 0 and prints its ``PASS`` line with no
+``FAIL`` line, so a crash, a time-out (30 minutes) or an unread report fails it.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - input
+     - limit
+     - seen to fail on
+   * - ``check-vt``
+     - ``check_vt_share.py``
+     - DEF
+     - SLVT at most 28% of the standard cells
+     - a DEF copy with every LVT master renamed to SLVT (48.9%)
+   * - ``check-compare``
+     - ``check_canary_compare.tcl``
+     - DEF, SPEF if given
+     - compare slack at SS at least 200 ps on every core
+     - the placed design (193.2 ps on core 0, 198.7 ps on core 1)
+   * - ``check-window``
+     - ``check_canary_window.tcl``
+     - DEF, SPEF if given
+     - every window 0 to 250 ps, and within 40 ps of every other at the same
+       setting, at SS and FF
+     - the placed design (55 to 357 ps at SS)
+   * - ``check-scan``
+     - ``scan_expect.py``, ``tests/scan/gable_scan_tb.v``
+     - netlist
+     - 16 chains of the stitched lengths that shift their pattern unchanged
+     - a netlist copy with ``scan_in[3]`` and ``scan_in[4]`` swapped
+       (chains 3 and 4, 26 bits wrong each)
+   * - ``check-bist``
+     - ``tests/netlist/gable_bist_tb.v``
+     - netlist
+     - ``mbist_done`` within 20,000 cycles, ``mbist_fail`` low, all 2,048
+       words read zero on the fabric port
+     - the kit's SRAM model (``CHECK_SRAM_MODEL``), which ORs a write into
+       the old word (``mbist_fail`` high, every word all ones)
+   * - ``check-reset``
+     - ``tests/netlist/gable_reset_tb.v``
+     - netlist
+     - no control output X or Z in reset or after it
+     - a netlist copy whose ``u_mbist.done`` flop takes its own output as D
+       (``mbist_done`` X in and after reset)
+
+The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
+``CHECK_SPEF`` (empty by default), ``CHECK_SDC`` (``constraints/func.sdc``) and
+``CHECK_SRAM_MODEL`` (``tb/models/fakeram_256x64.v``). The failures above were
+made by pointing these at copies under ``build/checks/``.
+
+Standard cells and timing
+-------------------------
+
+The VT share counts every placed standard cell by the suffix of its master
+(``_SL``, ``_L``, ``_R``). Taps, fill and decap are left out of the count, since
+they are not logic and leaving them out can only raise the SLVT share. The
+macros are left out too.
+
+Both canary checks load the layout with the SS and FF libraries and the
+functional constraints. Without a SPEF they estimate parasitics from the
+placement and keep the clocks ideal. With ``CHECK_SPEF`` they read the
+extracted parasitics and propagate the clocks, as on the routed design.
+
+The compare check takes every canary flop (``*u_canary_*.canary_q*``) and its
+main flop from the group's end register (``mem_result_q``,
+``u_fetch.fetch_pc_q``, ``mul_result_q``, ``wbreg_value_q``). It finds the first
+gate that each canary drives, past buffers and inverters and leaving out the
+scan path, and reports the worst setup path at SS from either flop through
+that gate. That path runs through the OR reduction to a commit enable. The
+worst path of each core is printed in full.
+
+The window check holds the controller's window register at each of the eight
+settings by case analysis and reads the value back on the delay lines' setting
+nets. The constraints false-path setup to the canary D pins, so the check takes
+those exceptions off in its own session. A canary's window is the latest
+arrival at its D pin less its clock arrival, minus the same for its main flop.
+Both D cones share the main flop's input, so the difference is the delay line
+and its mux less the clock skew. Every canary's window at every setting and
+corner goes to ``window/windows.tsv``.
+
+Netlist simulations
+-------------------
+
+The three simulations use cell models that ``cell_models.py`` writes from the
+SS Liberty files for exactly the masters in the netlist. The flop and latch
+models follow the Liberty ``ff`` and ``latch`` groups, the reset synchronizer's
+flop has its asynchronous clear and preset, and the clock gate is a latch open
+while CLK is low with ``GCLK = CLK & latch``. The kit's own Verilog models were
+not used because they exist for RVT only and need their timing checks to drive
+the clock gate's and the lock-up latch's inputs. Taps, fill and decap become
+empty modules. The SRAM is the project's model, in which a write replaces the
+word. The simulator command comes from ``SIM_NETLIST`` in ``tools/tools.mk``.
+
+The scan testbench runs both clocks from one 100 MHz source with
+``test_mode`` and ``scan_en`` high. It first shifts zeros for longer than any
+chain, then a 64-bit pattern that starts with a one and is different on every
+chain. A chain's length is the cycle at which the pattern's first bit appears
+at ``scan_out``, and every later bit must equal the bit sent that many cycles
+before, inverted when the length is odd (each SDFH flop passes QN to the next
+SI). The expected lengths follow the stitching rule in ``flow/scan.tcl``: the
+scan flops are counted in the netlist and dealt out by x in 16 stripes of
+N/16, so the expectation does not depend on the connections under test.
+
+The BIST testbench resets both domains, leaves the run bits clear so the cores
+are held, raises ``mbist_start`` for eight cycles and waits for ``mbist_done``.
+It then streams reads of all 2,048 words on the fabric port and checks every
+response.
+
+The reset testbench starts from an all-X state, holds both resets for four
+clk_aon cycles (about 200 clk_core cycles) with both clocks running, and checks
+``fab_req_ready``, ``fab_rsp_valid``, ``reg_ack``, ``vreg_req``, ``irq_out``,
+``mbist_done``, ``mbist_fail`` and ``scan_out`` at the end of the reset and
+eight clk_aon cycles after its release, in functional mode.
+
+Placed design
+-------------
+
+On the placed design (``CHECK_STAGE=place``, ideal clocks, placement
+parasitics) the checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-vt``
+     - pass: SLVT 11.5%, LVT 37.4%, RVT 51.1% of 47,817 cells (3,595 taps left out)
+   * - ``check-compare``
+     - fail: 193.2 ps on core 0 and 198.7 ps on core 1, both from
+       ``mul_result_q`` to the store buffer's ``dmem_addr`` flops
+   * - ``check-window``
+     - fail: 55 to 357 ps at SS and 25 to 173 ps at FF, spread far over 40 ps
+       at every setting
+   * - ``check-scan``
+     - pass: 7,924 scan flops in chains of 495 and 496
+   * - ``check-bist``
+     - pass: done 2,556 cycles after the start pulse, all words zero
+   * - ``check-reset``
+     - pass
+
+The windows hardly move with the setting because the placed netlist no longer
+contains the delay lines' delay cells. The synthesized netlist and the
+floorplan have all 1,792, and the timing-driven global placement removed them,
+because the layout scripts set no dont_touch on them. The tap mux was also merged into the surrounding logic, so
+every canary gets a different window. The bounds stay as specified until the
+delay lines are kept through layout.
+
+The window of bit 0 of each group includes the injection gate (``capture``
+and ``inject``), which is held by no case analysis, so it reads higher than
+the other bits.
