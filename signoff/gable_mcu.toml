@@ -62,6 +62,47 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_ext", "mbist_start"]
+reason = "outside pins that the chip drives as asynchronous levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge_aon.cross_req", "u_reg_bridge_aon.cross_write", "u_reg_bridge_aon.cross_addr", "u_reg_bridge_aon.cross_wdata", "u_reg_bridge.cross_ack", "u_reg_bridge.cross_rdata", "u_eru.u_controller.code_req", "u_eru.u_controller.code_send", "u_vreg_port.code_ack"]
+reason = "four-phase level handshakes of the register bridge and the code crossing; address, data and code are held from before the request rises until the acknowledge is seen, so each bit is steady when the far side uses it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_core_n", "rst_aon_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reset_sync_aon.stage1", "u_reset_sync_aon.stage2", "u_reg_bridge_aon.u_core_reset_catch.stage1", "u_reg_bridge_aon.u_core_reset_catch.stage2", "u_eru.u_controller.u_aon_reset_catch.stage1", "u_eru.u_controller.u_aon_reset_catch.stage2"]
+reason = "each reset clears its synchronizers at once and leaves them on the second edge of their clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_core_n", "rst_aon_n"]
+reason = "every other flop has a synchronous reset from a synchronizer that asserts asynchronously; assertion lasts at least two edges, so a flop that samples it late is reset on the next edge, and release is synchronous"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_aon_n"]
+reason = "in scan the synchronizers are bypassed and the tester holds both resets static while it shifts"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the two low byte-address bits are ignored"
+
 # Macros
 [[macro]]
 name = "fakeram_256x64"

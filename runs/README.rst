@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each layout run that decided something. Slacks are at SS for
+setup and at FF for hold, in ps, with ideal clocks and placement parasitics
+unless the stage says otherwise. Area is the placed standard-cell area
+without taps and macros. Each record gives the paths and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first placement
+     - detailed placement
+     - -122.0
+     - -26,133
+     - +7.0
+     - 0.099 (placer)
+     - not routed
+     - 5,372 at synthesis
+     - `first placement <2026-12-21-first-placement.rst>`_
+   * - core paths shortened
+     - detailed placement
+     - +44.7
+     - 0
+     - -7.3
+     - 0.099 (placer)
+     - not routed
+     - about 6,340
+     - `delay lines lost <2026-12-21-delay-lines-lost.rst>`_
+   * - delay lines kept
+     - detailed placement
+     - +23.2 (shift +28.2)
+     - 0
+     - -11.9
+     - 0.100 (placer)
+     - not routed
+     - 6,497
+     - `delay lines kept <2026-12-21-delay-lines-kept.rst>`_
