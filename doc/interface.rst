@@ -216,9 +216,10 @@ grant the fabric adds one cycle. ``fab_req_ready`` is a flop of a two-entry skid
 buffer, so one beat per cycle is sustained.
 
 ``fab_req_ready`` and ``fab_rsp_valid`` are low while the clk_core domain is in
-reset, and while the memory BIST runs. Reads outstanding when ``rst_core_n`` is
-asserted are discarded, and the fabric master must be reset with
-``rst_core_n``. A reset keeps the SRAM contents and every write that a bank
+reset, and while the memory BIST runs. After ``rst_core_n`` rises,
+``fab_req_ready`` rises at the second rising edge of ``clk_core``. Reads
+outstanding when ``rst_core_n`` is asserted are discarded, and the fabric
+master must be reset with ``rst_core_n``. A reset keeps the SRAM contents and every write that a bank
 has granted. Beats accepted but not yet granted are dropped, and so is a core
 store whose merged word still waits in a merge buffer. The fabric master must
 be idle before it starts the BIST, because ``fab_req_ready`` is a flop and

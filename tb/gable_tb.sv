@@ -329,6 +329,31 @@ module gable_tb;
     end
   end
 
+  // fab_req_ready rises at a fixed edge after the clk_core reset ends
+  localparam int READY_EDGE = 2;
+  int release_edges = 0;
+  bit ready_seen = 1'b1;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (rst_core_n !== 1'b1) release_edges <= 0;
+    else if (release_edges < 1000) release_edges <= release_edges + 1;
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      ready_seen <= 1'b0;
+    end else if (!ready_seen && release_edges > 0) begin
+      if (fab_req_ready === 1'b1) begin
+        if (release_edges != READY_EDGE)
+          fail($sformatf("fab_req_ready rose at edge %0d after the clk_core reset", release_edges));
+        ready_seen <= 1'b1;
+      end else if (release_edges >= READY_EDGE) begin
+        fail($sformatf("fab_req_ready still low %0d edges after the clk_core reset", release_edges));
+        ready_seen <= 1'b1;
+      end
+    end
+  end
+
   // No beat may be accepted in the cycle a reset arrives.
   always @(negedge rst_core_n) begin
     #0.01;
@@ -418,6 +443,7 @@ module gable_tb;
   // regulator: acknowledges each code after a random delay
   logic [7:0] vreg_log [$];
   int vreg_delay_limit = 4;
+  int vreg_release_hold = 0;
 
   initial begin
     forever begin
@@ -440,7 +466,9 @@ module gable_tb;
             @(posedge clk_aon);
             if (vreg_req === 1'b1 && vreg_code !== code) fail("vreg_code changed while vreg_req was high");
           end
-          repeat (random_below(3)) @(posedge clk_aon);
+          delay = random_below(3);
+          if (vreg_release_hold > 0) delay = vreg_release_hold;
+          repeat (delay) @(posedge clk_aon);
           @(negedge clk_aon);
           vreg_ack <= 1'b0;
         end
@@ -732,6 +760,11 @@ module gable_tb;
   endtask
 
   // Error injection on every group of each core while the fabric streams.
+  // The 172nd ALU capture after a start falls in the middle of the second
+  // block of tests/cases/replay_cost.py.
+  localparam int INJECT_CAPTURE = 172;
+  localparam int REPLAY_COST = 17;
+
   task automatic test_replay();
     logic [31:0] previous [2];
     logic [31:0] current [2];
@@ -771,6 +804,27 @@ module gable_tb;
     $display("predictions: core 0 %0d, core 1 %0d", previous[0], previous[1]);
     wait_done(400000);
     stream_stop();
+    compare_memory();
+
+    // One replay in straight-line code, each core alone and without fabric
+    // traffic, with tests/cases/replay_cost.py
+    start_cores(2'b00);
+    load_case("replay_cost");
+    load_image();
+    for (int hart = 0; hart < 2; hart++) begin
+      int cost;
+      register_write(ADDR_INJECT, 32'h3 | (hart << 8) | (INJECT_CAPTURE << 16));
+      start_cores(2'(1 << hart));
+      repeat (2000) @(posedge clk_core);
+      poll_word(DONE_WORD + hart, DONE_VALUE + hart, 100, "replay cost program done");
+      register_write(ADDR_INJECT, 0);
+      fabric_read((hart == 0 ? SIG0_WORD : SIG1_WORD) + 'h20, data);
+      cost = int'(data[63:32]) - int'(data[31:0]);
+      $display("core %0d: block of straight-line code in %0d cycles, %0d with one replay", hart, data[31:0],
+               data[63:32]);
+      if (cost != REPLAY_COST) fail($sformatf("one replay on core %0d cost %0d cycles", hart, cost));
+    end
+    start_cores(2'b00);
     compare_memory();
   endtask
 
@@ -969,7 +1023,19 @@ module gable_tb;
       register_write(hole_addresses[index], '1);
       register_check(hole_addresses[index], 0, "unused address");
     end
+
+    // Each address bit above the register pages on its own: the clk_aon and
+    // clk_core registers must not answer at their offsets.
+    for (int bit_index = 10; bit_index < 16; bit_index++) begin
+      logic [15:0] page = 16'(1) << bit_index;
+      register_write(page | ADDR_SCRATCH, '1);
+      register_write(page | (ADDR_IRQ_MASK + 4), '1);
+      register_check(page | ADDR_ID, 0, "unused address above ID");
+      register_check(page | ADDR_SCRATCH, 0, "unused address above SCRATCH");
+      register_check(page | (ADDR_IRQ_MASK + 4), 0, "unused address above IRQ_MASK[1]");
+    end
     register_check(ADDR_SCRATCH, 32'h5A3C_F00E, "SCRATCH after writes to unused addresses");
+    register_check(ADDR_IRQ_MASK + 4, 32'h5A, "IRQ_MASK[1] after writes to unused addresses");
     register_check(ADDR_RUN, 0, "RUN after writes to unused addresses");
 
     // a new code goes to the regulator
@@ -1252,6 +1318,33 @@ module gable_tb;
     stream_stop();
     compare_memory();
 
+    // clk_core reset while the regulator still holds the acknowledge of a
+    // code, after vreg_req has fallen
+    vreg_log.delete();
+    vreg_release_hold = 30;
+    register_write(ADDR_VCODE, {8'hFF, 8'h80, 8'hA7});
+    begin
+      int waited = 0;
+      while (!(vreg_log.size() > 0 && vreg_req === 1'b0 && vreg_ack === 1'b1) && waited < 200) begin
+        @(posedge clk_aon);
+        waited++;
+      end
+      if (waited >= 200) fail("no regulator transfer reached its release phase");
+    end
+    #(aon_period * 0.3);
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_aon);
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+    wait_vreg(2, 200);
+    if (vreg_log.size() >= 2) begin
+      expect_equal("code before the reset in the release phase", vreg_log[0], 8'hA7);
+      expect_equal("code after the reset in the release phase", vreg_log[1], 8'h80);
+    end
+    register_check(ADDR_VREG_STATUS, 32'h80, "VREG_STATUS after the reset in the release phase");
+    vreg_release_hold = 0;
+    vreg_log.delete();
+
     // everything still works
     start_cores(2'b00);
     register_write(ADDR_IRQ_ENABLE, 0);
@@ -1286,6 +1379,14 @@ module gable_tb;
     register_check(ADDR_STATUS, 32'h8, "STATUS after a pin start with the cores running");
     if (mbist_done !== 1'b0) fail("mbist_done after a refused start");
     register_check(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after a refused start");
+
+    // one run bit is enough to refuse
+    for (int run = 1; run < 3; run++) begin
+      start_cores(2'(run));
+      register_write(ADDR_MBIST, 1);
+      register_check(ADDR_STATUS, 32'h8, $sformatf("STATUS after a start with RUN 0x%0h", run));
+      if (mbist_done !== 1'b0) fail($sformatf("mbist_done after a start with RUN 0x%0h", run));
+    end
     stream_stop();
     compare_memory();
 
@@ -1338,6 +1439,51 @@ module gable_tb;
     compare_memory();
   endtask
 
+  // A faulty cell in the banks that the run's plusargs name
+  task automatic test_bist_fault();
+    logic [31:0] high_banks = '0;
+    logic [31:0] low_banks = '0;
+    int row = 0;
+    int bit_index = 0;
+    logic [7:0] fail_map;
+    logic [31:0] status;
+    void'($value$plusargs("sram_stuck_high=%h", high_banks));
+    void'($value$plusargs("sram_stuck_low=%h", low_banks));
+    void'($value$plusargs("sram_stuck_row=%d", row));
+    void'($value$plusargs("sram_stuck_bit=%d", bit_index));
+    fail_map = high_banks[7:0] | low_banks[7:0];
+    if (fail_map == 0 || fail_map == 8'hFF) fail("the faulty banks must leave some good and some bad");
+    status = {16'h0, fail_map, 8'h06};
+
+    register_write(ADDR_MBIST, 1);
+    wait_bist_done(20000);
+    repeat (4) @(posedge clk_aon);
+    if (mbist_fail !== 1'b1) fail("mbist_fail low with a faulty cell");
+    register_check(ADDR_STATUS, status, "STATUS with a faulty cell");
+    register_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a failed BIST");
+
+    // again from the pin
+    mbist_start = 1'b1;
+    begin
+      longint unsigned start = cycle;
+      while (mbist_done !== 1'b0 && cycle - start < 200) @(posedge clk_core);
+      if (mbist_done !== 1'b0) fail("mbist_done still high after a new start");
+    end
+    wait_bist_done(20000);
+    mbist_start = 1'b0;
+    if (mbist_fail !== 1'b1) fail("mbist_fail low with a faulty cell after a pin start");
+    register_check(ADDR_STATUS, status, "STATUS with a faulty cell after a pin start");
+
+    // every other cell reads zero
+    case_name = "bist_fault";
+    for (int address = 0; address < WORDS; address++) begin
+      expected[address] = 64'h0;
+      compare_mask[address] = '1;
+      if (address / 8 == row && fail_map[address % 8]) compare_mask[address][bit_index] = 1'b0;
+    end
+    compare_memory();
+  endtask
+
   // watchdog
   longint unsigned watchdog_ns = 200_000;
   initial begin
@@ -1366,6 +1512,7 @@ module gable_tb;
       "loop": test_loop();
       "resets": test_resets();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk_core);

@@ -22,6 +22,7 @@ CASES = {
     "random_a": ("random_program", {"seed": 11}),
     "random_b": ("random_program", {"seed": 24}),
     "replay": ("replay.S", {}),
+    "replay_cost": ("replay_cost", {"seed": 7}),
     "latency": ("latency", {"seed": 5}),
     "ordering": ("ordering.S", {}),
     "irq": ("irq.S", {}),

@@ -1,8 +1,8 @@
 """Directed instruction tests, split over the two cores.
 
-Core 0 runs the dependency distances and the store-to-load cases, core 1 the
-load and store sizes, multiply and divide, CSRs, traps, branches and
-compressed code.
+Core 0 runs the dependency distances, the store-to-load cases, system
+instructions and fetches above the memory, core 1 the load and store sizes,
+multiply and divide, CSRs, traps, branches and compressed code.
 """
 
 import random
@@ -65,6 +65,7 @@ class Part:
                   "li t0, 0x135", "li t1, 0x2468", "li t2, 0x11", "li t3, 0x7", "li t4, 0x1000")
 
     def epilogue(self):
+        self.emit("csrr a0, minstret")
         for register in ["a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7", "t0", "t1", "t2", "t3", "t4",
                          "s0", "s1", "s2", "s3", "s4", "s5", "s6", "s7", "s8", "ra"]:
             self.sig(register)
@@ -173,6 +174,18 @@ def store_then_load(part):
     part.emit("lw a3, %d(s9)" % base, "addi a3, a3, 1", "sw a3, %d(s9)" % base, "lw a4, %d(s9)" % base,
               "addi a4, a4, 1", "sw a4, %d(s9)" % (base + 4), "lw a5, %d(s9)" % (base + 4))
     part.sig("a5")
+
+
+def system_and_fetch(part):
+    """Environment calls and breakpoints, then a fetch from each address bit
+    above the memory on its own."""
+    part.emit("ecall", "ebreak", "c.ebreak")
+    walk = part.label()
+    part.emit("li a1, 0x4000")
+    part.lines.append("%s:" % walk)
+    part.emit("jalr ra, 0(a1)", "slli a1, a1, 1", "bnez a1, %s" % walk)
+    part.emit("csrr a3, minstret")
+    part.sig("a3")
 
 
 # core 1
@@ -392,6 +405,7 @@ def source(seed=1):
     dependencies(core0)
     core0.lines.append(".option rvc")
     store_then_load(core0)
+    system_and_fetch(core0)
     core0.epilogue()
     core1.prologue()
     loads_and_stores(core1)

@@ -18,7 +18,11 @@ REGISTERS = ("a1", "a2", "a3", "a4", "a5", "a6", "a7", "t0", "t1", "t2", "t3", "
 
 def straight_line(generator, count):
     lines = []
-    for _ in range(count):
+    for index in range(count):
+        # x0 forms are plain ALU instructions and must issue like any other
+        if index % 16 == 7:
+            lines.append("    add zero, zero, zero")
+            continue
         operation = generator.choice(OPERATIONS)
         target, first, second = (generator.choice(REGISTERS) for _ in range(3))
         if generator.random() < 0.3:
