@@ -38,6 +38,7 @@ foreach delay [get_cells -hierarchical *.u_delay1] {
     set_dont_touch [get_cells [string range [get_full_name $delay] 0 end-9]]
 }
 set_dont_touch [get_cells -hierarchical *.u_cell]
+set_dont_touch [get_cells -hierarchical *.u_compare]
 
 read_sdc -read_dir /opt/signoff $sdc
 
