@@ -14,6 +14,7 @@ module gable_canary_group #(
 
   wire [WIDTH-1:0] delayed;
   wire [WIDTH-1:0] forced;
+  wire [WIDTH-1:0] difference;
   reg  [WIDTH-1:0] canary_q;
 
   genvar i;
@@ -37,6 +38,19 @@ module gable_canary_group #(
       canary_q <= delayed ^ forced;
   end
 
-  assign mismatch = |(canary_q ^ main_q);
+  // Compare
+  // One kit XOR per bit, so the compare stays a two-input gate between the
+  // two flops and the layout can find these paths by name.
+  generate
+    for (i = 0; i < WIDTH; i = i + 1) begin : g_compare
+      XOR2xp5_ASAP7_75t_L u_compare (
+        .A (canary_q[i]),
+        .B (main_q[i]),
+        .Y (difference[i])
+      );
+    end
+  endgenerate
+
+  assign mismatch = |difference;
 
 endmodule

@@ -595,6 +595,7 @@ module gable_core #(
     .dmem_wmask       (dmem_wmask),
     .dmem_repeat      (dmem_repeat),
     .dmem_gnt         (dmem_gnt),
+    .push_ready       (commit_ready && wbreg_store_q),
     .push             (commit && wbreg_store_q),
     .push_address     (wbreg_aux_q[13:0]),
     .push_data        (wbreg_value_q),
@@ -770,7 +771,8 @@ module gable_core #(
     .irq_ext           (irq_ext),
     .read_index        (ex_csr_index_q),
     .read_data         (csr_read_data),
-    .commit            (commit),
+    .commit_ready      (commit_ready),
+    .hold              (mismatch),
     .retire_counted    (!wbreg_trap_q),
     .csr_write         (wbreg_csr_write_q),
     .csr_index         (wbreg_csr_index_q),
@@ -788,7 +790,9 @@ module gable_core #(
 
   wire [31:0] oldest_pc = wbreg_valid_q ? wbreg_pc_q : (wb_valid_q ? wb_pc_q : (mem_valid_q ? mem_pc_q : (ex_valid_q ? ex_pc_q : id_pc)));
 
-  assign replay_next = flush_q || (replay_q && !(replay_issued_q && commit));
+  // Compares are always off during a replay, so commit_ready equals commit
+  // here. Using it keeps the mismatch out of the fetch unit.
+  assign replay_next = flush_q || (replay_q && !(replay_issued_q && commit_ready));
   assign replay_issued_next = !flush_q && (replay_issued_q || (replay_q && issue));
 
   wire moved = issue || ex_advance || redirect_ex || mem_advance || wb_advance || div_start || div_step || (fetch_captured && !replay_issued_q);

@@ -7,7 +7,8 @@ module gable_core_csr #(
   input  wire        irq_ext,
   input  wire [3:0]  read_index,
   output reg  [31:0] read_data,
-  input  wire        commit,
+  input  wire        commit_ready,
+  input  wire        hold,
   input  wire        retire_counted,
   input  wire        csr_write,
   input  wire [3:0]  csr_index,
@@ -59,19 +60,22 @@ module gable_core_csr #(
   end
 
   // Commit writes
-  wire write = commit && csr_write;
-  wire write_mstatus = write && (csr_index == 4'd0);
-  wire write_mie = write && (csr_index == 4'd2);
-  wire write_mtvec = write && (csr_index == 4'd3);
-  wire write_mscratch = write && (csr_index == 4'd4);
-  wire write_mepc = write && (csr_index == 4'd5);
-  wire write_mcause = write && (csr_index == 4'd6);
+  // Every enable is decoded from commit_ready first and the hold from the
+  // canary compare comes in at the last gate, because the compare settles
+  // late in the cycle.
+  wire write = commit_ready && csr_write;
+  wire write_mstatus = write && (csr_index == 4'd0) && !hold;
+  wire write_mie = write && (csr_index == 4'd2) && !hold;
+  wire write_mtvec = write && (csr_index == 4'd3) && !hold;
+  wire write_mscratch = write && (csr_index == 4'd4) && !hold;
+  wire write_mepc = write && (csr_index == 4'd5) && !hold;
+  wire write_mcause = write && (csr_index == 4'd6) && !hold;
   wire write_mcycle = write && (csr_index == 4'd9);
   wire write_minstret = write && (csr_index == 4'd10);
   wire write_mcycleh = write && (csr_index == 4'd11);
   wire write_minstreth = write && (csr_index == 4'd12);
-  wire take_trap = commit && trap;
-  wire take_mret = commit && mret;
+  wire take_trap = commit_ready && trap && !hold;
+  wire take_mret = commit_ready && mret && !hold;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -110,28 +114,40 @@ module gable_core_csr #(
     end
   end
 
-  // Counters; a write replaces that cycle's increment
+  // Counters
+  // A write replaces that cycle's increment. The value for a commit is
+  // chosen first and a hold picks the plain increment or the old count.
   wire [63:0] mcycle_next = mcycle_q + 64'd1;
   wire [63:0] minstret_next = minstret_q + 64'd1;
+
+  reg [63:0] mcycle_committed;
+  reg [63:0] minstret_committed;
+
+  always @(*) begin
+    if (write_mcycle)
+      mcycle_committed = {mcycle_q[63:32], csr_data};
+    else if (write_mcycleh)
+      mcycle_committed = {csr_data, mcycle_q[31:0]};
+    else
+      mcycle_committed = mcycle_next;
+
+    if (write_minstret)
+      minstret_committed = {minstret_q[63:32], csr_data};
+    else if (write_minstreth)
+      minstret_committed = {csr_data, minstret_q[31:0]};
+    else if (commit_ready && retire_counted)
+      minstret_committed = minstret_next;
+    else
+      minstret_committed = minstret_q;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       mcycle_q <= 64'd0;
       minstret_q <= 64'd0;
     end else begin
-      if (write_mcycle)
-        mcycle_q <= {mcycle_q[63:32], csr_data};
-      else if (write_mcycleh)
-        mcycle_q <= {csr_data, mcycle_q[31:0]};
-      else
-        mcycle_q <= mcycle_next;
-
-      if (write_minstret)
-        minstret_q <= {minstret_q[63:32], csr_data};
-      else if (write_minstreth)
-        minstret_q <= {csr_data, minstret_q[31:0]};
-      else if (commit && retire_counted)
-        minstret_q <= minstret_next;
+      mcycle_q <= hold ? mcycle_next : mcycle_committed;
+      minstret_q <= hold ? minstret_q : minstret_committed;
     end
   end
 

@@ -15,6 +15,7 @@ module gable_core_store_buffer (
   output wire [7:0]  dmem_wmask,
   output reg         dmem_repeat,
   input  wire        dmem_gnt,
+  input  wire        push_ready,
   input  wire        push,
   input  wire [13:0] push_address,
   input  wire [31:0] push_data,
@@ -54,6 +55,7 @@ module gable_core_store_buffer (
 
   wire choose_buffer = port_new_ok && store_waiting;
   wire choose_push = port_new_ok && push;
+  wire choose_push_ready = port_new_ok && push_ready;
   wire choose_mem = port_new_ok && !store_waiting && mem_load_request;
   wire choose_ex = port_new_ok && !store_waiting && !mem_load_request && ex_load_request;
 
@@ -83,28 +85,36 @@ module gable_core_store_buffer (
   end
 
   // Request register
+  // A store that is ready to push comes with no load request and an empty
+  // buffer, so its fields are loaded before the canary compare has settled.
+  // Only the request bit waits for the compare, and the other fields are not
+  // looked at while it is low.
   always @(posedge clk) begin
     if (!rst_n) begin
       dmem_req <= 1'b0;
+    end else if (port_open) begin
+      dmem_req <= choose_buffer || choose_push || choose_mem || choose_ex;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
       dmem_addr <= 11'd0;
       dmem_write <= 1'b0;
       dmem_repeat <= 1'b0;
       load_owner_q <= 1'b0;
     end else if (port_open) begin
-      if (choose_buffer || choose_push) begin
-        dmem_req <= 1'b1;
+      if (choose_buffer || choose_push_ready) begin
         dmem_addr <= choose_buffer ? store_word_q : push_address[13:3];
         dmem_write <= 1'b1;
         dmem_repeat <= 1'b0;
         load_owner_q <= 1'b0;
       end else if (choose_mem || choose_ex) begin
-        dmem_req <= 1'b1;
         dmem_addr <= choose_mem ? mem_load_word : ex_load_word;
         dmem_write <= 1'b0;
         dmem_repeat <= load_repeat;
         load_owner_q <= !flush && (choose_mem || ex_load_owned);
       end else begin
-        dmem_req <= 1'b0;
         load_owner_q <= 1'b0;
       end
     end else if (flush) begin
@@ -117,20 +127,28 @@ module gable_core_store_buffer (
     if (!rst_n) begin
       store_valid_q <= 1'b0;
       store_on_port_q <= 1'b0;
-      store_word_q <= 11'd0;
-      store_data_q <= 64'd0;
-      store_mask_q <= 8'd0;
     end else if (push) begin
       store_valid_q <= 1'b1;
       store_on_port_q <= choose_push;
-      store_word_q <= push_address[13:3];
-      store_data_q <= lane_data;
-      store_mask_q <= lane_mask;
     end else if (store_granted) begin
       store_valid_q <= 1'b0;
       store_on_port_q <= 1'b0;
     end else if (choose_buffer) begin
       store_on_port_q <= 1'b1;
+    end
+  end
+
+  // The entry is empty whenever a store is ready to push, so its word, data
+  // and mask are taken without waiting for the compare.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      store_word_q <= 11'd0;
+      store_data_q <= 64'd0;
+      store_mask_q <= 8'd0;
+    end else if (push_ready) begin
+      store_word_q <= push_address[13:3];
+      store_data_q <= lane_data;
+      store_mask_q <= lane_mask;
     end
   end
 

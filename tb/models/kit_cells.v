@@ -30,6 +30,16 @@ module AO22x1_ASAP7_75t_L (
 
 endmodule
 
+module XOR2xp5_ASAP7_75t_L (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = A ^ B;
+
+endmodule
+
 module ICGx1_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
