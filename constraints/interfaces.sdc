@@ -43,16 +43,27 @@ set_output_delay {*}$outside -max $regulator_budget [get_ports {vreg_req vreg_co
 set_output_delay {*}$outside -min 0 [get_ports {vreg_req vreg_code*}]
 
 # Asynchronous inputs
-# Resets, interrupts and the BIST start enter through synchronizers. Each gets a zero delay on the
-# clock that samples it, only so that the timer starts its paths, then a bound of one clk_core
-# period in place of that clock's budget, and no hold check. The delay has no reference pin, which
-# would add the tree's latency to the bound.
-set core_asynchronous [get_ports {rst_core_n irq_ext* mbist_start}]
-set_input_delay -clock clk_core 0 $core_asynchronous
-set_input_delay -clock clk_aon 0 [get_ports rst_aon_n]
-set asynchronous_inputs [get_ports {rst_core_n rst_aon_n irq_ext* mbist_start}]
-set_max_delay 1000 -ignore_clock_latency -from $asynchronous_inputs
-set_false_path -hold -from $asynchronous_inputs
+# Interrupts and the BIST start enter through synchronizers, and so do the resets in operation. Each
+# gets a zero delay on the clock that samples it, only so that the timer starts its paths, then a
+# bound of one clk_core period in place of that clock's budget, and no hold check. The delay has no
+# reference pin, which would add the tree's latency to the bound.
+set core_asynchronous [get_ports {irq_ext* mbist_start}]
+set reset_ports [get_ports {rst_core_n rst_aon_n}]
+if {[info exists resets_bypassed] && $resets_bypassed} {
+    # In scan the synchronizers are bypassed and the tester drives each reset as a synchronous
+    # input of its own clock, with the scan inputs' budget.
+    set_input_delay {*}[at_mean_arrival clk_core] -max $scan_budget [get_ports rst_core_n]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_core_n]
+    set_input_delay {*}[at_mean_arrival clk_aon] -max $scan_budget [get_ports rst_aon_n]
+    set_input_delay {*}[at_mean_arrival clk_aon] -min 0 [get_ports rst_aon_n]
+} else {
+    set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+    set_input_delay -clock clk_aon 0 [get_ports rst_aon_n]
+    set core_asynchronous [concat $core_asynchronous $reset_ports]
+}
+set_input_delay -clock clk_core 0 [get_ports {irq_ext* mbist_start}]
+set_max_delay 1000 -ignore_clock_latency -from $core_asynchronous
+set_false_path -hold -from $core_asynchronous
 
 # Canary paths
 # The ALU canary samples the EX/MEM result through its delay line, so a setup miss there is the

@@ -7,6 +7,7 @@ source [file join $constraints clocks.sdc]
 
 # The reset synchronizers are bypassed, so the resets come straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
+set resets_bypassed 1
 # scan_en has no case analysis here. Held at 1 it would stop every clock gate in the timer,
 # whose flops would then go untimed, so it is timed as a port at the shift clock instead.
 

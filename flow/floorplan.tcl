@@ -139,6 +139,7 @@ foreach bank [lsort -integer -index 0 $banks] {
 # Scan flops
 scan_replace_flops
 read_sdc $sdc_file
+source $repo_dir/constraints/flow_margins.sdc
 
 # Pins
 set north {}

@@ -144,7 +144,9 @@ proc scan_order_chains {flops chain_count} {
   }
   set points [lsort -integer -index 1 $points]
   set total [llength $points]
-  set chains {}
+  set ordered {}
+  set domain_of {}
+  set ends {}
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set end [expr {($chain + 1) * $total / $chain_count}]
@@ -152,34 +154,57 @@ proc scan_order_chains {flops chain_count} {
     set half [expr {[llength $stripe] / 2}]
     set west [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    set ordered [lmap point [concat $west $east] {lindex $point 0}]
 
     set by_domain {}
-    foreach flop $ordered {
+    foreach point [concat $west $east] {
+      set flop [lindex $point 0]
       dict lappend by_domain [scan_clock_root $flop] $flop
     }
-    # The last flop of each domain drives a lock-up latch or the scan output,
-    # and a synchronizer's first stage may feed its second stage alone.
-    set chain_flops {}
     foreach domain [lsort [dict keys $by_domain]] {
-      set group [dict get $by_domain $domain]
-      set last [expr {[llength $group] - 1}]
-      if {[scan_is_sync_first_stage [lindex $group $last]]} {
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-          if {![scan_is_sync_first_stage [lindex $group $i]]} {
-            break
-          }
-        }
-        if {$i < 0} {
-          error "chain $chain: domain $domain holds only synchronizer first stages"
-        }
-        set tail [lindex $group $last]
-        set group [lreplace $group $last $last [lindex $group $i]]
-        set group [lreplace $group $i $i $tail]
+      foreach flop [dict get $by_domain $domain] {
+        lappend ordered $flop
+        lappend domain_of $domain
       }
-      lappend chain_flops {*}$group
+      lappend ends [expr {[llength $ordered] - 1}]
     }
-    lappend chains $chain_flops
+    set start $end
+  }
+
+  # Chain ends and domain changes
+  # The flop at each of them drives a lock-up latch or a scan output, and a
+  # synchronizer's first stage may feed its second stage alone, so such a
+  # flop trades places with the nearest plain flop of its domain, in its own
+  # chain if it can, else in a neighbouring one.
+  foreach end $ends {
+    if {![scan_is_sync_first_stage [lindex $ordered $end]]} {
+      continue
+    }
+    set domain [lindex $domain_of $end]
+    set found -1
+    for {set distance 1} {$distance < $total && $found < 0} {incr distance} {
+      foreach candidate [list [expr {$end - $distance}] [expr {$end + $distance}]] {
+        if {$candidate < 0 || $candidate >= $total || $candidate in $ends} {
+          continue
+        }
+        if {[lindex $domain_of $candidate] eq $domain && ![scan_is_sync_first_stage [lindex $ordered $candidate]]} {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if {$found < 0} {
+      error "domain $domain has no plain flop to end a chain on"
+    }
+    set flop [lindex $ordered $end]
+    lset ordered $end [lindex $ordered $found]
+    lset ordered $found $flop
+  }
+
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chain_count}]
+    lappend chains [lrange $ordered $start [expr {$end - 1}]]
     set start $end
   }
   return $chains

@@ -65,6 +65,7 @@ if {![file exists $sdc_file]} {
 }
 if {[info exists start_db]} {
   read_sdc $sdc_file
+  source $repo_dir/constraints/flow_margins.sdc
 }
 
 # Parasitic estimates
