@@ -43,7 +43,8 @@ output_pct = [0, 50]
 name = "mbist_fail"
 output_pct = [0, 50]
 
-# In shift mode the functional ports keep their functional budgets.
+# In shift mode the functional ports keep their functional budgets, and the
+# tester drives the resets as synchronous inputs with the scan inputs' budget.
 [[timing.port]]
 name = "fab_*"
 modes = ["shift"]
@@ -55,6 +56,11 @@ name = "reg_*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_pct = [0, 40]
 
 [[timing.port]]
 name = "vreg_*"
