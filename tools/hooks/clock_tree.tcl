@@ -1,0 +1,7 @@
+# Options of laypnr's own tree builder, added to clock_tree_synthesis in flow/cts.tcl
+
+# laypnr spends skew on data paths unless -max_skew bounds it, so the bound
+# is set here (30 ps, in the libraries' time unit). -max_slew is its aim at
+# the register clock pins at the slow corner, which leaves the typical
+# corner under its 60 ps limit.
+set clock_tree_options {-max_slew 50 -max_skew 30}
