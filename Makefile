@@ -156,10 +156,19 @@ test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 	$(MAKE) ci
 
+# Supply sources of the sign-off run: the bumps' own straps in the routed DEF
+.PHONY: power-sources
+power-sources: $(BUILD)/final/$(TOP).def flow/bumps.csv
+	python3 scripts/bump_sources.py --bumps flow/bumps.csv --def $(BUILD)/final/$(TOP).def --output signoff/power_sources.toml
+
 # Full sign-off from a clean checkout
 .PHONY: signoff
-signoff: synth equiv final
-	signoff run $(CONFIG)
+# The own checks run even when the sign-off run fails, and either failure fails the target.
+signoff: synth equiv final power-sources
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) -k checks ir-report || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

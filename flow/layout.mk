@@ -42,14 +42,14 @@ layout-picture: $(PLACED_DEF)
 CTS_DB   := $(BUILD)/cts/cts.odb
 ROUTE_DB := $(BUILD)/route/route.odb
 
-LAYOUT_COMMON = flow/setup.tcl $(wildcard constraints/*.sdc)
+LAYOUT_COMMON = flow/setup.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
 
 # Each stage below keeps a stamp of its scripts' content, so that a file
 # that is only touched redoes nothing.
 $(BUILD)/%/scripts.sha256: FORCE
 	$(call stamp,$(LAYOUT_COMMON) $(STAGE_SCRIPTS_$*),$(LAYOUT_RUN) $(DETAIL_ROUTE_THREADS))
 
-STAGE_SCRIPTS_cts   = flow/cts.tcl flow/clock_report.tcl
+STAGE_SCRIPTS_cts   = flow/cts.tcl flow/clock_report.tcl tools/hooks/clock_tree.tcl
 STAGE_SCRIPTS_route = flow/route.tcl flow/clock_report.tcl
 STAGE_SCRIPTS_eco   = flow/eco.tcl
 STAGE_SCRIPTS_final = flow/finish.tcl

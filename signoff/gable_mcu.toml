@@ -1,5 +1,5 @@
 # Gable-MCU, flat: implementation settings for sign-off
-include = "signoff/gable_mcu.limits.toml"
+include = ["signoff/gable_mcu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -126,5 +126,3 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 module = "gable_delay_line"
 reason = "its kit delay cells and tap mux are the canary window itself; their delay is its function"
 
-[power]
-mode = "func"

@@ -1,0 +1,120 @@
+# Clock tree, timing repair and detailed placement
+
+# A run can start again from the saved tree: CTS_FROM=repair.
+set cts_steps {tree repair}
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "[file dirname $flow_dir]/build"}]
+set cts_dir $build_dir/cts
+set first_step [expr {[info exists ::env(CTS_FROM)] ? $::env(CTS_FROM) : "tree"}]
+set first [lsearch -exact $cts_steps $first_step]
+if {$first < 0} {
+  error "CTS_FROM must be one of $cts_steps"
+}
+if {$first == 0} {
+  set start_db $build_dir/place/detail.odb
+} else {
+  set ::clock_tree_built 1
+  set start_db $cts_dir/tree.odb
+}
+
+source $flow_dir/setup.tcl
+file mkdir $cts_dir
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Port buffers
+# Sign-off asks for a buffer of its own at every port that switches. The
+# clock ports get theirs from the tree. buffer_ports passes over a few
+# inputs (scan_in[9], fab_req_write and mbist_start in our runs), so any
+# port still without a buffer gets one by hand.
+if {$first <= 0} {
+  set port_buffer BUFx2_ASAP7_75t_L
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -buffer_name port_buffer -net_name port_buffer_net
+      puts "cts: buffer added at port [$bterm getName]"
+    }
+  }
+  detailed_placement
+}
+
+# Clock tree
+if {$first <= 0} {
+  # The SRAM clock pins stay connected. Each macro is the only load of its
+  # bank's clock gate, so the builder has no group of macros to put on a tree
+  # of its own, and it buffers and balances each gate's branch with the
+  # registers. Taking the pins off for the build left the gates where the
+  # placement had put them, up to 55 um from their macros, and the macros then
+  # got their clock 165 ps late with a slew of 350 ps at SS. The clock report
+  # checks that the macros stay within the registers' latency.
+  #
+  # The clock gates sit early in the tree, and without a bound on the span
+  # of a cluster one leaf buffer drove ten of them across 85 um, with 75 ps
+  # of slew at TT. Clusters are held to 40 um.
+  #
+  # The bounds on skew and slew are options of the router's own, kept with
+  # the tools.
+  source $repo_dir/tools/hooks/clock_tree.tcl
+  estimate_parasitics -placement
+  clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+    -sink_clustering_max_diameter 40 \
+    {*}$clock_tree_options
+
+  write_db $cts_dir/tree.odb
+  write_def $cts_dir/tree.def
+
+  set ::clock_tree_built 1
+}
+
+# Port budgets count from the mean register arrival once clocks are
+# propagated, so the constraints are read again over the built tree, with
+# the shift mode beside them.
+source $flow_dir/modes.tcl
+add_shift_mode
+
+# Timing repair
+# Setup is repaired at SS and hold at FF. The SRAM inputs ask for 50 ps of
+# hold, about five buffers each, which the pin channels leave room for.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+write_db $cts_dir/cts.odb
+write_def $cts_dir/cts.def
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout}
+report_checks -corner ff -path_delay min -group_path_count 5
+report_worst_slack -max
+report_worst_slack -min
+report_tns
