@@ -279,6 +279,8 @@ def check_utilization(design, masters, keepout, stage, report):
     for name, component in design["components"].items():
         master = component["master"]
         area = cell_area(master, masters)
+        if re.match(r"(FILLER|DECAP)", master):
+            continue
         placed += area
         if master.startswith("TAPCELL") or name.startswith("scan_"):
             continue
@@ -517,7 +519,9 @@ def check_chains(design, masters, report):
                     faults.append(f"chain {chain} crosses clocks at {component} without a lock-up latch")
                 if pending_latch is not None:
                     latches += 1
-                    if not crossing or pin_net.get((pending_latch, "CLK")) != pin_net.get((previous, "CLK")):
+                    # After the tree the latch and its launching flop sit on different leaf nets of one
+                    # clock, so the latch's clock is compared by its root.
+                    if not crossing or clock_root(pending_latch) != clock_root(previous):
                         faults.append(f"chain {chain} has a misplaced lock-up latch {pending_latch}")
             pending_latch = None
             chain_flops.append(component)
