@@ -161,6 +161,14 @@ test:
 power-sources: $(BUILD)/final/$(TOP).def flow/bumps.csv
 	python3 scripts/bump_sources.py --bumps flow/bumps.csv --def $(BUILD)/final/$(TOP).def --output signoff/power_sources.toml
 
+# Static drop of both supplies at 1.25 times the workload's power, from the sign-off run
+.PHONY: ir-report
+ir-report:
+	mkdir -p $(BUILD)/checks
+	python3 scripts/ir_report.py --run $(BUILD)/signoff/$(TOP) > $(BUILD)/checks/ir_report.txt \
+	  || { cat $(BUILD)/checks/ir_report.txt; exit 1; }
+	cat $(BUILD)/checks/ir_report.txt
+
 # Full sign-off from a clean checkout
 .PHONY: signoff
 # The own checks run even when the sign-off run fails, and either failure fails the target.

@@ -62,6 +62,16 @@ Checks
      - a netlist copy whose ``u_mbist.done`` flop takes its own output as D
        (``mbist_done`` X in and after reset)
 
+Two more checks live outside ``scripts/checks.mk``. The supply check
+(``flow/check_supply.tcl``) runs inside the floorplan and placement stages and
+stops them when a supply pin is off its net or either grid is broken; it was
+seen to fail on a placed database with one cell's VDD pin disconnected. The
+IR report (``make ir-report``, ``scripts/ir_report.py``) reads the node
+voltages of the sign-off run, gives the worst drop of each net at the
+workload's power and at 1.25 times it, and a map of the worst drop by
+quarter of the die, and fails above 3% at 1.25 times; it was seen to fail on a
+copy of the VDD voltages with one node at 0.66 V (7.1%), and on a missing run.
+
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
 ``CHECK_SPEF`` (empty by default), ``CHECK_SDC`` (``constraints/func.sdc``) and
 ``CHECK_SRAM_MODEL`` (``tb/models/fakeram_256x64.v``). The failures above were

@@ -126,3 +126,13 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 module = "gable_delay_line"
 reason = "its kit delay cells and tap mux are the canary window itself; their delay is its function"
 
+
+# Load-to-use without a bank conflict, from the bench's chain of dependent loads
+[[goal]]
+figure = "bench_load_to_use_cycles"
+max = 4
+
+# Peak throughput on straight-line code, one instruction per core per cycle
+[[goal]]
+figure = "bench_peak_ipc_milli"
+min = 950
