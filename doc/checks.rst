@@ -141,39 +141,19 @@ clk_aon cycles (about 200 clk_core cycles) with both clocks running, and checks
 ``mbist_done``, ``mbist_fail`` and ``scan_out`` at the end of the reset and
 eight clk_aon cycles after its release, in functional mode.
 
-Placed design
--------------
+What the checks found
+---------------------
 
-On the placed design (``CHECK_STAGE=place``, ideal clocks, placement
-parasitics) the checks gave:
+The first run of the window check, on an early placement, found windows that
+hardly moved with the setting. Placement had removed every delay cell and
+folded the tap muxes into other logic, so the tap mux is now built from kit
+cells and the layout keeps every delay-line cell (see the run records). The
+same run showed bit 0 of every group reading about 100 ps above the others,
+because the injection gate sat in that canary's data path. Injection now
+reaches the reduction from a flop of its own, and every canary's data path is
+the delay line alone.
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - ``check-vt``
-     - pass: SLVT 11.5%, LVT 37.4%, RVT 51.1% of 47,817 cells (3,595 taps left out)
-   * - ``check-compare``
-     - fail: 193.2 ps on core 0 and 198.7 ps on core 1, both from
-       ``mul_result_q`` to the store buffer's ``dmem_addr`` flops
-   * - ``check-window``
-     - fail: 55 to 357 ps at SS and 25 to 173 ps at FF, spread far over 40 ps
-       at every setting
-   * - ``check-scan``
-     - pass: 7,924 scan flops in chains of 495 and 496
-   * - ``check-bist``
-     - pass: done 2,556 cycles after the start pulse, all words zero
-   * - ``check-reset``
-     - pass
-
-The windows hardly move with the setting because the placed netlist no longer
-contains the delay lines' delay cells. The synthesized netlist and the
-floorplan have all 1,792, and the timing-driven global placement removed them,
-because the layout scripts set no dont_touch on them. The tap mux was also merged into the surrounding logic, so
-every canary gets a different window. The bounds stay as specified until the
-delay lines are kept through layout.
-
-The window of bit 0 of each group includes the injection gate (``capture``
-and ``inject``), which is held by no case analysis, so it reads higher than
-the other bits.
+The compare check first failed at 193 and 199 ps. The store buffer and CSRs
+now capture their data without the hold and gate only their valid and write
+enables, and the layout bounds the compare paths with a margin over the
+floor. The latest figures of every check are in the README.

@@ -45,3 +45,12 @@ without taps and macros. Each record gives the paths and the fix.
      - not routed
      - 6,497
      - `delay lines kept <2026-12-21-delay-lines-kept.rst>`_
+   * - routed layout
+     - GDS, whole sign-off run
+     - +46.8 (extracted, all modes)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 6,939 (placed, sign-off's count)
+     - `routed <2026-12-21-routed.rst>`_, `sign-off <2026-12-21-signoff.rst>`_

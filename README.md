@@ -7,48 +7,58 @@ register port and a regulator port on an always-on clock. It is hardened flat
 in ASAP7 at 960 MHz with eight `fakeram_256x64` macros, on a power grid fed
 from the package bumps.
 
-<img src="doc/layout.png" width="420" alt="placed layout">
+<img src="doc/layout.png" width="420" alt="routed layout">
 
-The picture shows the placed design: the eight banks in two rows west of
-centre, the cores to the east, and the keep-out in the southeast corner.
+The picture shows the routed design: the eight banks in two rows west of
+centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-The RTL, testbench, reference and Murphi models, constraints of the three
-modes and the flow through placement are in place, and CI runs them. The
-design has not been signed off: no whole sign-off run on a routed layout has
-been recorded yet, and the open items stand in
-[signoff/pending](signoff/pending). The RTL is not frozen.
+The whole flow runs from RTL to a routed, streamed layout, and a whole
+sign-off run on that layout passed every check it makes (SIGNOFF PASS
+expected from the recorded run; see below). The design is **not signed off**:
+the project's own canary-window check fails, and that miss stands in
+[signoff/pending](signoff/pending). The RTL is not frozen yet, because the
+window miss may still call for an RTL change.
 
-Figures below come from commit `4623cfc` unless a row says otherwise:
-the function checks from `make test` (sign-off `--only
-lock,design,bench,coverage,mutants`), the placed figures from `make ci`, both
-run on a clean checkout of that commit.
+Figures come from the layout that `make final` built from the sources of
+commit `525cf16` (identical in RTL, constraints and flow to the commits that
+follow it up to this README), and from the whole sign-off run on it recorded in
+[runs/signoff.csv](runs/signoff.csv). The bench figures are the sign-off run's.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS in func and mbist (placed, ideal clocks) | within 52 ps of 1041.6 ps | +17.9 ps, TNS 0 | `make timing-modes` |
-| setup at SS in shift, 100 MHz (placed) | met | +738 ps | `make timing-modes` |
-| hold at FF (placed, before the clock tree and hold repair) | met after repair | -27.6 ps (shift), -7.8 ps (func) | `make timing-modes` |
+| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | +46.8 ps, extracted parasitics, propagated clocks | sign-off `slack` |
+| setup at SS in shift, 100 MHz | met | +818.7 ps | sign-off `slack` |
+| hold at SS and FF, every mode | met | +5.5 ps at FF, +17.9 ps at SS | sign-off `slack` |
+| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | pass, port skew 15 ps | sign-off `sdc`, `clocks` |
+| clock slew at TT | at most 60 ps | 37.2 ps (sign-off), 56.1 ps worst clock pin in the tree report | sign-off `clocks` |
+| static IR drop at the workload's power | at most 2.4% per net | VSS 0.47% (3.27 mV), VDD 0.43% (3.03 mV) | sign-off `ir` |
+| static IR drop at 1.25 times the workload's power | at most 3% | VSS 0.58%, VDD 0.54%; worst VSS beside the keep-out at (136, 31) um | `make ir-report` |
+| power of the workload at TT | estimate | 19.7 mW, SRAMs 6.4 mW (0.64 to 1.00 mW each) | sign-off `power` |
+| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | the view charges 2.69 pJ a cycle, 2.7 mW at 960 MHz with leakage | Liberty of the macro |
+| routing, DRC, LVS | no violations | 0 router violations, DRC no class beyond a stock block's, LVS pass | sign-off `routing`, `drc`, `lvs` |
+| signals on M1 to M7, power alone on M8 and M9 | as the limits | pass | sign-off `routing` |
 | `core_ipc_milli`, workload run | at least 800 | 863 | bench `test=workload` |
 | `fabric_beats_per_kcycle`, workload run | at least 950 | 1000 | bench `test=workload` |
-| load-to-use without a bank conflict | at most 4 cycles | 3 | bench `test=latency` |
-| peak throughput, straight-line code | one instruction per core per cycle | 1000 per 1000 cycles | bench `test=latency` |
-| bench, coverage, mutants | BENCH PASS; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs pass; pass; 27 of 30 and 18 of 20 | `make test` |
-| equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make equiv-placed` |
-| early sign-off of the placed DEF | pass | PARTIAL, every check run passed | `make early` |
-| placed instances | about 50,000 | 50,006 standard cells and 8 macros (3,600 taps not counted), `NUM_CORES` = 2 | `make place` |
-| utilization at the floorplan | 54% | 54.1%, die 173.3 x 129.9 um | `make floorplan` |
-| SLVT share | at most 28% of instances | 8.1% | `make check-vt CHECK_STAGE=place` |
-| canary compare to commit hold enables at SS | at least 200 ps | 362.8 ps (core 0), 333.4 ps (core 1), placed | `make check-compare CHECK_STAGE=place` |
-| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | **missed**: 59 to 312 ps at SS setting 0, spread 253 ps (listed in signoff/pending) | `make check-window CHECK_STAGE=place` |
-| scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 8 lock-up latches, shift simulated on the placed netlist | `make check-scan CHECK_STAGE=place` |
-| memory BIST on the netlist | passes | passes on the placed netlist | `make check-bist CHECK_STAGE=place` |
-| no control output unknown after reset, four-state | none unknown | none unknown on the placed netlist | `make check-reset CHECK_STAGE=place` |
-| static IR drop at 1.25 times the workload's power | at most 3% (2.4% at 1.0 times) | not yet run | sign-off `ir` |
-| routing, DRC, LVS, timing with extracted parasitics | sign-off | not yet run | `make signoff` |
+| load-to-use without a bank conflict | at most 4 cycles | 3 | bench `test=latency`, sign-off `goals` |
+| peak throughput, straight-line code | one instruction per core per cycle | 1000 per 1000 cycles | bench `test=latency`, sign-off `goals` |
+| bench on RTL and both netlists | BENCH PASS | 12 of 12 runs; gate simulation 24 of 24 | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 98.1% lines, 97.2% branches | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | sign-off `mutants` |
+| equivalence, final netlist with synthesis and RTL | proved | pass | sign-off `equiv`, `rtl` |
+| crossings | every one listed with its scheme | pass | sign-off `crossings` |
+| placed instances | about 50,000 | 54,350 cells placed including clock-tree and hold buffers (sign-off's count), 50,006 after placement, 8 macros; `NUM_CORES` = 2 | sign-off `placement`, `make place` |
+| utilization | 54% at the floorplan | 54.1% at the floorplan, 57.9% routed (cells, taps and macros) | `make floorplan`, sign-off `placement` |
+| outline | 4:3 at 54% | die 173.34 x 129.87 um, keep-out 34.7 um square | sign-off `placement` |
+| SLVT share | at most 28% of instances | 4.0% | `make check-vt` |
+| canary compare to commit hold enables at SS | at least 200 ps | 315.7 ps (core 0), 318.0 ps (core 1) | `make check-compare` |
+| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | **missed**: 59 to 308 ps at SS setting 0, spread 259 ps | `make check-window` |
+| full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 8 lock-up latches; shift simulated on the final netlist | `make check-scan` |
+| memory BIST on the final netlist | passes | passes, all 2,048 words zero after | `make check-bist` |
+| no control output unknown after reset, four-state | none unknown | none unknown on the final netlist | `make check-reset` |
 
 ## Using it
 
@@ -66,7 +76,9 @@ equivalence and simulation tools, whose versions and roles are in
 | `make synth` | synthesis at SS, with the constraint check of every mode |
 | `make place` | floorplan, power grid, scan insertion and placement |
 | `make model` | the Murphi models of the bank protocol and of the commit and replay pipeline (outside CI) |
-| `make signoff` | the whole flow to GDS and the whole sign-off run |
+| `make final` | clock tree, routing, fill and the GDS, DEF and netlist in `build/final` |
+| `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one) |
+| `make signoff` | the whole flow to GDS, the whole sign-off run, the own checks and the IR report |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
