@@ -149,9 +149,10 @@ hardly moved with the setting. Placement had removed every delay cell and
 folded the tap muxes into other logic, so the tap mux is now built from kit
 cells and the layout keeps every delay-line cell (see the run records). The
 same run showed bit 0 of every group reading about 100 ps above the others,
-because the injection gate sat in that canary's data path. Injection now
-reaches the reduction from a flop of its own, and every canary's data path is
-the delay line alone.
+because the injection gate sits in that canary's data path. Moving the
+injection into the reduction, from a flop of its own, was tried and taken back
+for now: it moved the placement enough that global routing left one congested
+gcell at a bank's pin edge (see the run records).
 
 The compare check first failed at 193 and 199 ps. The store buffer and CSRs
 now capture their data without the hold and gate only their valid and write

@@ -13,9 +13,9 @@ module gable_canary_group #(
 );
 
   wire [WIDTH-1:0] delayed;
+  wire [WIDTH-1:0] forced;
   wire [WIDTH-1:0] difference;
   reg  [WIDTH-1:0] canary_q;
-  reg              injected_q;
 
   genvar i;
   generate
@@ -28,22 +28,14 @@ module gable_canary_group #(
     end
   endgenerate
 
+  // Injection flips bit 0 after the delay line, so only the canary sees it
+  assign forced = {{(WIDTH-1){1'b0}}, capture & inject};
+
   always @(posedge clk) begin
     if (!rst_n)
       canary_q <= {WIDTH{1'b0}};
     else
-      canary_q <= delayed;
-  end
-
-  // Injection
-  // A forced mismatch joins the reduction from a flop of its own, so every
-  // canary's data path stays the delay line alone and its window is not
-  // lengthened by the injection gate.
-  always @(posedge clk) begin
-    if (!rst_n)
-      injected_q <= 1'b0;
-    else
-      injected_q <= capture & inject;
+      canary_q <= delayed ^ forced;
   end
 
   // Compare
@@ -59,6 +51,6 @@ module gable_canary_group #(
     end
   endgenerate
 
-  assign mismatch = (|difference) | injected_q;
+  assign mismatch = |difference;
 
 endmodule
