@@ -54,3 +54,12 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 6,939 (placed, sign-off's count)
      - `routed <2026-12-21-routed.rst>`_, `sign-off <2026-12-21-signoff.rst>`_
+   * - injection flop (taken back)
+     - global route, gate refused
+     - +19.9
+     - 0
+     - +7.1
+     - 1 congested gcell
+     - 2 with the gcell let through
+     - not recorded
+     - `injection flop <2026-12-21-injection-flop.rst>`_

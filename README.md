@@ -14,17 +14,24 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-The whole flow runs from RTL to a routed, streamed layout, and a whole
-sign-off run on that layout passed every check it makes (SIGNOFF PASS
-expected from the recorded run; see below). The design is **not signed off**:
-the project's own canary-window check fails, and that miss stands in
-[signoff/pending](signoff/pending). The RTL is not frozen yet, because the
-window miss may still call for an RTL change.
+The whole flow runs from RTL to a routed, streamed layout, and the whole
+sign-off run on that layout ended in **SIGNOFF PASS** in every mode at every
+corner ([runs/2026-12-21-signoff.rst](runs/2026-12-21-signoff.rst)). The
+design is still **not signed off**: the project's own canary-window check fails
+on the same layout, and that miss stands with its figures in
+[signoff/pending](signoff/pending). Every other own check passes.
+
+**RTL freeze: commit `415eb3a`.** The RTL is frozen there, and from then on an
+RTL change needs a reason from a report, a review or a failing test. The
+outline at freeze is 173.34 x 129.87 um. One change already has its reason:
+moving the injection gate out of bit 0's canary path, which was tried and taken
+back because of one congested gcell
+([runs/2026-12-21-injection-flop.rst](runs/2026-12-21-injection-flop.rst)).
 
 Figures come from the layout that `make final` built from the sources of
-commit `525cf16` (identical in RTL, constraints and flow to the commits that
-follow it up to this README), and from the whole sign-off run on it recorded in
-[runs/signoff.csv](runs/signoff.csv). The bench figures are the sign-off run's.
+commit `525cf16`, which are identical in RTL, constraints, flow and testbench
+to the frozen commit, and from the whole sign-off run on it recorded in
+[runs/signoff.csv](runs/signoff.csv). The bench figures are that run's.
 
 ## Targets and results
 
@@ -53,9 +60,10 @@ follow it up to this README), and from the whole sign-off run on it recorded in
 | placed instances | about 50,000 | 54,350 cells placed including clock-tree and hold buffers (sign-off's count), 50,006 after placement, 8 macros; `NUM_CORES` = 2 | sign-off `placement`, `make place` |
 | utilization | 54% at the floorplan | 54.1% at the floorplan, 57.9% routed (cells, taps and macros) | `make floorplan`, sign-off `placement` |
 | outline | 4:3 at 54% | die 173.34 x 129.87 um, keep-out 34.7 um square | sign-off `placement` |
+| floorplan and layers: keep-out empty and blocked on M1 to M7, no supply below M8 over it, pin sides, macro pairs, chains | as the specification | pass on the final DEF | `scripts/check_floorplan.py` |
 | SLVT share | at most 28% of instances | 4.0% | `make check-vt` |
 | canary compare to commit hold enables at SS | at least 200 ps | 315.7 ps (core 0), 318.0 ps (core 1) | `make check-compare` |
-| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | **missed**: 59 to 308 ps at SS setting 0, spread 259 ps | `make check-window` |
+| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | **missed**: 48.8 to 307.9 ps at SS setting 0, spread 259 ps | `make check-window` |
 | full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 8 lock-up latches; shift simulated on the final netlist | `make check-scan` |
 | memory BIST on the final netlist | passes | passes, all 2,048 words zero after | `make check-bist` |
 | no control output unknown after reset, four-state | none unknown | none unknown on the final netlist | `make check-reset` |
