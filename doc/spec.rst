@@ -6,7 +6,7 @@ cores share 16 KB of code and data in eight SRAM banks, and each core predicts
 its own timing errors with canary flops on its deepest paths. A predicted error
 flushes the pipeline and replays the instruction, so the supply and the
 prediction window can be trimmed in the field by a small control loop while
-the block is still signed off at SS, 0.63 V, 100 C. The block is hardened flat
+its sign-off corner stays SS, 0.63 V, 100 C. The block is hardened flat
 in ASAP7 at 960 MHz as ``gable_mcu``.
 
 What the block shows at its ports and registers is fixed in "Gable-MCU
@@ -588,7 +588,7 @@ clk_core reset the code is the reset code 0x80). The port raises
 
 The lower code limit resets to the reset code, so no downward step is
 possible until software programs it. Software must keep the lower limit at or
-above the code that gives 0.63 V. The block is signed off at SS, 0.63 V, and
+above the code that gives 0.63 V. The block's sign-off corner is SS, 0.63 V, and
 the fabric-to-SRAM request path and the other crossbar paths have no canary,
 so a lower supply could make them fail without any prediction.
 
