@@ -95,3 +95,9 @@ above the specification's 2.0 mW. In the workload each macro draws 0.64 to
 Not judged by this run: the project's own checks, whose results on the same
 layout are in the README (all pass but the canary windows), antenna rules
 (the kit has none) and a committed view rebuilt ([[rebuilt]] lists none).
+
+``make signoff`` on a clean checkout of commit ``72efe99`` then rebuilt the
+layout from RTL (the route stage gave the same +33.8 ps and no violations),
+ran the sign-off again (SIGNOFF PASS, 29 checks, ``record`` within 2% of the
+figures above), and ran the own checks and the IR report. All passed but the
+canary windows, so the target ended with exit status 2, in 38.5 minutes.

@@ -19,7 +19,10 @@ sign-off run on that layout ended in **SIGNOFF PASS** in every mode at every
 corner ([runs/2026-12-21-signoff.rst](runs/2026-12-21-signoff.rst)). The
 design is still **not signed off**: the project's own canary-window check fails
 on the same layout, and that miss stands with its figures in
-[signoff/pending](signoff/pending). Every other own check passes.
+[signoff/pending](signoff/pending). Every other own check passes. `make
+signoff` on a clean checkout of commit `72efe99` rebuilt the layout from RTL,
+gave SIGNOFF PASS again with every figure within 2% of the record, and ended
+with exit status 2 only because of the window check (38.5 minutes).
 
 **RTL freeze: commit `415eb3a`.** The RTL is frozen there, and from then on an
 RTL change needs a reason from a report, a review or a failing test. The
