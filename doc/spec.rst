@@ -734,8 +734,12 @@ the usable area is 0.75 W^2 - 0.04 W^2 = 0.71 W^2. At 54%:
 - W = sqrt(21,140 / 0.71) = 172.6 um and H = 0.75 W = 129.4 um,
 - keep-out side = W / 5 = 34.5 um, area 1,190 um2.
 
-The outline is fixed at RTL freeze from the measured cell area, by the same
-arithmetic.
+The outline was fixed at RTL freeze from the measured cell area, by the same
+arithmetic: 11,210 um2 of cells and macros at the floorplan gave a die of
+173.34 x 129.87 um (22,512 um2) with a core of 171.18 x 127.71 um inside a
+1.08 um margin, and a keep-out of 34.67 um. The floorplan script now takes
+these figures as given and reports the utilization that the current cell area
+gives inside them.
 
 Bank array
 ~~~~~~~~~~

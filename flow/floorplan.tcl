@@ -24,27 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 4:3 and the keep-out a square of a fifth of its width, so the
-# free core area is about 0.71 W^2 less the margins. Iterate on W until the
-# cells fill 54% of it.
-set utilization 0.54
+# Fixed at the RTL freeze. The 4:3 die is the one that 54% utilization gave
+# from the frozen cell area, so later changes move the utilization and not the
+# die.
+set die_width 173.34
+set die_height 129.87
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {sqrt($needed / 0.71)}]
-for {set i 0} {$i < 30} {incr i} {
-  set core_width [expr {$die_width - 2 * $core_margin}]
-  set core_height [expr {0.75 * $die_width - 2 * $core_margin}]
-  set keepout_in_core [expr {$die_width / 5.0 - $core_margin}]
-  set free [expr {$core_width * $core_height - $keepout_in_core * $keepout_in_core}]
-  set die_width [expr {$die_width * sqrt($needed / $free)}]
-}
-
-set core_width [expr {$site_width * round(($die_width - 2 * $core_margin) / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set core_height [expr {$row_height * round((0.75 * $die_width - 2 * $core_margin) / $row_height)}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -140,6 +129,10 @@ foreach bank [lsort -integer -index 0 $banks] {
 scan_replace_flops
 read_sdc $sdc_file
 source $repo_dir/constraints/flow_margins.sdc
+
+# Canary taps on the main flops' D nets
+canary_follow_main
+canary_report floorplan
 
 # Pins
 set north {}

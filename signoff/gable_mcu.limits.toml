@@ -86,3 +86,8 @@ min = 800
 [[goal]]
 figure = "bench_fabric_beats_per_kcycle"
 min = 950
+
+# Outline fixed at RTL freeze: 173.34 x 129.87 um, the 4:3 rectangle that 54% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 22512
