@@ -4,7 +4,8 @@
 CHECK_STAGE      ?= final
 CHECK_DEF        ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CHECK_NETLIST    ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
-CHECK_SPEF       ?=
+CHECK_SPEF       ?= $(if $(filter final route,$(CHECK_STAGE)),$(BUILD)/$(CHECK_STAGE)/$(TOP).spef)
+CHECK_SPEF_FF    ?=
 CHECK_SDC        ?= constraints/func.sdc
 CHECK_SRAM_MODEL ?= tb/models/fakeram_256x64.v
 CHECK_DIR        ?= $(BUILD)/checks/$(CHECK_STAGE)
@@ -61,10 +62,10 @@ check-vt:
 
 # Timer checks of the canaries, on a copy of the layout
 CHECK_TIMER_ENV = CHECK_DEF=$(abspath $(CHECK_DIR)/layout.def) CHECK_SDC=$(abspath $(CHECK_SDC)) \
-	CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF)))
+	CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) CHECK_SPEF_FF=$(if $(CHECK_SPEF_FF),$(abspath $(CHECK_SPEF_FF)))
 
 define check_timer
-	$(call check_inputs,$(1),$(CHECK_DEF) $(CHECK_SDC) $(CHECK_SPEF))
+	$(call check_inputs,$(1),$(CHECK_DEF) $(CHECK_SDC) $(CHECK_SPEF) $(CHECK_SPEF_FF))
 	mkdir -p $(CHECK_DIR)/$(1)
 	cp $(CHECK_DEF) $(CHECK_DIR)/layout.def
 	{ $(CHECK_TIMER_ENV) $(2) timeout $(CHECK_TIMEOUT_S) $(LAYOUT_RUN) $(3) > $(CHECK_DIR)/$(1)/run.log 2>&1 \

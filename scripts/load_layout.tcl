@@ -29,16 +29,21 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_def $::env(CHECK_DEF)
 
 # A routed layout comes with its extracted parasitics and a built clock tree.
+# CHECK_SPEF serves both corners unless CHECK_SPEF_FF names the fast corner's own.
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef ne ""} {
-  if {![file exists $spef]} {
-    puts "FAIL: parasitics $spef are missing"
-    exit 1
+  set spef_ff [expr {[info exists ::env(CHECK_SPEF_FF)] && $::env(CHECK_SPEF_FF) ne "" ? $::env(CHECK_SPEF_FF) : $spef}]
+  foreach file [list $spef $spef_ff] {
+    if {![file exists $file]} {
+      puts "FAIL: parasitics $file are missing"
+      exit 1
+    }
   }
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
-  read_spef $spef
-  puts "layout: $::env(CHECK_DEF) with parasitics from $spef, propagated clocks"
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef_ff
+  puts "layout: $::env(CHECK_DEF) with parasitics from $spef (ss) and $spef_ff (ff), propagated clocks"
 } else {
   read_sdc $::env(CHECK_SDC)
   source $platform_dir/setRC.tcl
