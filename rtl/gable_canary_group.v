@@ -13,9 +13,9 @@ module gable_canary_group #(
 );
 
   wire [WIDTH-1:0] delayed;
-  wire [WIDTH-1:0] forced;
   wire [WIDTH-1:0] difference;
   reg  [WIDTH-1:0] canary_q;
+  reg              injected_q;
 
   genvar i;
   generate
@@ -23,19 +23,27 @@ module gable_canary_group #(
       gable_delay_line u_delay_line (
         .d       (main_d[i]),
         .setting (window),
+        .enable  (rst_n),
         .q       (delayed[i])
       );
     end
   endgenerate
 
-  // Injection flips bit 0 after the delay line, so only the canary sees it
-  assign forced = {{(WIDTH-1){1'b0}}, capture & inject};
+  // Canaries
+  // The delay lines give 0 in reset, so the canaries clear without a reset
+  // gate, and each canary's D path is its delay line alone.
+  always @(posedge clk) begin
+    canary_q <= delayed;
+  end
 
+  // Injection
+  // A forced mismatch joins the reduction from a flop of its own, so no
+  // canary's data path carries the injection gate.
   always @(posedge clk) begin
     if (!rst_n)
-      canary_q <= {WIDTH{1'b0}};
+      injected_q <= 1'b0;
     else
-      canary_q <= delayed ^ forced;
+      injected_q <= capture & inject;
   end
 
   // Compare
@@ -51,6 +59,6 @@ module gable_canary_group #(
     end
   endgenerate
 
-  assign mismatch = |difference;
+  assign mismatch = (|difference) | injected_q;
 
 endmodule

@@ -1,6 +1,6 @@
 // Simulation models of the kit cells that the RTL instantiates
 
-module HB1xp67_ASAP7_75t_L (
+module BUFx2_ASAP7_75t_SL (
   input  wire A,
   output wire Y
 );
@@ -18,7 +18,17 @@ module INVx1_ASAP7_75t_L (
 
 endmodule
 
-module AO22x1_ASAP7_75t_L (
+module AND2x2_ASAP7_75t_L (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = A & B;
+
+endmodule
+
+module AO22x1_ASAP7_75t_SL (
   input  wire A1,
   input  wire A2,
   input  wire B1,
