@@ -65,6 +65,7 @@ set worst [expr {max($worst, [lindex [report_sink_group clk_core gates $gate_pin
 puts [format "clock %s: worst sink slew %.1f ps, limit %.1f ps at the typical corner" $corner $worst $slew_limit]
 report_clock_skew -corner $corner
 report_clock_skew -corner $corner -hold
+canary_pair_skew $corner
 
 # The SRAMs must hang on the register tree, not on one of their own.
 set sram_window 30.0

@@ -82,6 +82,7 @@ if {$first <= 0} {
     -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
     -sink_clustering_max_diameter 40 \
     {*}$clock_tree_options
+  canary_share_clock
 
   write_db $cts_dir/tree.odb
   write_def $cts_dir/tree.def
@@ -102,8 +103,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+canary_follow_main
 detailed_placement
 check_placement -verbose
+canary_report cts
 
 write_db $cts_dir/cts.odb
 write_def $cts_dir/cts.def

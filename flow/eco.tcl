@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin 0
+canary_follow_main
 
 set locked {}
 set added 0

@@ -22,6 +22,8 @@ global_connect
 check_placement -verbose
 
 # Views
+canary_hold PLACED
+canary_report final
 write_db $final_dir/gable_mcu.odb
 write_def $final_dir/gable_mcu.def
 # Taps and fillers have no timing view, so they are named by master.

@@ -50,18 +50,24 @@ if {$first <= 1} {
   save_step scan
 }
 
-# Electrical repair
+# Canaries beside their main flops, then electrical repair
 if {$first <= 2} {
+  canary_place
   estimate_parasitics -placement
   repair_design
+  canary_follow_main
   save_step repair
 }
 
 # Detailed placement
+# The canary pairs are legalized with the rest, then held while the
+# placement is improved and for every later step.
 if {$first <= 3} {
   detailed_placement
+  canary_hold FIRM
   improve_placement
   check_placement -verbose
+  canary_report placed
   save_step detail
 }
 

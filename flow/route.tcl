@@ -84,8 +84,10 @@ if {$first <= 0} {
   repair_design
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 5
+  canary_follow_main
   detailed_placement
   check_placement -verbose
+  canary_report global-route
   global_route -end_incremental
 
   # The incremental route leaves the first route's congestion markers in
@@ -110,11 +112,25 @@ if {$first <= 0} {
 # overflow and setup is close. Otherwise the run stops here with the
 # congestion report and the paths above. ROUTE_OVERFLOW_LIMIT and
 # ROUTE_SETUP_FLOOR widen the gate for a trial run.
+# The congestion report also lists gcells that are exactly full, which are
+# no overflow. Every entry must give its capacity and usage.
 set overflow 0
 if {[file exists $route_dir/congestion.rpt]} {
   set report [open $route_dir/congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $report]]
+  set text [read $report]
   close $report
+  set entries [regexp -all -line {^violation type} $text]
+  set counted 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr counted
+    if {$usage > $capacity} {
+      incr overflow
+    }
+  }
+  if {$counted != $entries} {
+    error "congestion report: $entries entries, of which only $counted give capacity and usage"
+  }
+  puts "route: $entries full or congested gcells, $overflow over capacity"
 }
 set overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 0]
 set setup_floor [env_or ROUTE_SETUP_FLOOR -20.0]

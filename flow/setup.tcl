@@ -83,3 +83,6 @@ if {[llength $delay_line_cells] == 0} {
   error "no delay-line cells found"
 }
 set_dont_touch $delay_line_cells
+
+# Canary pairs
+source $flow_dir/canary.tcl
