@@ -100,8 +100,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 add_thinned_straps M5 0.12 2.16 $core_x [expr {$core_x + 1.5}] $die_width $pin_channels
+# The macros block M1 to M4, so M6 is the only horizontal layer over the bank
+# array. With its straps thinned over the crossbar channel alone, two gcells
+# at a bank's pin edge were left one track short, so they are thinned over the
+# whole array.
+set array_bottom [expr {[lindex $bank_bottoms 0] / double($dbu)}]
+set array_top [expr {[lindex $bank_tops end] / double($dbu)}]
 add_thinned_straps M6 0.288 4.32 $core_y [expr {$core_y + 1.5}] $die_height \
-  [list [list $crossbar_bottom $crossbar_top]]
+  [list [list $array_bottom $array_top]]
 
 # The upper straps repeat eight times between bumps. A bump centre falls
 # midway between a VSS and a VDD strap, so its pad covers both nets alike.
