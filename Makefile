@@ -161,13 +161,20 @@ test:
 power-sources: $(BUILD)/final/$(TOP).def flow/bumps.csv
 	python3 scripts/bump_sources.py --bumps flow/bumps.csv --def $(BUILD)/final/$(TOP).def --output signoff/power_sources.toml
 
-# Static drop of both supplies at 1.25 times the workload's power, from the sign-off run
+# Static drop of both supplies at 1.25 times the workload's power, with that power by group, from the sign-off run
+# It passes only with exit status 0, its PASS line and no FAIL line.
+IR_RUN    ?= $(BUILD)/signoff/$(TOP)
+IR_REPORT ?= $(BUILD)/checks/ir_report.txt
+
 .PHONY: ir-report
 ir-report:
-	mkdir -p $(BUILD)/checks
-	python3 scripts/ir_report.py --run $(BUILD)/signoff/$(TOP) > $(BUILD)/checks/ir_report.txt \
-	  || { cat $(BUILD)/checks/ir_report.txt; exit 1; }
-	cat $(BUILD)/checks/ir_report.txt
+	mkdir -p $(dir $(IR_REPORT))
+	status=0; python3 scripts/ir_report.py --run $(IR_RUN) --bumps flow/bumps.csv --design $(DESIGN) \
+	  > $(IR_REPORT) 2>&1 || status=$$?; \
+	cat $(IR_REPORT); \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS ir' $(IR_REPORT) || grep -q '^FAIL' $(IR_REPORT); then \
+	  echo "FAIL ir: exit status $$status, see $(IR_REPORT)"; exit 1; \
+	fi
 
 # Full sign-off from a clean checkout
 .PHONY: signoff

@@ -66,11 +66,19 @@ Two more checks live outside ``scripts/checks.mk``. The supply check
 (``flow/check_supply.tcl``) runs inside the floorplan and placement stages and
 stops them when a supply pin is off its net or either grid is broken; it was
 seen to fail on a placed database with one cell's VDD pin disconnected. The
-IR report (``make ir-report``, ``scripts/ir_report.py``) reads the node
-voltages of the sign-off run, gives the worst drop of each net at the
-workload's power and at 1.25 times it, and a map of the worst drop by
-quarter of the die, and fails above 3% at 1.25 times; it was seen to fail on a
-copy of the VDD voltages with one node at 0.66 V (7.1%), and on a missing run.
+IR report (``make ir-report``, ``scripts/ir_report.py``) reads the sign-off
+run's folder (``IR_RUN``, by default ``build/signoff/gable_mcu``) and
+``flow/bumps.csv``. It names the workload run and the supply that the IR run
+fed, splits the workload's power by group from the run's own per-instance
+table, sets the SRAM power against 2.0 mW per macro accessed every cycle, and
+gives the worst drop of each net at the workload's power and at 1.25 times
+it, where that node lies, and a map of the worst drop by region. It fails
+above 3% at 1.25 times, when the SRAM view gives less than the estimate, and
+on any input that is missing, unreadable or at odds with the run's
+``report.json`` (totals, the worst drop, the layout's checksum). It was seen
+to fail on copies of the run folder without ``power/instances.tsv``, with one
+VDD node voltage unreadable, and with one VSS node at 17.5 mV and the
+report's worst drop raised to match (21.88 mV at 1.25 times, 3.12%).
 
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
 ``CHECK_SPEF`` (empty by default), ``CHECK_SDC`` (``constraints/func.sdc``) and
