@@ -89,7 +89,8 @@ def read_workload_log(run):
         raise InputError("the activity run did not end in BENCH PASS")
     plusargs = re.findall(r"\+(test|case|seed)=(\S+)", command)
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", log, re.M))
-    return plusargs, figures
+    traffic = re.findall(r"^(core \d+: \d+ instructions in \d+ cycles|fabric: \d+ beats in \d+ cycles)$", log, re.M)
+    return plusargs, figures, traffic
 
 
 def bench_runs(design_file):
@@ -400,7 +401,7 @@ def report(arguments):
     failures = []
     signoff = read_report(run)
     figures = signoff["figures"]
-    plusargs, bench_figures = read_workload_log(run)
+    plusargs, bench_figures, traffic = read_workload_log(run)
     runs = bench_runs(arguments.design)
     try:
         _, bumps = read_bumps(need(arguments.bumps))
@@ -426,6 +427,7 @@ def report(arguments):
     print("ir: workload bench figures %s, simulator run %s"
           % (", ".join("%s %s" % item for item in sorted(bench_figures.items())) or "none",
              " ".join("+%s=%s" % item for item in plusargs)))
+    print("ir: workload traffic: %s" % ("; ".join(traffic) or "none in the log"))
 
     # Supply
     supplies = {net: read_supply(run, net) for net in NETS}
