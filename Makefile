@@ -176,6 +176,16 @@ ir-report:
 	  echo "FAIL ir: exit status $$status, see $(IR_REPORT)"; exit 1; \
 	fi
 
+# Generated tables of the bump and grid plan, the pin list and the drop map
+# Run after a new layout and its sign-off run, and name the run's record in DOC_RECORD.
+DOC_DEF    ?= $(BUILD)/final/$(TOP).def
+DOC_RECORD ?= runs/2026-12-21-signoff.rst
+
+.PHONY: doc-tables
+doc-tables:
+	python3 scripts/doc_tables.py --def $(DOC_DEF) --bumps flow/bumps.csv --run $(IR_RUN) --record $(DOC_RECORD) \
+	  --grid doc/grid.rst --integration doc/integration.rst --pins doc/pins.rst
+
 # Full sign-off from a clean checkout
 .PHONY: signoff
 # The own checks run even when the sign-off run fails, and either failure fails the target.

@@ -1,0 +1,432 @@
+Gable-MCU bump and grid plan
+============================
+
+``gable_mcu`` takes its supply only from the package bumps above it. Eleven
+bumps, VDD and VSS alternating on a 45 um checkerboard, land on a mesh of wide
+M9 and M8 straps. Thin M7 straps, M6 and M5 straps and the M1 and M2 rails of
+every row carry the current down to the cells. The mesh and the bump array
+are written in ``flow/pdn.tcl`` and ``flow/bumps.csv``. The tables marked as
+generated are written by ``make doc-tables`` (``scripts/doc_tables.py``) from
+the routed DEF and the sign-off run, and every figure here comes from the
+routed layout of the frozen sources and its whole sign-off run, both recorded
+in ``runs/2026-12-21-signoff.rst`` (``make signoff`` on a clean checkout of
+commit ``72efe99``). When the layout is rebuilt, ``make doc-tables`` and
+``make ir-report`` refresh the tables and the drop figures.
+
+Bumps
+-----
+
+The array has four columns and three rows at 45 um, which is twelve sites.
+Its centres are those of ``flow/bumps.csv``, measured from the die's
+lower-left corner. The array was centred on the outline of the first
+floorplan (171.666 x 128.790 um). On the frozen outline (173.34 x 129.87 um)
+its centre lies 0.84 um west and 0.54 um south of the die's centre, so the
+chip's bump grid must be placed on the sites as listed, not on the die's
+centre.
+
+Each bump is taken as a 16 um square pad on M9. That size is our assumption
+for the analysis, because the package has not given one. It was chosen so
+that a pad covers at least two M9 straps of its own net wherever it falls,
+since 16 um is more than two strap pitches plus a strap width
+(2 x 5.625 + 1.6 = 12.85 um), and so that 29 um stay free between pads. On
+this grid every pad covers three straps of each net. The sign-off IR run
+feeds each bump at five points along each of its own net's straps under the
+pad (``signoff/power_sources.toml``, written by ``make power-sources``).
+
+.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff.rst (sha256 4b4816856504f02f); do not edit by hand)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump
+     - x (um)
+     - y (um)
+     - net
+     - pad on M9 (um)
+     - own net's M9 straps under the pad (x, um)
+     - other net's M9 straps under the pad (x, um)
+   * - ``B00``
+     - 18.333
+     - 19.395
+     - VDD
+     - 16 x 16
+     - 13.314, 18.939, 24.564
+     - 10.502, 16.127, 21.752
+   * - ``B01``
+     - 63.333
+     - 19.395
+     - VSS
+     - 16 x 16
+     - 55.502, 61.127, 66.752
+     - 58.314, 63.939, 69.564
+   * - ``B02``
+     - 108.333
+     - 19.395
+     - VDD
+     - 16 x 16
+     - 103.314, 108.939, 114.564
+     - 100.502, 106.127, 111.752
+   * - ``B10``
+     - 18.333
+     - 64.395
+     - VSS
+     - 16 x 16
+     - 10.502, 16.127, 21.752
+     - 13.314, 18.939, 24.564
+   * - ``B11``
+     - 63.333
+     - 64.395
+     - VDD
+     - 16 x 16
+     - 58.314, 63.939, 69.564
+     - 55.502, 61.127, 66.752
+   * - ``B12``
+     - 108.333
+     - 64.395
+     - VSS
+     - 16 x 16
+     - 100.502, 106.127, 111.752
+     - 103.314, 108.939, 114.564
+   * - ``B13``
+     - 153.333
+     - 64.395
+     - VDD
+     - 16 x 16
+     - 148.314, 153.939, 159.564
+     - 145.502, 151.127, 156.752
+   * - ``B20``
+     - 18.333
+     - 109.395
+     - VDD
+     - 16 x 16
+     - 13.314, 18.939, 24.564
+     - 10.502, 16.127, 21.752
+   * - ``B21``
+     - 63.333
+     - 109.395
+     - VSS
+     - 16 x 16
+     - 55.502, 61.127, 66.752
+     - 58.314, 63.939, 69.564
+   * - ``B22``
+     - 108.333
+     - 109.395
+     - VDD
+     - 16 x 16
+     - 103.314, 108.939, 114.564
+     - 100.502, 106.127, 111.752
+   * - ``B23``
+     - 153.333
+     - 109.395
+     - VSS
+     - 16 x 16
+     - 145.502, 151.127, 156.752
+     - 148.314, 153.939, 159.564
+
+.. end of generated: bump sites
+
+One site is left out. It lies over the keep-out in the southeast corner,
+which the specification keeps free of bumps for the process monitor and its
+quiet supply, and it would have carried VSS. VSS therefore has five bumps and
+VDD six, and the grid is sized for VSS.
+
+.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff.rst (sha256 4b4816856504f02f); do not edit by hand)
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - y (um)
+     - net it would carry
+     - where it lies
+   * - 153.333
+     - 19.395
+     - VSS
+     - whole pad over the keep-out (x 138.672 to 173.34, y 0 to 34.83 um)
+
+.. end of generated: left-out site
+
+Grid by layer
+-------------
+
+The core grid covers the whole core, and a bank grid of M5 straps over each
+macro picks up the macros' M4 supply bars and joins the core grid's M6. M3
+and M4 carry no straps, only the landing pads of the via stacks that join the
+M2 rails to M5. Signals use M1 to M7, so every supply layer below M8 shares
+its tracks with signal routing.
+
+.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff.rst (sha256 4b4816856504f02f); do not edit by hand)
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+     - straps (core grid)
+     - sparser (um along the pitch axis)
+     - straps over the keep-out
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54, rails on the row edges
+     - 729 VDD and 726 VSS rail segments
+     - none
+     - none (the rows end at its west edge)
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.54, rails on the row edges
+     - 729 VDD and 726 VSS rail segments
+     - none
+     - none (the rows end at its west edge)
+   * - M3
+     - none
+     - -
+     - -
+     - landing pads of the 20601 via stacks from M2 to M5
+     - none
+     - none
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - 70 VDD, 70 VSS, first at x VDD 3.66, VSS 2.58; 120 bank-grid straps over the macros
+     - VDD 29.58 to 49.12 (4.32 apart); VDD 79.36 to 99.84 (4.32 apart); VSS 30.66 to 48.04 (4.42 apart); VSS 80.44 to 98.76 (5.36 apart)
+     - none
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 27 VDD, 27 VSS, first at y VDD 4.74, VSS 2.58
+     - VDD 56.58 to 73.056 (9.996 apart); VSS 58.74 to 70.896 (12.156 apart)
+     - none
+   * - M7
+     - vertical
+     - 0.288
+     - 11.25
+     - 15 VDD, 15 VSS, first at x VDD 9.752, VSS 4.127
+     - none
+     - none
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.625
+     - 22 VDD, 22 VSS, first at y VDD 8.751, VSS 5.939
+     - none
+     - 5 VDD, 6 VSS
+   * - M9
+     - vertical
+     - 1.6
+     - 5.625
+     - 30 VDD, 30 VSS, first at x VDD 7.689, VSS 4.877
+     - none
+     - 6 VDD, 6 VSS
+
+.. end of generated: grid by layer
+
+The pitch in the table is that of one net. The two nets alternate, so on M5
+a strap of either net comes every 1.08 um, and on M8 and M9 every 2.81 um.
+Positions are strap centres in um from the die's lower-left corner.
+
+Two layers are sparser where the signal routing is densest:
+
+- M5 runs at twice its pitch over the two pin channels between the macro
+  pairs (x 30.8 to 48.0 um and x 81.5 to 98.8 um), where every macro input
+  has its hold buffers and the pins of two macros face each other.
+- M6 runs at twice its pitch over the crossbar channel between the two bank
+  rows (y 58.8 to 70.9 um). In the first routed layouts all global-route
+  overflow sat in that channel, among the return-mux cells whose selects run
+  east to west ("Clock tree, routing and finish" in ``runs/``). In this run
+  the channel keeps one VDD strap and no VSS strap.
+
+The M8 and M9 pitch is the bump pitch over eight (45 / 8 = 5.625 um), so every
+bump sees the same pattern of straps under its pad. The offsets in
+``flow/pdn.tcl`` aim at a bump centre midway between a VSS and a VDD strap.
+The grid places a strap's centre at the offset that the script gives, and the
+script takes off half a strap width, so the centres lie 0.8 um east (on M9)
+and north (on M8) of the midpoint: at 0.61 um from a VDD strap and 2.21 um
+from a VSS strap. Every pad still covers three straps of each net.
+
+Keep-out
+--------
+
+.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff.rst (sha256 4b4816856504f02f); do not edit by hand)
+
+The keep-out is the box x 138.672 to 173.34 um, y 0 to 34.83 um. Over it lie 5 VDD straps on M8, 6 VSS straps on M8, 6 VDD straps on M9 and 6 VSS straps on M9, joined by 66 M8-M9 via arrays. No supply shape on M1, M2, M3, M5, M6 or M7, and no other via, lies over it.
+
+.. end of generated: keep-out
+
+The M1 and M2 rails end at the keep-out's west edge, because its rows are cut
+there, and the M5, M6 and M7 straps stop short of it. The process monitor
+and its quiet supply may therefore use M1 to M7 inside the keep-out. The M8
+and M9 straps above it are part of the block's own grid and carry the block's
+supply, and the M9 straps are also the block's supply pins, so the chip must
+put no bump, via or wire of its own on M8 or M9 over the keep-out.
+
+Sizing
+------
+
+The workload of the sign-off run (bench run ``test=workload``) draws
+19.66 mW at TT. At 1.25 times that, 24.58 mW at 0.7 V is 35.1 mA on each
+net, on average 7.0 mA for each of the five VSS bumps and 5.9 mA for each of the six
+VDD bumps. Spread over the 20,728 um2 of core outside the keep-out, the
+current density is 1.69 uA/um2. The limit is 3% of 0.7 V, 21.0 mV on each
+net at 1.25 times the workload's power.
+
+The lower layers only carry current over short distances between straps of
+the next layer up. A strap of resistance r per um that collects a current i
+per um, fed at both ends a length L apart, drops at most i r L^2 / 8. With the
+sheet resistances that the sign-off IR run applies (M1 1.268, M2 0.832,
+M5 0.463, M6 0.38, M7 to M9 0.401 ohm per square, from the platform's layer
+resistances, with M7's value for M8 and M9, for which the platform gives
+none) and the same current density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - collects a strip of (um)
+     - fed every (um)
+     - drop at 1.25 times (mV)
+   * - M1 and M2 rails, in parallel, 27.9 ohm/um
+     - 0.27
+     - 2.16 (M5)
+     - 0.01
+   * - M5, 3.86 ohm/um
+     - 2.16
+     - 4.32 (M6), 12.2 over the crossbar channel
+     - 0.03, 0.26
+   * - M6, 1.32 ohm/um
+     - 4.32
+     - 11.25 (M7)
+     - 0.15
+   * - M7, 1.39 ohm/um
+     - 11.25
+     - 5.625 (M8)
+     - 0.10
+   * - vias from the rails to M8, with the run's via resistances
+     - 
+     - 
+     - about 0.3
+
+The lower levels therefore take about 1 mV, and about 20 mV is left for the
+M8 and M9 mesh that spreads the current from the bumps. One net's straps of
+width w at pitch p act as a sheet of R p / w, 1.41 ohm per square for 1.6 um at
+5.625 um. A sheet fed at the centre of a disc of radius a through a pad of
+radius b, with a uniform current density J drawn from it, drops
+J R_sheet (a^2 ln(a/b) - (a^2 - b^2) / 2) / 2 from the pad to the rim. The
+farthest cell from a VSS bump sits at the northeast corner of the keep-out,
+70.3 um from bump B12. Taking that distance as the radius (b = 8 um) bounds
+the worst case, because the corner also draws on other bumps:
+
+- for 20 mV at the measured 19.66 mW the straps must be at least 0.79 um
+  wide,
+- for 20 mV at the plan's estimate of 40 mW (71 mA at 1.25 times) they must
+  be at least 1.61 um wide,
+- the grid has 1.6 um, for which the bound gives 9.9 mV at 1.25 times the
+  measured power.
+
+The VDD bound is lower (66.6 um to the nearest VDD bump, 8.6 mV). On M8 and
+M9 the straps of the two nets cover 3.2 um of every 5.625 um, 57% of each
+layer, which carries no signals.
+
+Measured drop
+-------------
+
+``make ir-report`` reads the node voltages of the sign-off run's static IR
+analysis. That run takes the workload's power at TT and feeds 0.7 V, the TT
+supply (``ir/VDD.tcl`` of the run), not 0.63 V at SS, so every percentage
+here is of 0.7 V. The drop is linear in the cell currents, so the drop at
+1.25 times the power is 1.25 times the drop that the run measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst at 1.00 times
+     - worst at 1.25 times
+     - margin to 21.0 mV
+     - where
+   * - VDD
+     - 3.03 mV (0.43%)
+     - 3.79 mV (0.54%)
+     - 17.2 mV
+     - (39.5, 15.4) um, a clock leaf buffer just south of the pin channel
+       between banks 4 and 5, where M5 runs at twice its pitch, 21.6 um from
+       bump B00
+   * - VSS
+     - 3.27 mV (0.47%)
+     - 4.08 mV (0.58%)
+     - 16.9 mV
+     - (136.1, 30.8) um, a clock leaf buffer 2.6 um west of the keep-out,
+       43.6 um from bump B12
+
+.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-21-signoff.rst; do not edit by hand)
+
+Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x 0 to 43
+     - x 43 to 87
+     - x 87 to 130
+     - x 130 to 173
+   * - 97 to 130
+     - 2.88 / 3.99
+     - 3.29 / 2.80
+     - 2.85 / 2.80
+     - 2.89 / 2.25
+   * - 65 to 97
+     - 3.71 / 3.99
+     - 3.40 / 3.84
+     - 3.43 / 3.25
+     - 2.62 / 3.19
+   * - 32 to 65
+     - 3.28 / 3.60
+     - 3.05 / 3.80
+     - 3.05 / 3.58
+     - 2.74 / 3.91
+   * - 0 to 32
+     - 3.79 / 3.16
+     - 3.06 / 2.75
+     - 1.93 / 3.32
+     - 2.33 / 4.08
+
+.. end of generated: drop map
+
+The measured worst drop on VSS is 41% of the bound above. It leaves 16.9 mV
+on VSS and 17.2 mV on VDD at 1.25 times the power, and the limit would be
+reached only at 6.4 times the workload's power on VSS (21.0 / 3.27) and 6.9
+times on VDD (21.0 / 3.03). The SRAM
+share of the power rests on the typical-only macro view, which charges more
+than the specification's 2.0 mW per macro accessed every cycle ("Gable-MCU
+integration notes", section "SRAM model"), so these figures are estimates
+that err on the high side for the macros.
+
+What the chip must provide
+--------------------------
+
+- Bumps on the eleven sites above, each joined to every M9 strap of its own
+  net under its pad and to none of the other net. The IR analysis takes each
+  bump as an ideal source on those straps.
+- No bump over the keep-out, and nothing of the chip's own on M8 or M9 over
+  it.
+- A share of the drop for the package, the bumps and any chip wiring above
+  M9. The drops add, so the chip's part must stay within 3% less the block's
+  0.58% (VSS) at 1.25 times the power, that is 2.42% of 0.7 V (16.9 mV), if
+  the 3% is to hold from the package to the cells.
+
+Not checked
+-----------
+
+- Electromigration. The IR run writes element currents (at most 0.49 mA on
+  VDD and 0.64 mA on VSS at the workload's power), but the kit has no
+  current-density rules to hold them to.
+- Dynamic drop, and the drop at SS, 0.63 V, where the power is not taken.
+- The resistance of the bumps, pads and vias to M9, which the IR analysis
+  leaves out by feeding the straps directly.
+- The sheet resistance of M8 and M9, which is M7's value (see above).
