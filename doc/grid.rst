@@ -270,8 +270,8 @@ Sizing
 
 The workload of the sign-off run (bench run ``test=workload``) draws
 19.66 mW at TT. At 1.25 times that, 24.58 mW at 0.7 V is 35.1 mA on each
-net, on average 7.0 mA for each of the five VSS bumps and 5.9 mA for each of the six
-VDD bumps. Spread over the 20,728 um2 of core outside the keep-out, the
+net, on average 7.0 mA for each of the five VSS bumps and 5.9 mA for each of
+the six VDD bumps. Spread over the 20,728 um2 of core outside the keep-out, the
 current density is 1.69 uA/um2. The limit is 3% of 0.7 V, 21.0 mV on each
 net at 1.25 times the workload's power.
 
@@ -401,11 +401,11 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
 The measured worst drop on VSS is 41% of the bound above. It leaves 16.9 mV
 on VSS and 17.2 mV on VDD at 1.25 times the power, and the limit would be
 reached only at 6.4 times the workload's power on VSS (21.0 / 3.27) and 6.9
-times on VDD (21.0 / 3.03). The SRAM
-share of the power rests on the typical-only macro view, which charges more
-than the specification's 2.0 mW per macro accessed every cycle ("Gable-MCU
-integration notes", section "SRAM model"), so these figures are estimates
-that err on the high side for the macros.
+times on VDD (21.0 / 3.03). The SRAM share of the power rests on the
+typical-only macro view, which charges more than the specification's 2.0 mW
+per macro accessed every cycle ("Gable-MCU integration notes", section "SRAM
+model"), so these figures are estimates that err on the high side for the
+macros.
 
 What the chip must provide
 --------------------------

@@ -1,101 +1,588 @@
 Gable-MCU integration notes
 ===========================
 
-``gable_mcu`` is one flat hard block with two clocks, two resets, four ports
-and the test pins. Every port and register is listed in "Gable-MCU
-interface". These notes give what the chip around the block must provide.
+``gable_mcu`` is one flat hard block in ASAP7, 173.34 x 129.87 um, with two
+clocks, two resets, four ports and the test pins. Signals use M1 to M7 and
+the block's own supply grid uses M8 and M9. Its supply comes only from the
+package bumps above it, and its southeast corner is a keep-out for the
+chip's process monitor. Every port and register is specified in "Gable-MCU
+interface", and the bumps and grid in "Gable-MCU bump and grid plan". These
+notes give what the chip around the block must provide and what it can rely
+on.
+
+Figures come from the routed layout of the frozen sources and its whole
+sign-off run, recorded in ``runs/2026-12-21-signoff.rst`` (``make signoff`` on
+a clean checkout of commit ``72efe99``). The tables marked as generated are
+written by ``make doc-tables`` from that layout, so that they can be
+refreshed when the layout is rebuilt.
+
+Pins
+----
+
+Pins are placed by the pin placer on the edges that the specification gives:
+the fabric port on the west edge on M4, everything else on the north and
+south edges on M5, and nothing on the east edge. The south pins end 2 um west
+of the keep-out. The table gives each port's span, and "Gable-MCU pins"
+(``doc/pins.rst``) lists every pin with its centre. Pin positions come from
+the placer and can move when the layout is rebuilt, so the chip must take
+them from the delivered LEF of the layout it integrates.
+
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff.rst (sha256 4b4816856504f02f); do not edit by hand)
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - pins
+     - direction
+     - layer
+     - shape (um)
+     - centres (um)
+   * - west
+     - ``fab_rsp_rdata``
+     - 64
+     - output
+     - M4
+     - 0.084 x 0.024
+     - y 60.588 to 68.460
+   * - west
+     - ``fab_rsp_valid``
+     - 1
+     - output
+     - M4
+     - 0.084 x 0.024
+     - y 70.668
+   * - west
+     - ``fab_req_wdata``
+     - 64
+     - input
+     - M4
+     - 0.084 x 0.024
+     - y 72.396 to 95.148
+   * - west
+     - ``fab_req_addr``
+     - 11
+     - input
+     - M4
+     - 0.084 x 0.024
+     - y 95.052 to 98.220
+   * - west
+     - ``fab_req_write``
+     - 1
+     - input
+     - M4
+     - 0.084 x 0.024
+     - y 98.796
+   * - west
+     - ``fab_req_valid``
+     - 1
+     - input
+     - M4
+     - 0.084 x 0.024
+     - y 99.660
+   * - west
+     - ``fab_req_ready``
+     - 1
+     - output
+     - M4
+     - 0.084 x 0.024
+     - y 99.756
+   * - north
+     - ``reg_addr``
+     - 16
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 2.028 to 100.428
+   * - north
+     - ``rst_aon_n``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 79.692
+   * - north
+     - ``rst_core_n``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 79.788
+   * - north
+     - ``clk_core``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 81.420
+   * - north
+     - ``vreg_ack``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 83.148
+   * - north
+     - ``vreg_req``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 83.532
+   * - north
+     - ``vreg_code``
+     - 8
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 84.492 to 86.316
+   * - north
+     - ``reg_req``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 87.084
+   * - north
+     - ``reg_ack``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 88.044
+   * - north
+     - ``reg_wdata``
+     - 32
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 89.100 to 116.268
+   * - north
+     - ``reg_write``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 89.484
+   * - north
+     - ``reg_rdata``
+     - 32
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 89.580 to 122.028
+   * - north
+     - ``clk_aon``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 100.044
+   * - north
+     - ``irq_out``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 109.932
+   * - north
+     - ``irq_ext``
+     - 8
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 112.044 to 117.228
+   * - south
+     - ``scan_in``
+     - 16
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 2.124 to 136.620
+   * - south
+     - ``scan_out``
+     - 16
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 78.156 to 81.804
+   * - south
+     - ``test_mode``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 80.556
+   * - south
+     - ``scan_en``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 86.124
+   * - south
+     - ``mbist_done``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 97.644
+   * - south
+     - ``mbist_start``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 97.932
+   * - south
+     - ``mbist_fail``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 112.236
+
+.. end of generated: pins by edge
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 30 of each net,
+1.6 um wide, over the whole height of the die.
 
 Clocks
 ------
 
-``clk_core`` runs at 960 MHz and ``clk_aon`` at 19.2 MHz, asynchronous to each
-other. The block was constrained with 30 ps of setup and 8 ps of hold
-uncertainty on both. For scan shift both clocks must be driven at 100 MHz.
-Memory BIST runs with the functional clocks.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - operation and BIST
+     - scan shift
+     - mean arrival at the registers, SS / TT / FF
+   * - ``clk_core``
+     - 960 MHz (1041.6 ps)
+     - 100 MHz
+     - 221.5 / 162.3 / 129.2 ps
+   * - ``clk_aon``
+     - 19.2 MHz (52.083 ns), asynchronous to ``clk_core``
+     - 100 MHz, from the same source as ``clk_core``
+     - 107.9 / 80.2 / 65.7 ps
+
+The block was constrained with 30 ps of setup and 8 ps of hold uncertainty on
+both clocks, and with a ``BUFx2_ASAP7_75t_L`` driving every input, clocks
+included, and 5 fF on every output. The clk_core tree has 27.5 ps of skew at
+SS, and the port registers lie within 15 ps of the mean arrival in every mode
+and corner. Every crossing between the two clocks is synchronized inside the
+block, so the chip needs no phase relation between them in operation. In
+scan shift both must come from one source, because the chains pass from one
+clock to the other through lock-up latches.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_aon_n`` are asserted low and asynchronously, and each
-is released inside the block on the second edge of its own clock. Each clock
-must run while its reset is asserted, for at least two of its edges, because
-every flop other than the reset synchronizers has a synchronous reset.
+``rst_core_n`` and ``rst_aon_n`` are asserted low, asynchronously, and each is
+released inside the block on the second edge of its own clock. Every flop
+other than the reset synchronizers has a synchronous reset, so each clock must
+run while its reset is asserted, for at least two of its edges. The resets
+may be asserted and released in any order, and either may be asserted alone.
 
-The resets may be asserted and released in any order, and either may be
-asserted alone. The cores stay held after ``rst_core_n`` until software sets
-their run bits through the register port, so code must be loaded through the
-fabric port first. After either reset the block sends its current voltage
-code to the regulator before the loop takes any step.
+.. list-table::
+   :header-rows: 1
 
-Fabric port
------------
+   * - reset asserted alone
+     - what is reset
+     - what runs on
+   * - ``rst_core_n``
+     - the cores, the crossbar, the error-rate unit and controller, the fabric
+       port and every clk_core register, the run bits included. Reads
+       outstanding on the fabric port are discarded, and a store still in a
+       store buffer or merge buffer is lost. ``fab_req_ready``,
+       ``fab_rsp_valid``, ``irq_out``, ``mbist_done`` and ``mbist_fail`` are
+       low.
+     - the SRAM contents and every write that a bank has granted. The clk_aon
+       registers keep answering, and a transfer to a clk_core register waits
+       with ``reg_ack`` low and completes after the reset. The regulator port
+       finishes a transfer it has begun.
+   * - ``rst_aon_n``
+     - the register and regulator ports. ``reg_ack`` and ``vreg_req`` drop,
+       ``vreg_code`` returns to 0x80 and a register transfer in flight gets
+       no acknowledge.
+     - the cores, the banks and the fabric port. The controller takes no step
+       while the clk_aon domain is in reset.
 
-The fabric master must be reset with ``rst_core_n``, because reads outstanding
-at a reset are discarded and never answered. ``fab_req_ready`` is low while
-the clk_core domain is in reset and while the memory BIST runs. The response
-channel has no back-pressure, so the master must take one response per
-cycle. Every fabric signal is registered at the west edge, and 470 ps of each
-clk_core period belong to the chip on both inputs and outputs.
+After the release of either reset the block needs a little time before
+every port is ready:
 
-Register port
--------------
+- ``fab_req_ready`` rises at the second rising edge of ``clk_core`` after
+  ``rst_core_n`` rises.
+- The register port waits four clk_aon cycles after ``rst_aon_n`` rises
+  before it serves ``reg_req``, and a request raised earlier waits and is
+  answered normally. A clk_core register access that starts within 16
+  clk_aon cycles of the end of either reset can take up to 16 clk_aon cycles,
+  and at most 8 otherwise.
+- The controller waits 512 clk_core cycles, then sends its current code to
+  the regulator (0x80 after a clk_core reset) and takes no step until the
+  regulator has acknowledged it.
 
-The register port is a four-phase handshake on ``clk_aon`` on the north edge.
-Inputs may arrive up to 40% of the clk_aon period (20.8 ns) after the edge,
-and the chip may use 40% of the period on the outputs. The master should be
-reset with ``rst_aon_n``. A reset of clk_aon drops a transfer in flight, and
-the master must wait for ``reg_ack`` low before it starts a new one. A
-clk_core register does not answer while the clk_core domain is in reset, so
-the master must not time out on it.
+The fabric master must be reset with ``rst_core_n``, and the register master
+should be reset with ``rst_aon_n``. After ``rst_core_n`` the cores stay held
+until software sets their run bits in ``RUN``, so a normal start is: run both
+clocks, hold both resets for at least four clk_aon cycles (as the netlist
+testbenches do), release them, load the code through the fabric port, and
+set ``RUN`` through the register port.
 
-Regulator port
+Ports and budgets
+-----------------
+
+The external budgets below are the specification's, set in
+``constraints/interfaces.sdc`` and held by sign-off from
+``signoff/gable_mcu.limits.toml`` and ``signoff/gable_mcu.toml``. Each budget
+is the part of the period that belongs to the chip, and it counts from the
+mean arrival of the port's clock at the block's registers, not from the clock
+pin. At SS a fabric input may thus arrive up to 470 ps after the clk_core edge
+as the block's registers see it, which is 221.5 ps after the edge at the
+``clk_core`` pin. The chip must balance its own clock to the fabric master
+against that arrival. All minimum delays are 0, so the chip must hold every
+input at least until the block's clock edge at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - protocol
+     - outside the block, inputs and outputs
+   * - ``fab_*``
+     - ``clk_core``
+     - valid and ready requests, in-order read responses with no
+       back-pressure
+     - 470 ps of 1041.6 ps (also in shift)
+   * - ``reg_*``
+     - ``clk_aon``
+     - four-phase request and acknowledge
+     - 40% of the period, 20.8 ns
+   * - ``vreg_*``
+     - ``clk_aon``
+     - four-phase request and acknowledge, code stable while ``vreg_req`` is
+       high
+     - 50% of the period, 26.0 ns
+   * - ``irq_out``, ``mbist_done``, ``mbist_fail``
+     - ``clk_core``
+     - levels
+     - 50% of the clk_core period of the mode
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``
+     - ``clk_core``
+     - shift data and enable
+     - 40% of the clk_core period of the mode (4 ns in shift)
+   * - ``irq_ext*``, ``mbist_start``
+     - none
+     - asynchronous levels into two-flop synchronizers
+     - none; the block bounds its own path to the first flop to 1 ns
+   * - ``rst_core_n``, ``rst_aon_n``
+     - none in operation, own clock in shift
+     - asynchronous assertion, synchronized release
+     - none in operation; in shift 40% of the period, as tester inputs
+   * - ``test_mode``
+     - none
+     - static
+     - held for the whole mode
+
+The fabric port accepts a beat at each edge where ``fab_req_valid`` and
+``fab_req_ready`` are high, one beat per cycle sustained. Reads are answered
+in order, two edges after acceptance when the bank grants at once, and one
+cycle later for every cycle the bank does not. The response channel has no
+back-pressure, so the master must take one response per cycle.
+``fab_req_ready`` is low while the clk_core domain is in reset and while the
+memory BIST runs.
+
+On the register port the master raises ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` stable, waits for ``reg_ack`` (with
+``reg_rdata`` valid for a read), lowers ``reg_req`` and waits for ``reg_ack``
+to fall before the next request. A clk_core register does not answer while
+that domain is in reset, so the master must not time out on it. On the
+regulator port the block raises ``vreg_req`` only while ``vreg_ack`` is low,
+and the regulator should take a code only at the rising edge of ``vreg_req``.
+``irq_ext[7:0]`` are levels that must stay high until software clears them at
+their source, and ``irq_out`` is a level that a receiver on another clock must
+synchronize.
+
+Regulator loop
 --------------
 
-``vreg_req``, ``vreg_code[7:0]`` and ``vreg_ack`` form a four-phase handshake
-on ``clk_aon``, with 50% of the clk_aon period (26.0 ns) outside the block.
-The code is stable while ``vreg_req`` is high. The regulator should act on a
-code only at the rising edge of ``vreg_req``. After a clk_aon reset the block
-may lower ``vreg_req`` before ``vreg_ack`` has risen, and it raises a new
-request only once ``vreg_ack`` is low. The reset code is 0x80, and the lower
-code limit resets to it. Software must never program a lower limit below the
-code that gives 0.63 V, so the chip team must supply that code for the
-regulator used.
+The controller steps an 8-bit voltage code to the chip's regulator and the
+window setting of every canary, from the prediction counts of each 48 kHz
+frame (``FRAME``, 20,000 clk_core cycles at reset). The code resets to 0x80,
+and its lower limit in ``VCODE`` resets to the same 0x80, so the loop can
+raise the code but can take no downward step until software programs a lower
+limit. The block is signed off at SS, 0.63 V, and the crossbar paths have no
+canary, so a supply below 0.63 V could make them fail without any
+prediction. Before software sets ``LOOP`` it must:
 
-Interrupts
+1. write the ``VCODE`` lower limit (bits 15:8) to the code that gives 0.63 V
+   or more on the chip's regulator, and the upper limit (bits 23:16) to the
+   highest code the regulator takes,
+2. set ``THRESHOLD``, ``FRAME`` and the ``WINDOW`` limits if the reset values
+   do not suit (low 20 and high 200 predictions per frame, window 0 to 7),
+3. then write 1 to ``LOOP``.
+
+While ``LOOP`` is set the code and window fields ignore writes, and only the
+limit fields can be written. The chip team must supply the code for 0.63 V of
+the regulator that it uses, because the code's meaning is the regulator's.
+
+Keep-out and the process monitor
+--------------------------------
+
+The keep-out is the southeast square of the block, a fifth of its width on a
+side, for the chip's process monitor and its quiet supply. It holds no cell
+of the block, and routing blockages keep the block's signals off M1 to M7
+there. No bump lies above it. Only the block's M8 and M9 straps
+and the vias between them cross it, and they carry the block's own supply
+("Gable-MCU bump and grid plan", section "Keep-out", counts them).
+
+The monitor and its quiet supply must therefore stay on M1 to M7, and be
+brought in from the east or south edge of the block, where the block has no
+pins near the keep-out. The chip must put nothing of its own on M8 or M9 over
+the keep-out, and no bump. How much the block's straps above couple into the
+monitor's quiet supply has not been analysed.
+
+Supply and bumps
+----------------
+
+The block needs eleven bumps, six VDD and five VSS, on the sites and with the
+connections that "Gable-MCU bump and grid plan" gives in its sections
+"Bumps" and "What the chip must provide". The 45 um checkerboard leaves out
+its southeast site over the keep-out, and it is not centred on the die, so
+the chip's bump grid must follow the listed sites. Each bump must join every
+M9 strap of its own net under its pad and none of the other net.
+
+The block's static drop was taken from the M9 straps down, at 1.25 times the
+workload's power and against the TT supply of 0.7 V (``make ir-report``,
+``runs/2026-12-21-ir-report.rst``). The package, the bumps and the pads are
+the chip's share. The drops add, so that share must fit in the margin that
+the block leaves, which the plan derives in its section "What the chip must
+provide".
+
+Scan
+----
+
+Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the
+south edge, stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - lock-up latch
+   * - 0, 1, 2, 4, 5, 14
+     - 495
+     - none
+   * - 3, 15
+     - 496
+     - none
+   * - 6, 8, 9, 10, 12, 13
+     - 495
+     - one, where the chain passes from clk_aon to clk_core flops
+   * - 7, 11
+     - 496
+     - one, as above
+
+The chains hold 7,924 flops and eight lock-up latches (``scan_lockup_*``), and
+a latch adds no shift cycle. Each flop passes its inverted output to the
+next, so data inverts at every flop along a chain, and a chain of odd length
+delivers the complement of what was shifted in. The SRAMs are not on the
+chains, and their read data is unknown in a capture.
+
+For shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at
+100 MHz from one source. A full load takes 496 cycles, 4.96 us. ``test_mode``
+bypasses the reset synchronizers, so the tester drives both resets directly,
+as synchronous inputs with 40% of the period. ``scan_en`` is also the test
+enable of every clock gate. For capture ``scan_en`` goes low with
+``test_mode`` still high. Capture is timed at the shift clock of 100 MHz, and
+an at-speed capture is not constrained. In operation both pins must be tied
+low. Shift through
+every chain was simulated on the final netlist (``make check-scan``), and
+setup in shift at SS has +818.7 ps of slack.
+
+Memory BIST
+-----------
+
+One controller runs March C- on all eight banks in parallel at the
+functional clock. A start comes from the synchronized rising edge of
+``mbist_start``, which may be asynchronous, or from a write of 1 to
+``MBIST``. It is refused, with ``STATUS`` refused set and nothing else
+changed, while any run bit is set or while the BIST runs, and the fabric
+master must be idle before it starts one. While it runs, ``fab_req_ready`` is
+low. At the end ``mbist_done`` rises, ``mbist_fail`` shows whether any bank
+failed, ``STATUS`` holds the per-bank fail map, ``IRQ_STATUS`` bit 1 is set,
+and every bank holds zero, so code must be loaded again afterwards. Done,
+fail and the map hold until the next accepted start.
+
+The test takes 2,560 cycles by design (10 operations on each of 256 rows).
+On the final netlist ``mbist_done`` rose 2,564 clk_core cycles after
+``mbist_start`` was raised, 2.67 us at 960 MHz, with ``mbist_fail`` low and
+every word read back zero (``make check-bist``).
+
+SRAM model
 ----------
 
-``irq_ext[7:0]`` are level inputs that may change at any time. Each is
-synchronized into clk_core, so a level must stay high until software clears
-it at its source. ``irq_out`` is a level on clk_core, and a receiver on
-another clock must synchronize it. It is low while the clk_core domain is in
-reset.
+The eight banks are ``fakeram_256x64`` macros of the platform, 16.72 x
+42.0 um each, which stand in for a real 256 x 64 single-port SRAM:
 
-Test pins
----------
+- Timing has a typical view only. Sign-off times the macros at SS and FF
+  with that view and a 10% derate either way, so the crossbar paths through
+  them are estimates.
+- Power is the view's flat 1.345 pJ on each clock edge and 128.9 uW of
+  leakage, 2.71 mW for a macro clocked every cycle at 960 MHz against the
+  specification's estimate of 2.0 mW. In the workload the macros draw
+  0.64 to 1.00 mW each and 6.44 mW together, because each macro's clock is
+  gated by its chip enable. The power and IR figures are estimates for that
+  reason.
+- The platform's simulation model ORs a write into the old word, so every
+  simulation of the block uses the project's own model
+  (``tb/models/fakeram_256x64.v``), in which a write replaces the word.
+- The block's GDS holds an empty cell for each macro, because the platform
+  has no layout of it. The chip must merge the real macro's layout, which
+  must match the macro's LEF footprint and pins.
 
-``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``,
-``mbist_start``, ``mbist_done`` and ``mbist_fail`` are on the south edge. In
-operation ``scan_en`` and ``test_mode`` must be tied low. ``test_mode``
-bypasses the reset synchronizers, so the resets are then driven directly by
-the tester. ``mbist_start`` may be asynchronous, and a start is refused while
-any core's run bit is set.
+A real SRAM needs its own timing views at SS and FF, a new sign-off run for
+the crossbar paths, the power and the IR drop, and the BIST on the netlist
+with the SRAM's own model.
 
-Power and bumps
----------------
+Open items
+----------
 
-Supply enters only through the package bumps over the block, at a 45 um pitch
-in a checkerboard centred on the outline, with VDD at the southwest site. Of
-the twelve sites the southeast one lies over the keep-out and has no bump, so
-the block has six VDD and five VSS bumps. The IR limit of 3% is counted from
-the bumps, so the package and any chip grid above them are outside the
-block's budget. The block's grid uses M8 and M9 for power only, and signals
-stay on M1 to M7.
+.. list-table::
+   :header-rows: 1
 
-Keep-out
---------
-
-The southeast corner is a square one fifth of the block's width on a side
-(about 34.5 um) for the chip's process monitor and its quiet supply. It holds
-no cells of the block and no signal routing, and no bump sits above it. Only
-the block's M8 and M9 straps cross it, so the monitor's own wiring must stay
-below M8 and must be brought in from the east or south edge.
+   * - item
+     - state
+   * - Sign-off
+     - The whole sign-off run passes, but the block is not signed off,
+       because the project's own canary-window check fails (next row).
+   * - Canary windows (``signoff/pending``)
+     - At SS, setting 0, the windows run from 48.8 to 307.9 ps (limit 0 to
+       250 ps) and spread over 259 ps (limit 40 ps). Bit 0 of each group has
+       the injection gate in its canary path, and delay lines and canary
+       flops are placed without regard to their main flops. Moving the
+       injection into the reduction was tried and taken back, because it left
+       one congested gcell at a bank's pin edge
+       (``runs/2026-12-21-injection-flop.rst``). A fix may rebuild the layout
+       with small changes near the canary flops.
+   * - Pin positions
+     - Set by the pin placer, not fixed, so they may move in a rebuilt layout.
+   * - Bump pad size
+     - 16 um is our assumption. The package must confirm it, and a smaller
+       pad that covers fewer straps raises the drop near the bumps.
+   * - Chip share of the IR drop
+     - Not analysed here: package, bumps and pads above M9.
+   * - Electromigration, dynamic drop, drop at SS
+     - Not checked. The kit has no current-density rules.
+   * - M8 and M9 resistance
+     - The platform gives none, and the IR analysis uses M7's 0.401 ohm per
+       square.
+   * - SRAM
+     - A typical-only abstract view with estimated power and no layout, as
+       above.
+   * - Monitor supply coupling
+     - The block's M8 and M9 straps cross the keep-out, and their effect on
+       the monitor's quiet supply has not been analysed.
