@@ -77,8 +77,9 @@ above 3% at 1.25 times, when the SRAM view gives less than the estimate, and
 on any input that is missing, unreadable or at odds with the run's
 ``report.json`` (totals, the worst drop, the layout's checksum). It was seen
 to fail on copies of the run folder without ``power/instances.tsv``, with one
-VDD node voltage unreadable, and with one VSS node at 17.5 mV and the
-report's worst drop raised to match (21.88 mV at 1.25 times, 3.12%).
+VDD node voltage unreadable, with one VSS node at 17.5 mV and the report's
+worst drop raised to match (21.88 mV at 1.25 times, 3.12%), and with every
+macro clock's activity tripled (``runs/2026-12-21-ir-report.rst``).
 
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
 ``CHECK_SPEF`` (empty by default), ``CHECK_SDC`` (``constraints/func.sdc``) and
