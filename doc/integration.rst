@@ -398,9 +398,12 @@ On the register port the master raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable, waits for ``reg_ack`` (with
 ``reg_rdata`` valid for a read), lowers ``reg_req`` and waits for ``reg_ack``
 to fall before the next request. A clk_core register does not answer while
-that domain is in reset, so the master must not time out on it. On the
-regulator port the block raises ``vreg_req`` only while ``vreg_ack`` is low,
-and the regulator should take a code only at the rising edge of ``vreg_req``.
+that domain is in reset, so the master must not time out on it. A clk_aon
+reset drops a transfer in flight, and the master must then wait for
+``reg_ack`` low before it starts a new one. On the regulator port the block
+raises ``vreg_req`` only while ``vreg_ack`` is low, and the regulator should
+take a code only at the rising edge of ``vreg_req``. After a clk_aon reset
+the block may lower ``vreg_req`` before ``vreg_ack`` has risen.
 ``irq_ext[7:0]`` are levels that must stay high until software clears them at
 their source, and ``irq_out`` is a level that a receiver on another clock must
 synchronize.
