@@ -318,17 +318,18 @@ width w at pitch p act as a sheet of R p / w, 1.41 ohm per square for 1.6 um at
 radius b, with a uniform current density J drawn from it, drops
 J R_sheet (a^2 ln(a/b) - (a^2 - b^2) / 2) / 2 from the pad to the rim. The
 farthest cell from a VSS bump sits at the northeast corner of the keep-out,
-70.3 um from bump B12. Taking that distance as the radius (b = 8 um) bounds
-the worst case, because the corner also draws on other bumps:
+70.3 um from bump B12. Taking that distance as the radius (b = 8 um) gives a
+pessimistic estimate of the worst case, because such a disc holds almost
+four bumps' share of the cells and the corner also draws on other bumps:
 
 - for 20 mV at the measured 19.66 mW the straps must be at least 0.79 um
   wide,
 - for 20 mV at the plan's estimate of 40 mW (71 mA at 1.25 times) they must
   be at least 1.61 um wide,
-- the grid has 1.6 um, for which the bound gives 9.9 mV at 1.25 times the
-  measured power.
+- the grid has 1.6 um, for which the estimate gives 9.9 mV at 1.25 times
+  the measured power.
 
-The VDD bound is lower (66.6 um to the nearest VDD bump, 8.6 mV). On M8 and
+The VDD estimate is lower (66.6 um to the nearest VDD bump, 8.6 mV). On M8 and
 M9 the straps of the two nets cover 3.2 um of every 5.625 um, 57% of each
 layer, which carries no signals.
 
@@ -398,7 +399,7 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
 
 .. end of generated: drop map
 
-The measured worst drop on VSS is 41% of the bound above. It leaves 16.9 mV
+The measured worst drop on VSS is 41% of the estimate above. It leaves 16.9 mV
 on VSS and 17.2 mV on VDD at 1.25 times the power, and the limit would be
 reached only at 6.4 times the workload's power on VSS (21.0 / 3.27) and 6.9
 times on VDD (21.0 / 3.03). The SRAM share of the power rests on the
