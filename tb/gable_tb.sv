@@ -692,6 +692,10 @@ module gable_tb;
     stream_gaps = 1'b1;
     run_program(case_name, 200000);
     check_retired_counts();
+
+    // Simulation has no late data, so only an injection can make a canary differ.
+    for (int hart = 0; hart < 2; hart++)
+      register_check(ADDR_PREDICT + 16'(4 * hart), 0, $sformatf("PREDICT[%0d] without injection", hart));
   endtask
 
   task automatic test_workload();
@@ -757,6 +761,23 @@ module gable_tb;
       peak_sum += ipc;
     end
     $display("FIGURE peak_ipc_milli %0d", peak_sum / 2);
+
+    // A trap leaves ID only after the add ahead of it has committed, three
+    // cycles after the add leaves EX, while a jump follows the add at once.
+    for (int hart = 0; hart < 2; hart++) begin
+      int jump;
+      int trap [2];
+      fabric_read((hart == 0 ? SIG0_WORD : SIG1_WORD) + 'h22, record);
+      jump = int'(record[31:0]);
+      trap[0] = int'(record[63:32]);
+      fabric_read((hart == 0 ? SIG0_WORD : SIG1_WORD) + 'h23, record);
+      trap[1] = int'(record[31:0]);
+      $display("core %0d: add then jump %0d cycles, then ecall %0d, then ebreak %0d", hart, jump, trap[0], trap[1]);
+      if (trap[0] < jump + 3)
+        fail($sformatf("core %0d: ecall behind an add took %0d cycles, a jump %0d", hart, trap[0], jump));
+      if (trap[1] < jump + 3)
+        fail($sformatf("core %0d: ebreak behind an add took %0d cycles, a jump %0d", hart, trap[1], jump));
+    end
   endtask
 
   // Error injection on every group of each core while the fabric streams.
@@ -764,6 +785,9 @@ module gable_tb;
   // block of tests/cases/replay_cost.py.
   localparam int INJECT_CAPTURE = 172;
   localparam int REPLAY_COST = 17;
+  // branch group captures of core 0 before its mark in tests/cases/branch_count.py
+  localparam int BRANCH_CAPTURES = 8;
+  localparam int BRANCH_MARK = SIG0_WORD + 'h20;
 
   task automatic test_replay();
     logic [31:0] previous [2];
@@ -824,6 +848,33 @@ module gable_tb;
                data[63:32]);
       if (cost != REPLAY_COST) fail($sformatf("one replay on core %0d cost %0d cycles", hart, cost));
     end
+    start_cores(2'b00);
+    compare_memory();
+
+    // A taken branch that waits in EX is still one capture of the branch
+    // group, with tests/cases/branch_count.py. Forcing every BRANCH_CAPTURES-th
+    // capture gives one prediction before the mark, and every one after that
+    // gives none.
+    load_case("branch_count");
+    load_image();
+    for (int interval = BRANCH_CAPTURES; interval <= BRANCH_CAPTURES + 1; interval++) begin
+      logic [31:0] count_start;
+      logic [31:0] count_mark;
+      start_cores(2'b00);
+      fabric_write(BRANCH_MARK, 64'h0);
+      fabric_idle();
+      compare_mask[BRANCH_MARK] = '0;
+      register_read(ADDR_PREDICT, count_start);
+      register_write(ADDR_INJECT, 32'h3 | (1 << 4) | (interval << 16));
+      start_cores(2'b01);
+      poll_word(BRANCH_MARK, 1, 3000, "branch count program at its mark");
+      register_read(ADDR_PREDICT, count_mark);
+      expect_equal($sformatf("predictions before the mark with every %0d-th branch capture forced", interval),
+                   count_mark - count_start, interval == BRANCH_CAPTURES ? 1 : 0);
+    end
+    register_write(ADDR_INJECT, 0);
+    start_cores(2'b11);
+    wait_done(10000);
     start_cores(2'b00);
     compare_memory();
   endtask
@@ -1178,6 +1229,87 @@ module gable_tb;
     vreg_log.delete();
 
     register_write(ADDR_LOOP, 0);
+    compare_memory();
+
+    test_frame_edge();
+  endtask
+
+  // regulator port settled: no transfer for 12 clk_aon cycles in a row
+  bit vreg_request_seen = 1'b0;
+  always @(posedge clk_aon) if (vreg_req === 1'b1) vreg_request_seen <= 1'b1;
+
+  task automatic vreg_settle();
+    int quiet = 0;
+    while (quiet < 12) begin
+      @(posedge clk_aon);
+      quiet = (vreg_req === 1'b1 || vreg_ack === 1'b1) ? 0 : quiet + 1;
+    end
+  endtask
+
+  // The code sits at its upper limit, so a high event changes nothing and
+  // only a low frame can step it down. Returns whether the code moved while the
+  // loop ran at this frame length and low threshold.
+  task automatic frame_trial(int length, int low, output bit stepped);
+    register_write(ADDR_FRAME, length);
+    register_write(ADDR_THRESHOLD, 32'(low));
+    vreg_request_seen = 1'b0;
+    register_write(ADDR_LOOP, 1);
+    repeat (400) @(posedge clk_core);
+    register_write(ADDR_LOOP, 0);
+    vreg_settle();
+    stepped = vreg_request_seen;
+    if (stepped) begin
+      register_write(ADDR_VCODE, {8'h00, 8'h90, 8'h80, 8'h90});
+      vreg_settle();
+    end
+    vreg_log.delete();
+  endtask
+
+  localparam int FRAME_EDGE_INTERVAL = 4;
+
+  // With a high threshold of 0 every prediction is a high event that ends its
+  // frame, so a frame that expires has seen no prediction, and every low
+  // threshold from 1 up must find the same low frames. Core 0 spins on its
+  // final jump with every fourth branch capture forced. We search the
+  // shortest frame without low frames at a low threshold of 1. At that length
+  // the longest gap between predictions puts a prediction in the last cycle of
+  // a frame.
+  task automatic test_frame_edge();
+    int shortest = 16;
+    int longest = 64;
+    bit stepped;
+
+    start_cores(2'b00);
+    load_case("smoke");
+    load_image();
+    vreg_delay_limit = 0;
+    register_write(ADDR_WINDOW, {8'd3, 8'd3, 8'd3});
+    register_write(ADDR_VCODE, {8'h90, 8'h80, 8'h90});
+    vreg_settle();
+    vreg_log.delete();
+    start_cores(2'b11);
+    poll_word(DONE_WORD, DONE_VALUE, 20000, "smoke program done on core 0");
+    register_write(ADDR_INJECT, 32'h3 | (1 << 4) | (FRAME_EDGE_INTERVAL << 16));
+
+    frame_trial(shortest, 1, stepped);
+    if (!stepped) fail($sformatf("no low frame at a frame of %0d cycles", shortest));
+    frame_trial(longest, 1, stepped);
+    if (stepped) fail($sformatf("low frames at a frame of %0d cycles", longest));
+    while (longest - shortest > 1) begin
+      int middle = (shortest + longest) / 2;
+      frame_trial(middle, 1, stepped);
+      if (stepped) shortest = middle;
+      else longest = middle;
+    end
+    $display("frame edge: low frames up to %0d cycles, none from %0d", shortest, longest);
+
+    frame_trial(shortest, 20, stepped);
+    if (!stepped) fail($sformatf("no low frame at a frame of %0d cycles and a low threshold of 20", shortest));
+    frame_trial(longest, 20, stepped);
+    if (stepped) fail($sformatf("low frames at a frame of %0d cycles and a low threshold of 20", longest));
+
+    register_write(ADDR_INJECT, 0);
+    start_cores(2'b00);
     compare_memory();
   endtask
 

@@ -23,6 +23,7 @@ CASES = {
     "random_b": ("random_program", {"seed": 24}),
     "replay": ("replay.S", {}),
     "replay_cost": ("replay_cost", {"seed": 7}),
+    "branch_count": ("branch_count", {}),
     "latency": ("latency", {"seed": 5}),
     "ordering": ("ordering.S", {}),
     "irq": ("irq.S", {}),

@@ -2,8 +2,10 @@
 
 Core 0 times chains of 8 and 40 dependent loads; the difference over 32 loads
 is the load-to-use time. Both cores then time straight-line blocks of 32 and
-288 independent ALU instructions. Every mcycle difference is stored at
-SIGi+0x100 (not compared); the results of the blocks are compared.
+288 independent ALU instructions, and an add followed by a jump, an ecall or
+an ebreak, each timed up to the first instruction at its target. Every mcycle
+difference is stored at SIGi+0x100 (not compared); the results of the blocks
+are compared.
 """
 
 import random
@@ -37,6 +39,18 @@ def timed(lines, body, record_register, offset):
                                                            "    sw s5, %d(%s)" % (offset, record_register)]
 
 
+# Resumes after the trapping instruction; the first instruction reads mcycle.
+TIMED_TRAP = """
+.align 3
+timed_trap:
+    csrr s5, mcycle
+    csrr t6, mepc
+    addi t6, t6, 4
+    csrw mepc, t6
+    mret
+"""
+
+
 def source(seed=5):
     generator = random.Random(seed)
     lines = [HEADER, START]
@@ -56,10 +70,16 @@ def source(seed=5):
         for offset, count in ((8, 32), (12, 288)):
             lines.append(".align 3")
             timed(lines, straight_line(generator, count), "s6", offset)
+        lines += ["    la t0, timed_trap", "    csrw mtvec, t0"]
+        for offset, ending in ((16, "j 1f"), (20, "ecall"), (24, "ebreak")):
+            lines += [".align 3", "    fence", "    csrr s4, mcycle", "    add a1, a1, a2", "    " + ending]
+            if ending.startswith("j"):
+                lines += [".align 3", "1:  csrr s5, mcycle"]
+            lines += ["    sub s5, s5, s4", "    sw s5, %d(s6)" % offset]
         for index, register in enumerate(REGISTERS):
             lines.append("    sw %s, %d(s1)" % (register, 4 * index))
         lines.append("    j finish")
-    lines.append(FINISH)
+    lines += [TIMED_TRAP, FINISH]
     for hart in (0, 1):
-        lines += [".org %s + 0x100" % ("SIG0" if hart == 0 else "SIG1"), "    .unchecked 16"]
+        lines += [".org %s + 0x100" % ("SIG0" if hart == 0 else "SIG1"), "    .unchecked 32"]
     return "\n".join(lines) + "\n"
