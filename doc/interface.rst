@@ -476,6 +476,9 @@ Requests that meet
      - the bank grants nothing until the buffer has written back, one cycle,
        or two when the first is a repeat cycle, and the store then goes ahead
        by the guard
+   * - a high event in the last cycle of a frame
+     - the high event ends the frame, which is not a low frame whatever the
+       counts, so the controller steps for the high event alone
    * - a BIST start while any run bit is set, or while the BIST runs
      - refused; ``STATUS`` refused is set and nothing else changes
    * - a register access while clk_core is in reset
