@@ -63,3 +63,8 @@ without taps and macros. Each record gives the paths and the fix.
      - 2 with the gcell let through
      - not recorded
      - `injection flop <2026-12-21-injection-flop.rst>`_
+
+Runs of the function checks have no layout figures and get no row. The
+`mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
+the mutant check: 27 of 30 drawn and 18 of 20 control mutants caught before,
+30 of 30 and 19 of 20 after.
