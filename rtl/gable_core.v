@@ -903,12 +903,14 @@ module gable_core #(
       div_owned_q <= 1'b1;
   end
 
+  // A branch that resolves and then waits in EX must count one capture only,
+  // taken or not, so the flag is set by the capture as well as the redirect.
   always @(posedge clk) begin
     if (!rst_n)
       ex_redirected_q <= 1'b0;
     else if (flush_q || ex_advance || issue)
       ex_redirected_q <= 1'b0;
-    else if (redirect_ex)
+    else if (redirect_ex || capture[1])
       ex_redirected_q <= 1'b1;
   end
 

@@ -786,7 +786,7 @@ module gable_tb;
   localparam int INJECT_CAPTURE = 172;
   localparam int REPLAY_COST = 17;
   // branch group captures of core 0 before its mark in tests/cases/branch_count.py
-  localparam int BRANCH_CAPTURES = 8;
+  localparam int BRANCH_CAPTURES = 14;
   localparam int BRANCH_MARK = SIG0_WORD + 'h20;
 
   task automatic test_replay();
@@ -851,8 +851,8 @@ module gable_tb;
     start_cores(2'b00);
     compare_memory();
 
-    // A taken branch that waits in EX is still one capture of the branch
-    // group, with tests/cases/branch_count.py. Forcing every BRANCH_CAPTURES-th
+    // A branch that waits in EX, taken or not, is still one capture of the
+    // branch group, with tests/cases/branch_count.py. Forcing every BRANCH_CAPTURES-th
     // capture gives one prediction before the mark, and every one after that
     // gives none.
     load_case("branch_count");

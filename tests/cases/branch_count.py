@@ -1,8 +1,8 @@
-"""Captures of the branch group while a taken branch waits in EX.
+"""Captures of the branch group while a branch waits in EX.
 
-Core 0 runs STALLED taken branches, each one right behind a load that waits in
-MEM for an older store to its word, so the branch resolves and then stays in
-EX for several cycles. It then sets MARK at SIG0+0x100 (not compared) and
+Core 0 runs STALLED taken and STALLED not-taken branches, each one right behind
+a load that waits in MEM for an older store to its word, so the branch resolves
+and then stays in EX for several cycles. It then sets MARK at SIG0+0x100 (not compared) and
 runs a long stretch of divides with no branch, which gives the testbench time
 to read PREDICT[0] before the next capture of the branch group. Core 1 goes
 straight to the end.
@@ -19,6 +19,8 @@ def source():
     for index in range(STALLED):
         lines += ["    addi a1, a1, 1", "    sw a1, 0(s0)", "    lw a2, 0(s0)", "    beq zero, zero, 1f",
                   "    addi a1, a1, 0x100", "1:  add a3, a3, a2"]
+        lines += ["    addi a1, a1, 1", "    sw a1, 0(s0)", "    lw a2, 0(s0)", "    bne zero, zero, 2f",
+                  "    add a3, a3, a2", "2:  addi a3, a3, 1"]
     lines += ["    li t0, 1", "    sw t0, 0x100(s1)", "    li a4, 1000003", "    li a5, 7"]
     lines += ["    div a6, a4, a5"] * DIVIDES
     lines += ["    sw a3, 0(s1)", "    sw a6, 4(s1)", "    j finish", "hart1:", "    j finish", FINISH]
