@@ -34,7 +34,7 @@ set_design_rules -same_polarity -no_loops
 link_design
 
 # Delay lines and clock gates
-foreach delay [get_cells -hierarchical *.u_delay1] {
+foreach delay [get_cells -hierarchical *.u_mux1_0] {
     set_dont_touch [get_cells [string range [get_full_name $delay] 0 end-9]]
 }
 set_dont_touch [get_cells -hierarchical *.u_cell]
