@@ -294,8 +294,8 @@ def traps(part):
     part.sig("a5")
     part.emit("li a1, 99", "div a4, a1, a1", "ecall", "add a5, a4, a1")
     part.sig("a5")
-    # fetch fault, returning through ra
-    part.emit("li a1, 0x4000", "jalr ra, 0(a1)")
+    # fetch fault from the top address bit, returning through ra
+    part.emit("li a1, 0x80004000", "jalr ra, 0(a1)")
     part.emit("csrr a3, mstatus")
     part.sig("a3")
     part.emit("csrci mstatus, 8", "ecall", "csrr a3, mstatus")
