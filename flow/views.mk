@@ -68,6 +68,35 @@ $(VIEW)_%.sdc: $(VIEW).odb $(VIEW_SPEFS) $(wildcard constraints/*.sdc) flow/cons
 	$(call view_layout_run,constraints_$*,flow/constraint_view.tcl,VIEW_MODE=$*)
 	grep '^constraint view:' $(VIEWS_WORK)/constraints_$*.log
 
+# Read-back
+# Each view is read by the tool that takes it at the chip: the router's
+# database reads the database, LEF, SPEF and the netlist with physical cells,
+# static timing reads the netlist, SDC and Liberty, and KLayout the GDS.
+VIEW_CHECKS := flow/view_check.tcl flow/netlist_check.tcl flow/view_timing.tcl flow/view_gds.py
+
+$(VIEWS_WORK)/read.txt: $(VIEW_FILES) $(VIEW_CHECKS) $(VIEW_SETUP)
+	for view in $(VIEW_FILES); do \
+	  if [ ! -s $$view ]; then echo "view $$view is empty"; exit 1; fi; \
+	done
+	$(call view_layout_run,read_layout,flow/view_check.tcl)
+	$(call view_layout_run,read_netlist,flow/netlist_check.tcl)
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEWS_WORK)/read_timing_$${mode}_$$corner.log; \
+	    $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(STA) flow/view_timing.tcl > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    if sed -n '/^view timing: kit libraries read/,$$p' $$log | grep -E 'Warning|Error'; then \
+	      echo "reading the views of mode $$mode at $$corner gave warnings (see $$log)"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	klayout -zz -r flow/view_gds.py -rd gds_file=$(abspath $(VIEW).gds) -rd lef_file=$(abspath $(VIEW).lef) \
+	  -rd top=$(TOP) > $(VIEWS_WORK)/read_gds.log 2>&1 || { tail -20 $(VIEWS_WORK)/read_gds.log; exit 1; }
+	grep -h '^read $(TOP)' $(VIEWS_WORK)/read_layout.log $(VIEWS_WORK)/read_netlist.log \
+	  $(VIEWS_WORK)/read_timing_*.log $(VIEWS_WORK)/read_gds.log > $@.new
+	mv $@.new $@
+
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEWS_WORK)/read.txt
+	cat $<
 	ls -l $(VIEW_FILES)
