@@ -99,3 +99,67 @@ The southeast corner is a square one fifth of the block's width on a side
 no cells of the block and no signal routing, and no bump sits above it. Only
 the block's M8 and M9 straps cross it, so the monitor's own wiring must stay
 below M8 and must be brought in from the east or south edge.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``, each named
+after the block. They are made from the final routed database and the
+sign-off run's extraction, so they can be built once ``make signoff`` has
+run, and they are never committed. The same target then reads every view
+back with the tool that takes it at the chip, and stops if a read fails or a
+view is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read back by
+   * - ``gable_mcu.odb``, ``gable_mcu.gds``
+     - routed database, and the GDS with fill as streamed for sign-off
+     - the router's database, KLayout
+   * - ``gable_mcu.lef``
+     - abstract (outline, pins, obstructions)
+     - the router's database
+   * - ``gable_mcu.v``, ``gable_mcu_physical.v``
+     - final netlist without and with taps and fill
+     - static timing, the router's database
+   * - ``gable_mcu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models in func mode
+     - static timing
+   * - ``gable_mcu_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off extraction
+     - the router's database, static timing
+   * - ``gable_mcu_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - constraints of each mode as signed off
+     - static timing
+
+The abstract gives every signal pin with its layer and shape as placed (M4
+on the west edge, M5 on the north and south edges). M1 to M7 are obstructed
+over the whole outline, keep-out included. VDD and VSS are pins on M9 at the
+bumps only. Each bump is one port, made of the parts of its own net's M9
+straps that lie under its 16 um pad. The M8 and M9 straps between the pads
+are not in the abstract, so the chip must route no signal over the block on
+M8 or M9. The netlist with physical cells also carries the supply
+connections of every cell.
+
+The timing models are written at each corner in a session of their own, in
+func mode, from a copy of the constraints without ``set_driving_cell``. They
+hold the block's own side of each port path, that is the setup and hold of
+each input and the clock-to-output of each output, counted from the block's
+clock pin with the tree's latency inside the arcs. The budgets that the chip
+may use (470 ps on the fabric port, 40% and 50% of the clk_aon period on the
+register and regulator ports) are not in the models and stand in the SDC.
+The asynchronous inputs (``irq_ext``, ``mbist_start`` and the resets) have a
+setup arc and no hold arc, where the SDC bounds them by 1 ns instead.
+``scan_en`` and ``test_mode`` have no arcs in func mode, and
+``reg_addr[1:0]`` are not read. The SRAM timing inside the models rests on
+its typical-only view (derated by 10%), so those arcs are estimates.
+
+The SDC views are written with propagated clocks from the routed database
+with the three corners' parasitics loaded. Each port budget counts from a
+fixed register clock pin (``-reference_pin``), the one whose arrival lies
+nearest the clock's mean at every corner. Read back with the netlist and
+SPEF, they give the sign-off slacks to within 0.6 ps (run record "Hand-off
+views"). The reasons for each exception are given in ``constraints/``.

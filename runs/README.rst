@@ -63,3 +63,12 @@ without taps and macros. Each record gives the paths and the fix.
      - 2 with the gcell let through
      - not recorded
      - `injection flop <2026-12-21-injection-flop.rst>`_
+   * - hand-off views
+     - views written and read back, no layout step
+     - +46.8 (SDC views, all modes)
+     - not measured
+     - +5.5 (FF)
+     - not routed again
+     - not run again
+     - unchanged
+     - `views <2026-12-21-views.rst>`_
