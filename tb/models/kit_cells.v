@@ -1,11 +1,20 @@
 // Simulation models of the kit cells that the RTL instantiates
 
-module BUFx2_ASAP7_75t_SL (
+module INVx1_ASAP7_75t_SL (
   input  wire A,
   output wire Y
 );
 
-  assign Y = A;
+  assign Y = ~A;
+
+endmodule
+
+module INVx2_ASAP7_75t_SL (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
 
 endmodule
 
@@ -28,7 +37,7 @@ module AND2x2_ASAP7_75t_L (
 
 endmodule
 
-module AO22x1_ASAP7_75t_SL (
+module AOI22xp5_ASAP7_75t_SL (
   input  wire A1,
   input  wire A2,
   input  wire B1,
@@ -36,7 +45,29 @@ module AO22x1_ASAP7_75t_SL (
   output wire Y
 );
 
-  assign Y = (A1 & A2) | (B1 & B2);
+  assign Y = ~((A1 & A2) | (B1 & B2));
+
+endmodule
+
+module OAI22xp5_ASAP7_75t_SL (
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2,
+  output wire Y
+);
+
+  assign Y = ~((A1 | A2) & (B1 | B2));
+
+endmodule
+
+module NAND2xp5_ASAP7_75t_SL (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A & B);
 
 endmodule
 
