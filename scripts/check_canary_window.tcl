@@ -58,28 +58,29 @@ if {$failures} {
 # session only, so that the late arrivals at those pins can be read.
 unset_path_exceptions -setup -to [get_pins -of_objects [get_cells *u_canary_*.canary_q*] -filter "name == D"]
 
-# Latest data arrival at a D pin less its clock arrival, over every path group (the reset input
-# is one of its own). The canary's D cone is the main flop's plus the delay line, so the
-# difference of the two is the window.
-proc arrival_ps {corner pin} {
+# Latest arrival of one data edge at a D pin less its clock arrival, over every
+# path group (the reset input is one of its own). The delay line keeps the
+# edge's direction and hangs on the main flop's D net, so for each edge the
+# difference of the two pins is the window that edge sees.
+proc arrival_ps {corner pin edge} {
   set latest ""
-  foreach edge {rise fall} {
-    foreach path [find_timing_paths -corner $corner -path_delay max -${edge}_to $pin] {
-      set time [expr {([$path data_arrival_time] - [$path target_clk_delay]) * 1e12}]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
+  foreach path [find_timing_paths -corner $corner -path_delay max -${edge}_to $pin] {
+    set time [expr {([$path data_arrival_time] - [$path target_clk_delay]) * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
     }
   }
   return $latest
 }
 
 set table [open $table_path w]
-puts $table "corner\tsetting\tcanary\twindow_ps"
+puts $table "corner\tsetting\tcanary\tedge\twindow_ps"
 foreach corner {ss ff} {
   foreach canary $canaries {
     set main_d [lindex $canary 2]
-    dict set main_arrival $corner $main_d [arrival_ps $corner $main_d]
+    foreach edge {rise fall} {
+      dict set main_arrival $corner $main_d $edge [arrival_ps $corner $main_d $edge]
+    }
   }
 }
 foreach setting {0 1 2 3 4 5 6 7} {
@@ -101,16 +102,18 @@ foreach setting {0 1 2 3 4 5 6 7} {
     set most -1e9
     foreach canary $canaries {
       lassign $canary name canary_d main_d
-      set canary_time [arrival_ps $corner $canary_d]
-      set main_time [dict get $main_arrival $corner $main_d]
-      if {$canary_time eq "" || $main_time eq ""} {
-        fail "$name has no timed path at setting $setting, $corner"
-        continue
+      foreach edge {rise fall} {
+        set canary_time [arrival_ps $corner $canary_d $edge]
+        set main_time [dict get $main_arrival $corner $main_d $edge]
+        if {$canary_time eq "" || $main_time eq ""} {
+          fail "$name has no timed $edge path at setting $setting, $corner"
+          continue
+        }
+        set window [expr {$canary_time - $main_time}]
+        puts $table [format "%s\t%d\t%s\t%s\t%.1f" $corner $setting $name $edge $window]
+        if {$window < $least} { set least $window; set least_name "$name $edge" }
+        if {$window > $most} { set most $window; set most_name "$name $edge" }
       }
-      set window [expr {$canary_time - $main_time}]
-      puts $table [format "%s\t%d\t%s\t%.1f" $corner $setting $name $window]
-      if {$window < $least} { set least $window; set least_name $name }
-      if {$window > $most} { set most $window; set most_name $name }
     }
     puts [format "window: %s setting %d  %6.1f ps (%s) to %6.1f ps (%s)" $corner $setting $least $least_name $most $most_name]
     if {$least < $window_min_ps} {
@@ -131,4 +134,4 @@ if {$failures} {
   puts "FAIL window: $failures faults"
   exit 1
 }
-puts "PASS window: every window within $window_min_ps to $window_max_ps ps and within $spread_max_ps ps of the others at each setting"
+puts "PASS window: every window of either edge within $window_min_ps to $window_max_ps ps and within $spread_max_ps ps of the others at each setting"
