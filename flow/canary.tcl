@@ -35,15 +35,15 @@ proc canary_pairs {} {
   return $pairs
 }
 
-# The delay line's input pins, found on the net that feeds its first delay cell
+# The delay line's input pins, found on the net of the first mux input
 proc canary_tap_pins {pair} {
   set first ""
   foreach inst [dict get $pair line] {
-    if {[string match *u_delay1 [$inst getName]]} {
+    if {[string match *u_mux1_0 [$inst getName]]} {
       set first $inst
     }
   }
-  set net [[$first findITerm A] getNet]
+  set net [[$first findITerm A1] getNet]
   set pins {}
   foreach iterm [$net getITerms] {
     if {[lsearch -exact [dict get $pair line] [$iterm getInst]] >= 0} {
@@ -81,33 +81,207 @@ proc canary_follow_main {} {
 }
 
 # Placement beside the main flop
-# After global placement each canary and its delay line are packed in two
-# rows around its main flop, and detailed placement then legalizes them.
+# After global placement each pair becomes a block of three rows: the delay
+# line in chain order above the main flop, with each first-level mux cell
+# right after the taps it selects, the main flop, and the rest of the mux,
+# the selects and the canary below. Every tap then has the same short wire.
+# Detailed placement scattered such lines over up to 8.6 um, which lengthened
+# setting 7 by about 5 ps per um, and incremental placement drew main flops
+# 48 um away from lines held alone, so the blocks are legalized here among
+# themselves, clear of taps, macros and row ends, and held FIRM. The rest of
+# the placement is then spread and legalized around them.
 proc canary_place {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set site [expr {round(0.054 * $dbu)}]
   set row_height [expr {round(0.27 * $dbu)}]
-  set step [expr {round(0.432 * $dbu)}]
+  set order {u_delay1_0 u_delay1_1 u_mux1_0 u_delay2_0 u_delay2_1 u_delay3_0 u_delay3_1 u_mux1_1
+             u_delay4_0 u_delay4_1 u_delay5_0 u_delay5_1 u_mux1_2 u_delay6_0 u_delay6_1 u_delay7_0
+             u_delay7_1 u_mux1_3}
+
+  # Free sites of every row, less the fixed cells already in it
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+        dict set taken [$box yMin],[expr {$x / $site}] 1
+      }
+    }
+  }
+
   set moved 0
+  set shifted 0
   foreach pair [canary_pairs] {
+    # The main flop is not legalized yet, so its row is the nearest one.
     lassign [[dict get $pair main] getLocation] x y
-    set cells [linsert [dict get $pair line] 0 [dict get $pair canary]]
-    set count [llength $cells]
-    for {set index 0} {$index < $count} {incr index} {
-      set column [expr {$index / 2 - $count / 4}]
-      set row [expr {$index % 2 ? 1 : -1}]
-      [lindex $cells $index] setLocation [expr {$x + $column * $step}] [expr {$y + $row * $row_height}]
-      [lindex $cells $index] setPlacementStatus PLACED
+    set y [expr {$row_height * round(double($y) / $row_height)}]
+    set upper {}
+    foreach name $order {
+      foreach inst [dict get $pair line] {
+        if {[string match *.$name [$inst getName]]} {
+          lappend upper $inst
+        }
+      }
+    }
+    set lower {}
+    foreach inst [lsort -command canary_by_name [dict get $pair line]] {
+      if {$inst ni $upper} {
+        lappend lower $inst
+      }
+    }
+    lappend lower [dict get $pair canary]
+    set middle [list [dict get $pair main]]
+
+    # Nearest free spot: the main flop's own row and the rows above and below
+    # it first, then rows further out, each tried at growing offsets in x
+    set spot ""
+    foreach row_offset {0 1 -1 2 -2 3 -3 4 -4 6 -6} {
+      foreach step {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8 -12 12 -16 16 -24 24} {
+        set start [expr {$x + $step * 8 * $site}]
+        set row_y [expr {$y + $row_offset * $row_height}]
+        set spot [canary_fit $rows $taken $site $start \
+                    [list [expr {$row_y + $row_height}] $upper $row_y $middle [expr {$row_y - $row_height}] $lower]]
+        if {$spot ne ""} {
+          break
+        }
+      }
+      if {$spot ne ""} {
+        break
+      }
+    }
+    if {$spot eq ""} {
+      error "no room for the delay line of [dict get $pair name]"
+    }
+    if {$row_offset != 0 || $step != 0} {
+      incr shifted
+    }
+    foreach {inst inst_x inst_y orient} $spot {
+      $inst setOrient $orient
+      $inst setLocation $inst_x $inst_y
+      $inst setPlacementStatus FIRM
+      for {set column [expr {$inst_x / $site}]} {$column < ($inst_x + [[$inst getMaster] getWidth]) / $site} {incr column} {
+        dict set taken $inst_y,$column 1
+      }
       incr moved
     }
   }
-  puts "canary: $moved canary and delay-line cells placed beside their main flops"
+  puts "canary: $moved canary, delay-line and main flop cells placed in blocks, $shifted blocks moved off their first spot"
 }
 
-# Cells of every pair held in place while later steps legalize
+# Locations for rows of cells centred on x, or nothing if a site is taken
+proc canary_fit {rows taken site x placement} {
+  set spot {}
+  foreach {y cells} $placement {
+    if {![dict exists $rows $y]} {
+      return ""
+    }
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set left [expr {$site * (($x - $width / 2) / $site)}]
+    set orient ""
+    foreach segment [dict get $rows $y] {
+      lassign $segment row_start row_end row_orient
+      if {$left >= $row_start && $left + $width <= $row_end} {
+        set orient $row_orient
+      }
+    }
+    if {$orient eq ""} {
+      return ""
+    }
+    for {set column [expr {$left / $site}]} {$column < ($left + $width) / $site} {incr column} {
+      if {[dict exists $taken $y,$column]} {
+        return ""
+      }
+    }
+    foreach inst $cells {
+      lappend spot $inst $left $y $orient
+      incr left [[$inst getMaster] getWidth]
+    }
+  }
+  return $spot
+}
+
+proc canary_by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Drive at the tap
+# The delay line's first stages slow down with the slew at the main flop's D
+# net, and a weak gate there (NOR2xp33 drove some at 130 to 170 ps at SS)
+# widened those windows by 30 ps. Each such driver is swapped for the
+# next stronger cell of its own family until the slew is within the limit.
+proc canary_drive_taps {slew_limit_ps buffer_slack_ps} {
+  set swapped 0
+  set left_over 0
+  set weak {}
+  foreach pair [canary_pairs] {
+    set pin [get_pins -of_objects [dict get $pair main_cell] -filter "name == D"]
+    if {[get_property $pin slew_max] <= $slew_limit_ps} {
+      continue
+    }
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver [get_cells -of_objects $driver_pin]
+    set master [get_property $driver ref_name]
+    if {![regexp {^([A-Z0-9]+[A-Z0-9]*?)(xp\d+|x\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> family drive suffix vt]} {
+      lappend weak $pin
+      continue
+    }
+    set candidates {}
+    foreach cell [get_lib_cells -quiet "*/${family}x*_ASAP7_75t_*"] {
+      set name [get_name $cell]
+      if {[regexp "^${family}(xp\\d+|x\\d+)${suffix}_ASAP7_75t_(SL|L|R)\$" $name -> other other_vt]
+          && [canary_drive_strength $other] > [canary_drive_strength $drive]
+          && ![get_property $cell dont_use]} {
+        lappend candidates [list [canary_drive_strength $other] [expr {$other_vt ne $vt}] $name]
+      }
+    }
+    set fixed 0
+    foreach candidate [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
+      replace_cell $driver [lindex $candidate 2]
+      if {[get_property $pin slew_max] <= $slew_limit_ps} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      incr swapped
+    } else {
+      lappend weak $pin
+    }
+  }
+
+  # A driver without a stronger cell gets a buffer in front of the D net, if
+  # the main flop's setup slack at SS can pay for it.
+  set buffered 0
+  foreach pin $weak {
+    set slack [expr {1e12 * [get_property $pin slack_max]}]
+    if {$slack < $buffer_slack_ps} {
+      incr left_over
+      continue
+    }
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name canary_tap_buffer -net_name canary_tap_net
+    incr buffered
+  }
+  puts "canary: $swapped tap drivers upsized, $buffered buffered, $left_over taps still over $slew_limit_ps ps of slew"
+}
+
+proc canary_drive_strength {drive} {
+  return [expr {[string match xp* $drive] ? double("0.[string range $drive 2 end]") : double([string range $drive 1 end])}]
+}
+
+# Status of every block, FIRM while the layout is built and PLACED in the final views
 proc canary_hold {status} {
   foreach pair [canary_pairs] {
-    foreach inst [linsert [dict get $pair line] 0 [dict get $pair canary]] {
+    foreach inst [concat [dict get $pair line] [list [dict get $pair canary] [dict get $pair main]]] {
       $inst setPlacementStatus $status
     }
   }
@@ -143,6 +317,7 @@ proc canary_report {stage} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set worst 0.0
   set worst_line 0.0
+  set worst_span 0.0
   set worst_name ""
   set taps 0
   set clocks 0
@@ -156,10 +331,17 @@ proc canary_report {stage} {
       set worst $distance
       set worst_name [dict get $pair name]
     }
+    set xs {}
+    set ys {}
     foreach inst [dict get $pair line] {
       lassign [$inst getLocation] x y
       set worst_line [expr {max($worst_line, (abs($x - $main_x) + abs($y - $main_y)) / $dbu)}]
+      lappend xs $x
+      lappend ys $y
     }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set worst_span [expr {max($worst_span, $span)}]
     foreach iterm [canary_tap_pins $pair] {
       if {[$iterm getNet] ne [[$main findITerm D] getNet]} {
         incr taps
@@ -174,8 +356,8 @@ proc canary_report {stage} {
       }
     }
   }
-  puts [format "canary: %s largest canary-to-main distance %.2f um (%s), delay-line cells within %.2f um" \
-          $stage $worst $worst_name $worst_line]
+  puts [format "canary: %s largest canary-to-main distance %.2f um (%s), delay-line cells within %.2f um, widest line %.2f um" \
+          $stage $worst $worst_name $worst_line $worst_span]
   puts "canary: $stage $taps delay-line inputs off their main flop's D net, $clocks canaries on another clock net, $inserted cells between a delay line and its canary"
 }
 

@@ -101,6 +101,8 @@ add_shift_mode
 # hold, about five buffers each, which the pin channels leave room for.
 estimate_parasitics -placement
 repair_design
+canary_follow_main
+canary_drive_taps 50 40
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 canary_follow_main

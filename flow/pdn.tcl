@@ -40,9 +40,9 @@ foreach bump $bumps {
 set bump_x [lsort -real -unique [lmap bump $bumps {lindex $bump 1}]]
 set bump_y [lsort -real -unique [lmap bump $bumps {lindex $bump 2}]]
 
-# Crossbar and pin channels
-# Found from the placed banks: the crossbar channel lies between the two
-# rows, and each pin channel between a mirrored macro and its partner.
+# Bank array and pin channels
+# Found from the placed banks: each pin channel lies between a mirrored macro
+# and its partner.
 set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -51,8 +51,6 @@ foreach inst [$block getInsts] {
 }
 set bank_bottoms [lsort -integer -unique [lmap box $bank_boxes {$box yMin}]]
 set bank_tops [lsort -integer -unique [lmap box $bank_boxes {$box yMax}]]
-set crossbar_bottom [expr {[lindex $bank_tops 0] / double($dbu)}]
-set crossbar_top [expr {[lindex $bank_bottoms end] / double($dbu)}]
 
 set pin_channels {}
 foreach inst [$block getInsts] {

@@ -39,32 +39,33 @@ if {$first <= 0} {
   save_step global
 }
 
-# Scan chains
-# They are stitched in the order the placement gives, and the new latches
-# and enable buffers are then placed among the rest.
+# Canaries and scan chains
+# Each canary block is placed beside its main flop and held, then the chains
+# are stitched in the order the placement gives, and the new latches and
+# enable buffers are placed among the rest.
 if {$first <= 1} {
+  canary_place
   scan_stitch_chains
   scan_build_enable_tree
   set_dont_touch [get_cells scan_lockup_*]
   global_placement -incremental -timing_driven -density $place_density
+  canary_report global
   save_step scan
 }
 
-# Canaries beside their main flops, then electrical repair
+# Electrical repair
 if {$first <= 2} {
-  canary_place
   estimate_parasitics -placement
   repair_design
   canary_follow_main
+  canary_drive_taps 50 40
   save_step repair
 }
 
 # Detailed placement
-# The canary pairs are legalized with the rest, then held while the
-# placement is improved and for every later step.
+# The canary blocks stay FIRM for every later step.
 if {$first <= 3} {
   detailed_placement
-  canary_hold FIRM
   improve_placement
   check_placement -verbose
   canary_report placed

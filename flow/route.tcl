@@ -82,6 +82,8 @@ if {$first <= 0} {
   # Repair on global routes; the cells that move are routed again at the end.
   global_route -start_incremental
   repair_design
+  canary_follow_main
+  canary_drive_taps 50 40
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 5
   canary_follow_main
@@ -91,11 +93,23 @@ if {$first <= 0} {
   global_route -end_incremental
 
   # The incremental route leaves the first route's congestion markers in
-  # place, so the repaired placement is routed afresh to count its overflow.
+  # place, so the repaired placement is routed afresh. Without
+  # -allow_congestion the router stops on any overflow that its iterations
+  # leave, and that verdict is kept for the gate below. A layout with overflow
+  # is routed again with it allowed, so that its reports can be read.
   file delete -force $congestion_file
-  global_route -allow_congestion -verbose \
-    -congestion_iterations 100 \
-    -congestion_report_file $congestion_file
+  set overflow_file [open $route_dir/overflow.txt w]
+  if {[catch {global_route -verbose -congestion_iterations 100 \
+                -congestion_report_file $congestion_file} message]} {
+    puts "route: global routing left overflow: $message"
+    puts $overflow_file 1
+    global_route -allow_congestion -verbose \
+      -congestion_iterations 100 \
+      -congestion_report_file $congestion_file
+  } else {
+    puts $overflow_file 0
+  }
+  close $overflow_file
 
   estimate_parasitics -global_routing
   report_design_area
@@ -111,32 +125,29 @@ if {$first <= 0} {
 # Detailed routing is only worth its time when global routing left no
 # overflow and setup is close. Otherwise the run stops here with the
 # congestion report and the paths above. ROUTE_OVERFLOW_LIMIT and
-# ROUTE_SETUP_FLOOR widen the gate for a trial run.
-# The congestion report also lists gcells that are exactly full, which are
-# no overflow. Every entry must give its capacity and usage.
-set overflow 0
+# ROUTE_SETUP_FLOOR widen the gate for a trial run. The congestion report
+# also lists gcells whose tracks over all layers are full while no layer
+# overflows, so it is counted for the record only.
+if {![file exists $route_dir/overflow.txt]} {
+  error "no verdict of the global route in $route_dir/overflow.txt"
+}
+set verdict [open $route_dir/overflow.txt]
+set overflow [string trim [read $verdict]]
+close $verdict
+if {$overflow ni {0 1}} {
+  error "unreadable verdict of the global route: $overflow"
+}
 if {[file exists $route_dir/congestion.rpt]} {
   set report [open $route_dir/congestion.rpt]
-  set text [read $report]
+  set full [regexp -all -line {^violation type} [read $report]]
   close $report
-  set entries [regexp -all -line {^violation type} $text]
-  set counted 0
-  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
-    incr counted
-    if {$usage > $capacity} {
-      incr overflow
-    }
-  }
-  if {$counted != $entries} {
-    error "congestion report: $entries entries, of which only $counted give capacity and usage"
-  }
-  puts "route: $entries full or congested gcells, $overflow over capacity"
+  puts "route: $full gcells full over all layers in the congestion report"
 }
 set overflow_limit [env_or ROUTE_OVERFLOW_LIMIT 0]
 set setup_floor [env_or ROUTE_SETUP_FLOOR -20.0]
 estimate_parasitics -global_routing
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
-puts [format "route: %d congested places, setup WNS %.2f ps (floor %.1f ps)" $overflow $setup_slack $setup_floor]
+puts [format "route: overflow %s, setup WNS %.2f ps (floor %.1f ps)" [expr {$overflow ? "left" : "none"}] $setup_slack $setup_floor]
 if {$overflow > $overflow_limit || $setup_slack < $setup_floor} {
   error "global route is not ready for detailed routing: see $route_dir/congestion.rpt and the paths above"
 }
