@@ -33,12 +33,12 @@ Checks
      - a DEF copy with every LVT master renamed to SLVT (48.9%)
    * - ``check-compare``
      - ``check_canary_compare.tcl``
-     - DEF, SPEF if given
+     - DEF, SPEF at SS and FF
      - compare slack at SS at least 200 ps on every core
      - the placed design (193.2 ps on core 0, 198.7 ps on core 1)
    * - ``check-window``
      - ``check_canary_window.tcl``
-     - DEF, SPEF if given
+     - DEF, SPEF at SS and FF
      - every window 0 to 250 ps, and within 40 ps of every other at the same
        setting, at SS and FF
      - the placed design (55 to 357 ps at SS)
@@ -82,7 +82,7 @@ worst drop raised to match (21.88 mV at 1.25 times, 3.12%), and with every
 macro clock's activity tripled (``runs/2026-12-21-ir-report.rst``).
 
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
-``CHECK_SPEF`` (empty by default), ``CHECK_SDC`` (``constraints/func.sdc``) and
+``CHECK_SPEF`` and ``CHECK_SPEF_FF`` (below), ``CHECK_SDC`` (``constraints/func.sdc``) and
 ``CHECK_SRAM_MODEL`` (``tb/models/fakeram_256x64.v``). The failures above were
 made by pointing these at copies under ``build/checks/``.
 
@@ -95,9 +95,15 @@ they are not logic and leaving them out can only raise the SLVT share. The
 macros are left out too.
 
 Both canary checks load the layout with the SS and FF libraries and the
-functional constraints. Without a SPEF they estimate parasitics from the
-placement and keep the clocks ideal. With ``CHECK_SPEF`` they read the
-extracted parasitics and propagate the clocks, as on the routed design.
+functional constraints. On the routed design they read extracted parasitics
+and propagate the clocks: by default the flow's own extraction
+(``build/final/gable_mcu.spef``) for both corners, and under ``make signoff``
+the sign-off run's extraction at each corner (``CHECK_SPEF`` for SS,
+``CHECK_SPEF_FF`` for FF). On the placed design they estimate parasitics from
+the placement and keep the clocks ideal. Until the routed figures of
+``runs/2026-12-21-canary-closure.rst`` the make rules passed no parasitics,
+so the earlier "routed" compare and window figures were placement estimates
+with ideal clocks.
 
 The compare check takes every canary flop (``*u_canary_*.canary_q*``) and its
 main flop from the group's end register (``mem_result_q``,
@@ -112,8 +118,8 @@ settings by case analysis and reads the value back on the delay lines' setting
 nets. The constraints false-path setup to the canary D pins, so the check takes
 those exceptions off in its own session. A canary's window is the latest
 arrival at its D pin less its clock arrival, minus the same for its main flop.
-Both D cones share the main flop's input, so the difference is the delay line
-and its mux less the clock skew. Every canary's window at every setting and
+The delay line hangs on the main flop's own D net, so the difference is the
+delay line at that setting, the wire to it and the pair's clock skew. Every canary's window at every setting and
 corner goes to ``window/windows.tsv``.
 
 Netlist simulations

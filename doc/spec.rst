@@ -427,9 +427,12 @@ flops.
 
 With 32 canaries per group that is about 130 canaries a core. A canary flop
 takes the same D input as its main flop through a ``gable_delay_line``: seven
-kit delay cells and an 8:1 tap mux, with setting 0 the mux alone. The setting
-is one 3-bit register for both cores. The delay lines are instantiated
-in RTL and kept with dont_touch so that optimization cannot remove them.
+delay steps of kit cells and an 8:1 tap mux, with setting 0 the mux alone. The
+setting is one 3-bit register for both cores. The delay lines are instantiated
+in RTL and kept with dont_touch so that optimization cannot remove them. The
+line gives 0 while the core is in reset, because the selects of its last mux
+level are gated with the reset, so the canary flop has no reset gate of its
+own in its data path.
 
 A transition on D that comes later than the edge less the window reaches the
 canary after the edge, so the canary and the main flop differ in the next
@@ -438,9 +441,53 @@ is the main path plus the delay line, so its hold check is no harder than the
 main flop's while its window is positive (see below), and STA checks hold on
 the shortest tap.
 
-From the library's SS table, one delay cell lightly loaded is about 25 ps and
-the mux about 30 ps, so the eight settings give windows of roughly 30 to
-205 ps at SS. These are estimates until the delay lines are placed and timed.
+Delay line
+~~~~~~~~~~
+
+The window at setting s is the mux's delay plus s steps. Both have to be the
+same for a rising and a falling edge, since a canary sees both, and every cell
+is SLVT to keep them short. Each step is a pair of inverters (INVx1, then
+INVx2, which drives the next step and a mux input), so either edge passes one
+rising and one falling output. The mux levels are AOI22, OAI22 and a pair of
+NAND2 gates, so each pair of levels has one series pull-up and one series
+pull-down on either edge. From the library's tables at 15 ps of input slew
+and about 1 fF of load (rise and fall, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - SS
+     - FF
+   * - INVx1 driving INVx2
+     - 10.8 / 8.8
+     - 6.4 / 5.2
+   * - INVx2 driving a step and a mux input
+     - 8.1 / 6.5
+     - 4.9 / 3.7
+   * - AOI22xp5, A1 to Y
+     - 14.2 / 10.2
+     - 8.2 / 6.1
+   * - OAI22xp5, A1 to Y
+     - 13.1 / 9.5
+     - 7.4 / 6.0
+   * - NAND2xp5, A to Y
+     - 12.5 / 9.0
+     - 7.8 / 5.0
+
+A step is then 17 ps at SS and 10 ps at FF for either edge, and the mux 45 ps
+and 27 ps. The eight settings give about 45 to 165 ps at SS and 27 to 97 ps at
+FF before wires, which leaves room under 250 ps for the wires and for the
+spread between canaries.
+
+The first delay lines used seven LVT delay cells (HB1xp67) and a mux of LVT
+AO22 gates. Routed, a step was 26.6 ps at SS and the mux with the canary's
+reset gate about 94 ps, which puts setting 7 near 280 ps for a canary tapped at
+its main flop's D pin. A second version with SLVT buffers (BUFx2) and SLVT
+AO22 gates met 250 ps, but its falling edge was 28 ps slower than its rising
+edge at setting 7, because the AO22's output falls through a series pull-up,
+and the windows of the two edges spread over 56 ps
+(``runs/2026-12-21-canary-closure.rst``).
 
 Compare, reduction and commit enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,20 +536,39 @@ Canary windows
 Setup to the canaries' D pins is false-pathed, one line per group with its
 reason, because a canary that misses setup is doing its job. That leaves
 each canary's real window unchecked by STA, so a script of our own checks it
-at SS on the placed and routed design. The window of a canary at a setting is
-its extra data delay (the delay line at that setting) less its clock skew to
-its main flop (canary clock arrival minus main clock arrival). The check
-fails if, at any of the eight settings, a window is
+at SS and FF on the routed design. For each direction of the data edge, the
+window of a canary at a setting is the arrival of that edge at the canary's
+D pin less its arrival at the main flop's D pin, each measured from the
+flop's own clock arrival. That is the delay line at the setting, the wire to
+it and the pair's clock skew. The check fails if, at any of the eight
+settings, a window of either edge is
 
 - below 0 ps, because the canary would then sample later than its main flop
   and its hold check would become harder than the main flop's,
 - above 250 ps, because the canaries would then flag paths with a quarter of
   the period to spare and cost replays for no margin, or
-- more than 40 ps wider or narrower than another canary's window at the
-  same setting, because one common setting must mean about the same margin
-  on every path.
+- more than 40 ps wider or narrower than another window at the same setting,
+  because one common setting must mean about the same margin on every path.
 
-The script reports every canary's window at every setting.
+The script reports every canary's window at every setting. The layout keeps
+the windows equal in four ways:
+
+- Each delay line hangs on the main flop's own D net. The RTL taps the next
+  value ahead of the main flop's reset gate, and repair can put buffers
+  between that point and the D pin, so the flow moves the line's input onto
+  the D net after every step that can change it. The value is the same, since
+  the line gives 0 in reset.
+- After global placement each pair becomes a block of three rows, the
+  delay line in chain order above the main flop (each first-level mux cell
+  next to its taps) and the rest of the mux, the selects and the canary
+  below it. The blocks are legalized among themselves and held in place,
+  and the rest of the placement is spread around them.
+- A canary takes its clock from the same leaf net as its main flop.
+- A weak gate driving a main flop's D net slows the line's first stages, so
+  the flow upsizes such drivers within their own family until the slew at
+  the D pin is at most 50 ps at SS. Where no larger cell exists, a buffer
+  goes in front of the D net if the main flop has at least 40 ps of setup
+  slack to pay for it.
 
 Flush and restart
 ~~~~~~~~~~~~~~~~~
