@@ -189,14 +189,15 @@ doc-tables:
 
 # Full sign-off from a clean checkout
 .PHONY: signoff
-# The own checks run even when the sign-off run fails, and either failure fails the target.
-# The timer checks read the sign-off run's own extraction at each corner.
+# The own checks and the hand-off views run even when the sign-off run fails, and any failure
+# fails the target. The timer checks and the views read the sign-off run's own extraction.
 SIGNOFF_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
 signoff: synth equiv final power-sources
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) -k checks ir-report CHECK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef CHECK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 .PHONY: clean
