@@ -100,8 +100,7 @@ and propagate the clocks: by default the flow's own extraction
 (``build/final/gable_mcu.spef``) for both corners, and under ``make signoff``
 the sign-off run's extraction at each corner (``CHECK_SPEF`` for SS,
 ``CHECK_SPEF_FF`` for FF). On the placed design they estimate parasitics from
-the placement and keep the clocks ideal. Until the routed figures of
-``runs/2026-12-21-canary-closure.rst`` the make rules passed no parasitics,
+the placement and keep the clocks ideal. Until the run record "Canary windows closed" the make rules passed no parasitics,
 so the earlier "routed" compare and window figures were placement estimates
 with ideal clocks.
 

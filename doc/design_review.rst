@@ -213,10 +213,15 @@ Second review
        A canary whose clock skew eats its delay line never predicts, and one
        with a large window predicts all the time.
      - major
-     - Each canary's window (delay less skew to its main flop) must lie
-       within 0 to 250 ps and within 40 ps of the other canaries at every
-       setting, checked by a script at SS.
-     - own canary slack report (window table)
+     - Each canary's window (delay less skew to its main flop, for each data
+       edge) must lie within 0 to 250 ps and within 40 ps of the other
+       windows at every setting, checked by a script at SS and FF on the
+       routed design. Taps at the main flop's D net, pairs placed as blocks
+       on one clock leaf, and a delay line with equal rising and falling
+       delay keep them there.
+     - ``make check-window`` on the routed layout (run record "Canary
+       windows closed"): 53.1 to 204.7 ps at SS, 30.3 to 114.6 ps at FF,
+       spread at most 34.2 ps
 
 Found while writing the specification
 -------------------------------------

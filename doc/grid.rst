@@ -235,11 +235,14 @@ Two layers are sparser where the signal routing is densest:
 - M5 runs at twice its pitch over the two pin channels between the macro
   pairs (x 30.8 to 48.0 um and x 81.5 to 98.8 um), where every macro input
   has its hold buffers and the pins of two macros face each other.
-- M6 runs at twice its pitch over the crossbar channel between the two bank
-  rows (y 58.8 to 70.9 um). In the first routed layouts all global-route
-  overflow sat in that channel, among the return-mux cells whose selects run
-  east to west ("Clock tree, routing and finish" in ``runs/``). In this run
-  the channel keeps one VDD strap and no VSS strap.
+- M6 runs at twice its pitch over the whole bank array, both bank rows and
+  the crossbar channel between them. The macros block M1 to M4, so M6 is the
+  only horizontal layer over them. In the first routed layouts all
+  global-route overflow sat in the crossbar channel, among the return-mux
+  cells whose selects run east to west ("Clock tree, routing and finish" in
+  ``runs/``), and with the canary blocks two gcells at a bank's pin edge
+  were one M6 track short ("Canary windows closed"). The straps were thinned
+  over the channel first and over the whole array after that.
 
 The M8 and M9 pitch is the bump pitch over eight (45 / 8 = 5.625 um), so every
 bump sees the same pattern of straps under its pad. The offsets in

@@ -486,8 +486,8 @@ reset gate about 94 ps, which puts setting 7 near 280 ps for a canary tapped at
 its main flop's D pin. A second version with SLVT buffers (BUFx2) and SLVT
 AO22 gates met 250 ps, but its falling edge was 28 ps slower than its rising
 edge at setting 7, because the AO22's output falls through a series pull-up,
-and the windows of the two edges spread over 56 ps
-(``runs/2026-12-21-canary-closure.rst``).
+and the windows of the two edges spread over 56 ps (run record "Canary
+windows closed").
 
 Compare, reduction and commit enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

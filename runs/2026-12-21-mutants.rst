@@ -111,8 +111,21 @@ failed it: 3 predictions for both intervals. A not-taken branch never sets
 every cycle. "Gable-MCU interface", section "Error injection", counts every
 branch once, taken or not. A repeated injection then lands earlier than
 programmed where a not-taken branch waits in EX. The replay it forces is still
-safe. The RTL is frozen and this change does not touch it, so the bench checks
-taken branches only and the deviation stays open.
+safe. The bench first checked taken branches only.
+
+The RTL was then fixed (commit ``fbf1274``): the resolved flag is set by the
+branch group's capture as well as by a redirect, so a branch counts once
+however long it waits. The branch-count program now has six stalled
+not-taken branches after the six taken ones, 14 captures before the mark, and
+the check fails on the frozen RTL with 2 predictions at both intervals.
+
+The RTL changes of the canary closure moved the draw. On that RTL one new
+survivor came up, mutant 12: a delay line's enable stuck low on core 1's
+branch group, bit 31, which holds that canary at 0. It changes behaviour only
+when core 1's fetch PC has bit 31 set, which no program did. Core 1's fetch
+fault in the ``isa`` case now comes from an address with the top bit set, and
+the program runs' check that no prediction happens without injection catches
+it: 30 of 30 drawn and 19 of 20 control mutants, with 103 the one survivor.
 
 Figures
 -------
