@@ -10,9 +10,9 @@ interface", and the bumps and grid in "Gable-MCU bump and grid plan". These
 notes give what the chip around the block must provide and what it can rely
 on.
 
-Figures come from the routed layout of the frozen sources and its whole
-sign-off run, recorded in ``runs/2026-12-21-signoff.rst`` (``make signoff`` on
-a clean checkout of commit ``72efe99``). The tables marked as generated are
+Figures come from the closed layout and its whole sign-off run, recorded in
+``runs/2026-12-21-signoff-closed.rst`` (layout built from the sources of
+commit ``f5904c4``). The tables marked as generated are
 written by ``make doc-tables`` from that layout, so that they can be
 refreshed when the layout is rebuilt.
 
@@ -27,7 +27,7 @@ of the keep-out. The table gives each port's span, and "Gable-MCU pins"
 the placer and can move when the layout is rebuilt, so the chip must take
 them from the delivered LEF of the layout it integrates.
 
-.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff.rst (sha256 4b4816856504f02f); do not edit by hand)
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -40,208 +40,208 @@ them from the delivered LEF of the layout it integrates.
      - shape (um)
      - centres (um)
    * - west
-     - ``fab_rsp_rdata``
-     - 64
-     - output
-     - M4
-     - 0.084 x 0.024
-     - y 60.588 to 68.460
-   * - west
-     - ``fab_rsp_valid``
-     - 1
-     - output
-     - M4
-     - 0.084 x 0.024
-     - y 70.668
-   * - west
      - ``fab_req_wdata``
      - 64
      - input
      - M4
      - 0.084 x 0.024
-     - y 72.396 to 95.148
+     - y 33.420 to 69.036
+   * - west
+     - ``fab_rsp_rdata``
+     - 64
+     - output
+     - M4
+     - 0.084 x 0.024
+     - y 57.996 to 69.228
    * - west
      - ``fab_req_addr``
      - 11
      - input
      - M4
      - 0.084 x 0.024
-     - y 95.052 to 98.220
+     - y 90.252 to 97.452
    * - west
      - ``fab_req_write``
      - 1
      - input
      - M4
      - 0.084 x 0.024
-     - y 98.796
+     - y 94.572
    * - west
      - ``fab_req_valid``
      - 1
      - input
      - M4
      - 0.084 x 0.024
-     - y 99.660
+     - y 95.340
    * - west
      - ``fab_req_ready``
      - 1
      - output
      - M4
      - 0.084 x 0.024
-     - y 99.756
+     - y 95.436
+   * - west
+     - ``fab_rsp_valid``
+     - 1
+     - output
+     - M4
+     - 0.084 x 0.024
+     - y 96.588
    * - north
      - ``reg_addr``
      - 16
      - input
      - M5
      - 0.024 x 0.084
-     - x 2.028 to 100.428
-   * - north
-     - ``rst_aon_n``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 79.692
-   * - north
-     - ``rst_core_n``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 79.788
+     - x 2.028 to 139.308
    * - north
      - ``clk_core``
      - 1
      - input
      - M5
      - 0.024 x 0.084
-     - x 81.420
-   * - north
-     - ``vreg_ack``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 83.148
-   * - north
-     - ``vreg_req``
-     - 1
-     - output
-     - M5
-     - 0.024 x 0.084
-     - x 83.532
-   * - north
-     - ``vreg_code``
-     - 8
-     - output
-     - M5
-     - 0.024 x 0.084
-     - x 84.492 to 86.316
-   * - north
-     - ``reg_req``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 87.084
-   * - north
-     - ``reg_ack``
-     - 1
-     - output
-     - M5
-     - 0.024 x 0.084
-     - x 88.044
-   * - north
-     - ``reg_wdata``
-     - 32
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 89.100 to 116.268
-   * - north
-     - ``reg_write``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 89.484
-   * - north
-     - ``reg_rdata``
-     - 32
-     - output
-     - M5
-     - 0.024 x 0.084
-     - x 89.580 to 122.028
-   * - north
-     - ``clk_aon``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 100.044
-   * - north
-     - ``irq_out``
-     - 1
-     - output
-     - M5
-     - 0.024 x 0.084
-     - x 109.932
+     - x 87.948
    * - north
      - ``irq_ext``
      - 8
      - input
      - M5
      - 0.024 x 0.084
-     - x 112.044 to 117.228
+     - x 101.484 to 103.692
+   * - north
+     - ``reg_rdata``
+     - 32
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 107.532 to 137.772
+   * - north
+     - ``reg_wdata``
+     - 32
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 109.260 to 136.908
+   * - north
+     - ``irq_out``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 112.044
+   * - north
+     - ``clk_aon``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 125.100
+   * - north
+     - ``vreg_code``
+     - 8
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 125.196 to 130.476
+   * - north
+     - ``vreg_req``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 132.012
+   * - north
+     - ``vreg_ack``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 132.108
+   * - north
+     - ``reg_write``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 132.876
+   * - north
+     - ``rst_core_n``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 137.292
+   * - north
+     - ``rst_aon_n``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 137.676
+   * - north
+     - ``reg_req``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 138.828
+   * - north
+     - ``reg_ack``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 139.404
    * - south
      - ``scan_in``
      - 16
      - input
      - M5
      - 0.024 x 0.084
-     - x 2.124 to 136.620
+     - x 2.124 to 136.524
    * - south
      - ``scan_out``
      - 16
      - output
      - M5
      - 0.024 x 0.084
-     - x 78.156 to 81.804
-   * - south
-     - ``test_mode``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 80.556
+     - x 58.284 to 60.300
    * - south
      - ``scan_en``
      - 1
      - input
      - M5
      - 0.024 x 0.084
-     - x 86.124
-   * - south
-     - ``mbist_done``
-     - 1
-     - output
-     - M5
-     - 0.024 x 0.084
-     - x 97.644
-   * - south
-     - ``mbist_start``
-     - 1
-     - input
-     - M5
-     - 0.024 x 0.084
-     - x 97.932
+     - x 84.972
    * - south
      - ``mbist_fail``
      - 1
      - output
      - M5
      - 0.024 x 0.084
-     - x 112.236
+     - x 101.580
+   * - south
+     - ``mbist_start``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 110.316
+   * - south
+     - ``mbist_done``
+     - 1
+     - output
+     - M5
+     - 0.024 x 0.084
+     - x 111.084
+   * - south
+     - ``test_mode``
+     - 1
+     - input
+     - M5
+     - 0.024 x 0.084
+     - x 136.620
 
 .. end of generated: pins by edge
 
@@ -261,17 +261,17 @@ Clocks
    * - ``clk_core``
      - 960 MHz (1041.6 ps)
      - 100 MHz
-     - 221.5 / 162.3 / 129.2 ps
+     - 212.4 / 155.8 / 124.2 ps
    * - ``clk_aon``
      - 19.2 MHz (52.083 ns), asynchronous to ``clk_core``
      - 100 MHz, from the same source as ``clk_core``
-     - 107.9 / 80.2 / 65.7 ps
+     - 124.7 / 93.8 / 76.8 ps
 
 The block was constrained with 30 ps of setup and 8 ps of hold uncertainty on
 both clocks, and with a ``BUFx2_ASAP7_75t_L`` driving every input, clocks
-included, and 5 fF on every output. The clk_core tree has 27.5 ps of skew at
-SS, and the port registers lie within 15 ps of the mean arrival in every mode
-and corner. Every crossing between the two clocks is synchronized inside the
+included, and 5 fF on every output. The clk_core tree has 33.7 ps of skew at
+SS, and the port registers lie within 19.5 ps of the mean arrival in every
+mode and corner. Every crossing between the two clocks is synchronized inside the
 block, so the chip needs no phase relation between them in operation. In
 scan shift both must come from one source, because the chains pass from one
 clock to the other through lock-up latches.
@@ -339,7 +339,7 @@ The external budgets below are the specification's, set in
 is the part of the period that belongs to the chip, and it counts from the
 mean arrival of the port's clock at the block's registers, not from the clock
 pin. At SS a fabric input may thus arrive up to 470 ps after the clk_core edge
-as the block's registers see it, which is 221.5 ps after the edge at the
+as the block's registers see it, which is 212.4 ps after the edge at the
 ``clk_core`` pin. The chip must balance its own clock to the fabric master
 against that arrival. All minimum delays are 0, so the chip must hold every
 input at least until the block's clock edge at its registers.
@@ -504,7 +504,7 @@ enable of every clock gate. For capture ``scan_en`` goes low with
 an at-speed capture is not constrained. In operation both pins must be tied
 low. Shift through
 every chain was simulated on the final netlist (``make check-scan``), and
-setup in shift at SS has +818.7 ps of slack.
+setup in shift at SS has +828.5 ps of slack.
 
 Memory BIST
 -----------
@@ -559,18 +559,14 @@ Open items
 
    * - item
      - state
-   * - Sign-off
-     - The whole sign-off run passes, but the block is not signed off,
-       because the project's own canary-window check fails (next row).
-   * - Canary windows (``signoff/pending``)
-     - At SS, setting 0, the windows run from 48.8 to 307.9 ps (limit 0 to
-       250 ps) and spread over 259 ps (limit 40 ps). Bit 0 of each group has
-       the injection gate in its canary path, and delay lines and canary
-       flops are placed without regard to their main flops. Moving the
-       injection into the reduction was tried and taken back, because it left
-       one congested gcell at a bank's pin edge
-       (``runs/2026-12-21-injection-flop.rst``). A fix may rebuild the layout
-       with small changes near the canary flops.
+   * - Canary windows
+     - Closed. Each canary and its delay line are placed as one block with
+       the main flop and share its clock leaf. With the sign-off extraction
+       the windows run from 50.9 to 201.7 ps at SS and 29.6 to 113.3 ps at
+       FF, with at most 32.6 ps of spread at one setting
+       (``runs/2026-12-21-signoff-closed.rst``). The spread has 7.4 ps to
+       spare at SS, so a rebuilt layout must pass ``make check-window``
+       again.
    * - Pin positions
      - Set by the pin placer, not fixed, so they may move in a rebuilt layout.
    * - Bump pad size

@@ -141,7 +141,10 @@ def grid_rows(layout, macro_size):
             if len(positions) < 2:
                 raise TableError("%s has fewer than two %s straps of %s" % (layer, "core", net))
             gaps = Counter(round(high - low, 3) for low, high in zip(positions, positions[1:]))
-            normal = gaps.most_common(1)[0][0]
+            # Thinning only widens gaps, so the layer's pitch is its smallest repeated gap
+            # (over most of the height, M6's thinned pitch is the more common one).
+            repeated = [gap for gap, count in gaps.items() if count >= 2]
+            normal = min(repeated) if repeated else gaps.most_common(1)[0][0]
             row["nets"][net] = {"count": len(positions), "first": positions[0], "pitch": normal,
                                 "sparse": runs_of_gaps(positions, normal)}
         rows.append(row)
