@@ -72,6 +72,24 @@ without taps and macros. Each record gives the paths and the fix.
      - not run again
      - unchanged
      - `views <2026-12-21-views.rst>`_
+   * - canary closure (six layouts, the last kept)
+     - GDS
+     - +31.1 (flow extraction)
+     - 0
+     - +4.9 (flow extraction)
+     - 0
+     - 0 router
+     - 6,869 (placed, sign-off's count)
+     - `canary windows closed <2026-12-21-canary-closure.rst>`_
+   * - closed layout, whole sign-off run
+     - GDS, whole sign-off run and own checks
+     - +46.3 (extracted, all modes)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 6,869.4
+     - `sign-off of the closed layout <2026-12-21-signoff-closed.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
