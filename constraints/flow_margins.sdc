@@ -2,12 +2,13 @@
 
 # Canary compare
 # The compare from each canary and main flop through its XOR and the OR
-# reduction to the commit hold enables must keep 200 ps of setup slack at SS,
-# which placement and repair would otherwise treat as an ordinary path. The
-# bound leaves that floor plus the setup uncertainty.
+# reduction to the commit hold enables must keep the resolution floor of
+# 369 ps of setup slack at SS, which placement and repair would otherwise
+# treat as an ordinary path. The bound leaves that floor plus the setup
+# uncertainty again, as a margin for the flow's extraction.
 set compare_period [get_property [get_clocks clk_core] period]
 set compare_pins [get_pins -quiet *u_canary_*.g_compare*.u_compare/Y]
 if {[llength $compare_pins] == 0} {
   error "no canary compare cells found"
 }
-set_max_delay [expr {$compare_period - 200 - 30}] -through $compare_pins
+set_max_delay [expr {$compare_period - 369 - 30}] -through $compare_pins
