@@ -141,12 +141,24 @@ proc canary_place {} {
     # Nearest free spot: the main flop's own row and the rows above and below
     # it first, then rows further out, each tried at growing offsets in x
     set spot ""
-    foreach row_offset {0 1 -1 2 -2 3 -3 4 -4 6 -6} {
-      foreach step {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8 -12 12 -16 16 -24 24} {
-        set start [expr {$x + $step * 8 * $site}]
-        set row_y [expr {$y + $row_offset * $row_height}]
-        set spot [canary_fit $rows $taken $site $start \
-                    [list [expr {$row_y + $row_height}] $upper $row_y $middle [expr {$row_y - $row_height}] $lower]]
+    # A tight compare bound packs a group's main flops closely, so a second,
+    # wider search reaches 12 rows and about 20 um out before it gives up.
+    set searches {
+      {{0 1 -1 2 -2 3 -3 4 -4 6 -6} {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8 -12 12 -16 16 -24 24}}
+      {{0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 12 -12} {0 -4 4 -8 8 -16 16 -24 24 -32 32 -40 40 -48 48}}
+    }
+    foreach search $searches {
+      lassign $search row_offsets steps
+      foreach row_offset $row_offsets {
+        foreach step $steps {
+          set start [expr {$x + $step * 8 * $site}]
+          set row_y [expr {$y + $row_offset * $row_height}]
+          set spot [canary_fit $rows $taken $site $start \
+                      [list [expr {$row_y + $row_height}] $upper $row_y $middle [expr {$row_y - $row_height}] $lower]]
+          if {$spot ne ""} {
+            break
+          }
+        }
         if {$spot ne ""} {
           break
         }
