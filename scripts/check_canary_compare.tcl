@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
-set floor_ps 369.0
+set floor_ps 403.0
 set groups {alu mem_result_q branch u_fetch.fetch_pc_q mul mul_result_q load wbreg_value_q}
 set failures 0
 
