@@ -34,8 +34,11 @@ Checks
    * - ``check-compare``
      - ``check_canary_compare.tcl``
      - DEF, SPEF at SS and FF
-     - compare slack at SS at least 200 ps on every core
-     - the placed design (193.2 ps on core 0, 198.7 ps on core 1)
+     - compare slack at SS at least 403 ps (the resolution floor) on every
+       core
+     - the placed design at the earlier floor of 200 ps (193.2 ps on core 0,
+       198.7 ps on core 1), and the closed layout of commit ``f5904c4`` at
+       369 ps (319.0 ps on core 0, 337.4 ps on core 1)
    * - ``check-window``
      - ``check_canary_window.tcl``
      - DEF, SPEF at SS and FF
@@ -171,4 +174,9 @@ gcell at a bank's pin edge (see the run records).
 The compare check first failed at 193 and 199 ps. The store buffer and CSRs
 now capture their data without the hold and gate only their valid and write
 enables, and the layout bounds the compare paths with a margin over the
-floor. The latest figures of every check are in the README.
+floor. The floor was 200 ps until the canary flop's time constant was
+simulated (13.3 ps at SS), which raised it to 403 ps. The closed layout
+failed the check at the simulator's first figure of 369 ps, and the layout's
+bound was raised with the floor (run record "Compare floor from the simulated
+time constant"). The latest figures of
+every check are in the README.
