@@ -13,6 +13,7 @@ CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include char/char.mk
 
 # Placed layout, unless the layout include names it
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
