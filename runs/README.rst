@@ -63,3 +63,7 @@ without taps and macros. Each record gives the paths and the fix.
      - 2 with the gcell let through
      - not recorded
      - `injection flop <2026-12-21-injection-flop.rst>`_
+
+Cell characterization runs have records of their own beside these. The
+canary flop's time constant at SS is in `canary flop time constant
+<2026-12-21-canary-tau.rst>`_.
