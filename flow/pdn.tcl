@@ -40,9 +40,9 @@ foreach bump $bumps {
 set bump_x [lsort -real -unique [lmap bump $bumps {lindex $bump 1}]]
 set bump_y [lsort -real -unique [lmap bump $bumps {lindex $bump 2}]]
 
-# Crossbar and pin channels
-# Found from the placed banks: the crossbar channel lies between the two
-# rows, and each pin channel between a mirrored macro and its partner.
+# Bank array and pin channels
+# Found from the placed banks: each pin channel lies between a mirrored macro
+# and its partner.
 set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -51,8 +51,6 @@ foreach inst [$block getInsts] {
 }
 set bank_bottoms [lsort -integer -unique [lmap box $bank_boxes {$box yMin}]]
 set bank_tops [lsort -integer -unique [lmap box $bank_boxes {$box yMax}]]
-set crossbar_bottom [expr {[lindex $bank_tops 0] / double($dbu)}]
-set crossbar_top [expr {[lindex $bank_bottoms end] / double($dbu)}]
 
 set pin_channels {}
 foreach inst [$block getInsts] {
@@ -100,8 +98,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 add_thinned_straps M5 0.12 2.16 $core_x [expr {$core_x + 1.5}] $die_width $pin_channels
+# The macros block M1 to M4, so M6 is the only horizontal layer over the bank
+# array. With its straps thinned over the crossbar channel alone, two gcells
+# at a bank's pin edge were left one track short, so they are thinned over the
+# whole array.
+set array_bottom [expr {[lindex $bank_bottoms 0] / double($dbu)}]
+set array_top [expr {[lindex $bank_tops end] / double($dbu)}]
 add_thinned_straps M6 0.288 4.32 $core_y [expr {$core_y + 1.5}] $die_height \
-  [list [list $crossbar_bottom $crossbar_top]]
+  [list [list $array_bottom $array_top]]
 
 # The upper straps repeat eight times between bumps. A bump centre falls
 # midway between a VSS and a VDD strap, so its pad covers both nets alike.

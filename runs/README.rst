@@ -63,6 +63,20 @@ without taps and macros. Each record gives the paths and the fix.
      - 2 with the gcell let through
      - not recorded
      - `injection flop <2026-12-21-injection-flop.rst>`_
+   * - hand-off views
+     - views written and read back, no layout step
+     - +46.8 (SDC views, all modes)
+     - not measured
+     - +5.5 (FF)
+     - not routed again
+     - not run again
+     - unchanged
+     - `views <2026-12-21-views.rst>`_
+
+Runs of the function checks have no layout figures and get no row. The
+`mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
+the mutant check: 27 of 30 drawn and 18 of 20 control mutants caught before,
+30 of 30 and 19 of 20 after.
 
 Cell characterization runs have records of their own beside these. The
 canary flop's time constant at SS is in `canary flop time constant
