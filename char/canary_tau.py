@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Metastability time constant of the canary flop at SS, from ngspice runs of the kit's cell netlist."""
+"""Resolution time constant of the canary flop at SS, simulated with ngspice on the kit's cell netlists."""
 
 import argparse
+import bisect
 import math
 import os
 import re
@@ -9,11 +10,12 @@ import shutil
 import subprocess
 import sys
 import threading
-from concurrent.futures import ThreadPoolExecutor
+import time
+from concurrent.futures import ThreadPoolExecutor, as_completed
 
-PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
-KIT = os.path.join(PDK_ROOT, "asap7")
 PS = 1e-12
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "asap7")
+NETLIST_OF_VT = {"L": "asap7sc7p5t_28_L.sp", "R": "asap7sc7p5t_28_R.sp", "SL": "asap7sc7p5t_28_SL.sp"}
 
 
 class Failure(Exception):
@@ -22,71 +24,73 @@ class Failure(Exception):
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
+    parser.add_argument("build", help="folder for the decks and the simulator's output")
     parser.add_argument("--cell", default="SDFHx1_ASAP7_75t_L")
-    parser.add_argument("--netlist", default=os.path.join(KIT, "netlist/asap7sc7p5t_28_L.sp"))
-    parser.add_argument("--load-cell", default="INVxp67_ASAP7_75t_R")
-    parser.add_argument("--load-netlist", default=os.path.join(KIT, "netlist/asap7sc7p5t_28_R.sp"))
+    parser.add_argument("--inverter", default="INVxp67_ASAP7_75t_R")
+    parser.add_argument("--compare", default="XOR2xp5_ASAP7_75t_L")
+    parser.add_argument("--netlists", default=os.path.join(KIT, "netlist"))
     parser.add_argument("--models", default=os.path.join(KIT, "models/ngspice/7nm_SS.pm"))
     parser.add_argument("--osdi", default=os.path.join(KIT, "models/osdi/bsimcmg.osdi"))
     parser.add_argument("--vdd", type=float, default=0.63)
     parser.add_argument("--temperature", type=float, default=100.0)
-    parser.add_argument("--clock-slew-ps", type=float, default=42.0)
-    parser.add_argument("--data-slew-ps", type=float, default=20.0)
-    parser.add_argument("--load-ff", type=float, default=1.5)
-    parser.add_argument("--max-step-ps", type=float, default=0.5)
+    parser.add_argument("--clock-slew", type=float, default=20.0, help="ps, 10 to 90%%")
+    parser.add_argument("--data-slew", type=float, default=20.0, help="ps, 10 to 90%%")
+    parser.add_argument("--qn-wire", type=float, default=0.7, help="fF on QN besides the inverter")
+    parser.add_argument("--step", type=float, default=0.05, help="largest time step, ps")
+    parser.add_argument("--resolution", type=float, default=1e-19, help="bracket of the critical offset, s")
     parser.add_argument("--rate", type=float, default=48000.0, help="late resolutions per second")
-    parser.add_argument("--mtbf-s", type=float, default=3.16e8)
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--output", default="build/tau")
+    parser.add_argument("--mtbf", type=float, default=3.16e8, help="s")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--min-decades", type=float, default=2.0)
+    parser.add_argument("--max-residual", type=float, default=0.5, help="ps")
     return parser.parse_args()
 
 
-# Kit netlist
-def logical_lines(handle):
-    line = None
-    for raw in handle:
-        raw = raw.rstrip("\n")
-        if raw.startswith("+") and line is not None:
-            line += " " + raw[1:].strip()
-            continue
-        if line is not None:
-            yield line
-        line = raw
-    if line is not None:
-        yield line
+# Kit netlists
+def logical_lines(path):
+    lines = []
+    with open(path) as handle:
+        for raw in handle:
+            raw = raw.rstrip("\n")
+            if raw.startswith("+") and lines:
+                lines[-1] += " " + raw[1:].strip()
+            else:
+                lines.append(raw)
+    return lines
 
 
 def read_subcircuits(path):
     subcircuits = {}
     current = None
-    with open(path) as handle:
-        for line in logical_lines(handle):
-            lower = line.lower()
-            if lower.startswith(".subckt"):
-                current = line.split()[1]
-                subcircuits[current] = [line]
-            elif current is not None:
-                subcircuits[current].append(line)
-                if lower.startswith(".ends"):
-                    current = None
+    for line in logical_lines(path):
+        lower = line.lower()
+        if lower.startswith(".subckt"):
+            current = line.split()[1]
+            subcircuits[current] = [line]
+        elif current is not None:
+            subcircuits[current].append(line)
+            if lower.startswith(".ends"):
+                current = None
     return subcircuits
 
 
-def instance_master(line):
-    fields = [field for field in line.split(" $")[0].split() if "=" not in field]
-    return fields[-1]
-
-
-def extract(path, top):
+def cell_lines(netlists, cell):
+    match = re.search(r"_ASAP7_75t_(L|R|SL)$", cell)
+    if not match:
+        raise Failure(f"{cell} is not a cell of the 7.5-track library")
+    path = os.path.join(netlists, NETLIST_OF_VT[match.group(1)])
+    if not os.path.isfile(path):
+        raise Failure(f"missing cell netlist {path}")
     subcircuits = read_subcircuits(path)
-    if top not in subcircuits:
-        raise Failure(f"cell {top} is not in {path}")
+    if cell not in subcircuits:
+        raise Failure(f"{cell} is not in {path}")
+
     order = []
 
     def visit(name):
         for line in subcircuits[name]:
             if line[:1] in ("x", "X"):
-                master = instance_master(line)
+                master = [field for field in line.split(" $")[0].split() if "=" not in field][-1]
                 if master not in subcircuits:
                     raise Failure(f"{name} instantiates {master}, which is not in {path}")
                 if master not in order:
@@ -94,298 +98,398 @@ def extract(path, top):
         if name not in order:
             order.append(name)
 
-    visit(top)
+    visit(cell)
 
-    # A device of a compiled model must be named N... in ngspice, so every M is renamed. W is dropped
-    # because BSIM-CMG takes no width: it follows from NFIN.
-    lines = []
+    # ngspice takes a device of a compiled model only under a name that starts with N, and BSIM-CMG
+    # has no W (the width follows from nfin), so every M is renamed and its W dropped.
+    lines = [f"* {cell} from {path}"]
+    devices = 0
     for name in order:
         for line in subcircuits[name]:
             if line[:1] in ("m", "M"):
                 line = "N" + re.sub(r"\s[wW]=\S+", "", line)
+                devices += 1
             lines.append(line)
-    return lines, subcircuits[top][0].split()[2:]
+    if devices == 0:
+        raise Failure(f"{cell} in {path} has no transistors")
+    return lines, subcircuits[cell][0].split()[2:]
 
 
 def write_cells(arguments, path):
-    flop_lines, flop_pins = extract(arguments.netlist, arguments.cell)
-    load_lines, load_pins = extract(arguments.load_netlist, arguments.load_cell)
-    for pin in ("VSS", "VDD", "CLK", "D", "QN"):
-        if pin not in flop_pins:
-            raise Failure(f"{arguments.cell} has no pin {pin} (pins {' '.join(flop_pins)})")
-    for pin in ("VSS", "VDD", "A", "Y"):
-        if pin not in load_pins:
-            raise Failure(f"{arguments.load_cell} has no pin {pin} (pins {' '.join(load_pins)})")
+    pins = {}
+    lines = []
+    for cell, needed in ((arguments.cell, ("VSS", "VDD", "CLK", "SE", "D", "SI", "QN")),
+                         (arguments.inverter, ("VSS", "VDD", "A", "Y")),
+                         (arguments.compare, ("VSS", "VDD", "A", "B", "Y"))):
+        text, cell_pins = cell_lines(arguments.netlists, cell)
+        missing = [pin for pin in needed if pin not in cell_pins]
+        if missing:
+            raise Failure(f"{cell} has no pin {' '.join(missing)} (pins {' '.join(cell_pins)})")
+        pins[cell] = cell_pins
+        lines += text
     with open(path, "w") as handle:
-        handle.write(f"* {arguments.cell} from {arguments.netlist}\n")
-        handle.write(f"* {arguments.load_cell} from {arguments.load_netlist}\n")
-        handle.write("* Written by char/canary_tau.py, devices renamed from M to N and W dropped\n")
-        handle.write("\n".join(flop_lines + load_lines) + "\n")
-    return flop_pins, load_pins
+        handle.write("\n".join(lines) + "\n")
+    return pins
 
 
-# Deck
 def pwl(name, node, points):
-    return f"v{name} {node} 0 pwl(" + " ".join(f"{time:.15e} {value:.6g}" for time, value in points) + ")"
+    return f"v{name} {node} 0 pwl(" + " ".join(f"{time:.17g} {value:.6g}" for time, value in points) + ")"
 
 
-class Deck:
-    # Edge 1 loads the old value, so the slave latch never starts from an undecided operating point.
-    first_edge = 40 * PS
-    clock_fall = 200 * PS
-    edge = 400 * PS
-    stop = 1100 * PS
+# Simulation
+class Bench:
+    clock_edge = 100 * PS
+    stop = 500 * PS
 
-    def __init__(self, arguments, flop_pins, load_pins, cells_path, folder):
+    def __init__(self, arguments, pins, folder):
         self.arguments = arguments
-        self.flop_pins = flop_pins
-        self.load_pins = load_pins
-        self.cells_path = os.path.abspath(cells_path)
+        self.pins = pins
         self.folder = folder
         self.vdd = arguments.vdd
         self.limit = threading.Semaphore(arguments.jobs)
+        self.lock = threading.Lock()
+        self.runs = 0
 
-    def text(self, rising, offset, data_path):
+    def circuit(self, clock, data):
         arguments = self.arguments
-        vdd = self.vdd
-
-        # Ramps run from 0 to 100% in slew / 0.8, which puts the slew between 10 and 90%.
-        clock_ramp = arguments.clock_slew_ps * PS / 0.8
-        clock = [(0, 0)]
-        for middle, level in ((self.first_edge, vdd), (self.clock_fall, 0), (self.edge, vdd)):
-            clock += [(middle - clock_ramp / 2, vdd - level), (middle + clock_ramp / 2, level)]
-        data_ramp = arguments.data_slew_ps * PS / 0.8
-        before, after = (0, vdd) if rising else (vdd, 0)
-        data_middle = self.edge - offset
-        data = [(0, before), (data_middle - data_ramp / 2, before), (data_middle + data_ramp / 2, after)]
-
-        flop_nodes = {"VSS": "0", "VDD": "vdd", "CLK": "clk", "D": "d", "QN": "qn"}
-        load_nodes = {"VSS": "0", "VDD": "vdd", "A": "qn", "Y": "y"}
-        flop = " ".join(flop_nodes.get(pin, "0") for pin in self.flop_pins)
-        load = " ".join(load_nodes[pin] for pin in self.load_pins)
-        return "\n".join([
-            f"{arguments.cell} metastability, {'rising' if rising else 'falling'} data, "
-            f"data {offset / PS:.12f} ps before clock",
+        flop = {"VSS": "0", "VDD": "vdd", "CLK": "clk", "SE": "0", "D": "d", "SI": "0", "QN": "qn"}
+        inverter = {"VSS": "0", "VDD": "vdd", "A": "qn", "Y": "q"}
+        compare = {"VSS": "0", "VDD": "vdd", "A": "q", "B": "0", "Y": "mismatch"}
+        return [
             f".include {arguments.models}",
-            f".include {self.cells_path}",
+            ".include cells.sp",
             f".temp {arguments.temperature:g}",
-            ".options reltol=1e-6 klu",
-            f"vdd vdd 0 {vdd}",
+            ".options klu reltol=1e-6",
+            f"vdd vdd 0 {self.vdd:g}",
             pwl("clk", "clk", clock),
             pwl("d", "d", data),
-            "* SE and SI low: the functional path",
-            f"xflop {flop} {arguments.cell}",
-            f"xload {load} {arguments.load_cell}",
-            f"cqn qn 0 {arguments.load_ff}f",
-            "cy y 0 0.6f",
-            f".tran 0.1p {self.stop:.6e} 0 {arguments.max_step_ps}p",
+            "* SE and SI low: functional mode",
+            instance("xflop", arguments.cell, self.pins, flop),
+            instance("xinverter", arguments.inverter, self.pins, inverter),
+            instance("xcompare", arguments.compare, self.pins, compare),
+            f"cwire qn 0 {arguments.qn_wire:g}f",
+        ]
+
+    def ramp(self, slew, middle, start, end):
+        # Rail to rail in slew / 0.8, so that 10 to 90% takes the given slew
+        length = slew * PS / 0.8
+        return [(middle - length / 2, start), (middle + length / 2, end)]
+
+    def precondition(self, rising):
+        """Load the old value with a clock pulse, and keep every node voltage once the flop is at rest."""
+        name = "rise_old" if rising else "fall_old"
+        old = 0.0 if rising else self.vdd
+        clock = [(0, 0)] + self.ramp(self.arguments.clock_slew, 40 * PS, 0, self.vdd) \
+            + self.ramp(self.arguments.clock_slew, 140 * PS, self.vdd, 0)
+        lines = [f"{self.arguments.cell} loads {old:g} V ahead of the measured edge"]
+        lines += self.circuit(clock, [(0, old)])
+        lines += [
+            ".tran 0.5p 300p",
             ".control",
-            f"pre_osdi {arguments.osdi}",
             "set num_threads=1",
-            "set wr_singlescale",
             "run",
-            f"wrdata {data_path} v(qn)",
+            "set wr_vecnames",
+            "set wr_singlescale",
+            f"wrdata {name}.dat all",
             "quit 0",
             ".endc",
             ".end",
-            "",
-        ])
+        ]
+        self.execute(name, lines)
+        with open(os.path.join(self.folder, name + ".dat")) as handle:
+            rows = [line.split() for line in handle if line.strip()]
+        names, last = rows[0], rows[-1]
+        if len(last) != len(names) or float(last[0]) < 299 * PS:
+            raise Failure(f"{name}: the saved state is incomplete")
+        voltages = {node: float(value) for node, value in zip(names, last)
+                    if "#" not in node and not node.startswith("n.") and node not in ("time", "clk", "d", "vdd")}
+        if abs(voltages["qn"] - (self.vdd - old)) > 0.05 * self.vdd:
+            raise Failure(f"{name}: QN is {voltages['qn']:.3f} V after loading {old:g} V")
 
-    def simulate(self, rising, offset, name):
-        deck_path = os.path.join(self.folder, name + ".sp")
-        data_path = os.path.join(self.folder, name + ".dat")
-        log_path = os.path.join(self.folder, name + ".log")
-        with open(deck_path, "w") as handle:
-            handle.write(self.text(rising, offset, os.path.abspath(data_path)))
-        if os.path.exists(data_path):
-            os.remove(data_path)
-        # One thread a run: ngspice would otherwise start two for the compiled models.
-        with self.limit, open(log_path, "w") as log:
+        # Each run of this edge starts from these voltages instead of repeating the pulse. A bistable
+        # cell has two operating points, and the node set picks the one that holds the old value.
+        with open(os.path.join(self.folder, name + ".ic"), "w") as handle:
+            handle.write(".nodeset\n")
+            for node, voltage in sorted(voltages.items()):
+                handle.write(f"+ v({node})={voltage:.9g}\n")
+        return name + ".ic"
+
+    def run(self, rising, state, offset, name):
+        """Clock-to-QN with the data edge offset seconds ahead of the clock edge, None where QN keeps its value."""
+        arguments = self.arguments
+        new = self.vdd if rising else 0.0
+        old = self.vdd - new
+        half = self.vdd / 2
+        clock = [(0, 0)] + self.ramp(arguments.clock_slew, self.clock_edge, 0, self.vdd)
+        data = [(0, old)] + self.ramp(arguments.data_slew, self.clock_edge - offset, old, new)
+        lines = [f"{arguments.cell}, {'rising' if rising else 'falling'} data {offset / PS:.15f} ps ahead of the clock"]
+        lines += self.circuit(clock, data)
+        lines += [
+            f".include {state}",
+            f".tran {arguments.step:g}p {self.stop / PS:g}p 0 {arguments.step:g}p",
+            ".control",
+            "set num_threads=1",
+            "save clk d qn",
+            f"stop when v(qn) {'<' if rising else '>'} {abs(old - 0.05 * self.vdd):g}",
+            f"stop when time > {self.stop / PS - 1:g}p",
+            "run",
+            "let qn_end = v(qn)[length(v(qn)) - 1]",
+            "let time_end = time[length(time) - 1]",
+            "print qn_end time_end",
+            f"meas tran qn_edge when v(qn)={half:g} {'fall' if rising else 'rise'}=last",
+            "set wr_singlescale",
+            f"wrdata {name}.qn v(qn)",
+            "quit 0",
+            ".endc",
+            ".end",
+        ]
+        # ngspice can fail on a last step of 1e-25 s at the stop time, so each run halts 1 ps before it.
+        measured = self.execute(name, lines, ["qn_end", "time_end"], ["qn_edge"])
+
+        # QN ends near its old level (data not taken) or near the new one
+        final = measured["qn_end"]
+        if abs(final - new) < 0.1 * self.vdd:
+            if measured["time_end"] < self.stop - 2 * PS:
+                raise Failure(f"{name}: the run ended at {measured['time_end'] / PS:.1f} ps")
+            return None
+        if abs(final - old) > 0.1 * self.vdd:
+            raise Failure(f"{name}: QN at {final:.3f} V, still undecided at {self.stop / PS:.0f} ps")
+        if "qn_edge" not in measured:
+            raise Failure(f"{name}: QN changed but its crossing was not measured")
+        return measured["qn_edge"] - self.clock_edge
+
+    def execute(self, name, lines, required=(), optional=()):
+        deck = os.path.join(self.folder, name + ".sp")
+        log = os.path.join(self.folder, name + ".log")
+        with open(deck, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        with self.limit, open(log, "w") as output:
             try:
-                status = subprocess.run(["ngspice", "-b", deck_path], stdout=log, stderr=subprocess.STDOUT,
-                                        timeout=300).returncode
+                status = subprocess.run(["ngspice", "-b", name + ".sp"], cwd=self.folder, stdout=output,
+                                        stderr=subprocess.STDOUT, timeout=600).returncode
             except subprocess.TimeoutExpired:
-                raise Failure(f"simulation {name} timed out after 300 s (see {log_path})")
-        with open(log_path) as log:
-            text = log.read()
-        if status != 0 or re.search(r"^\s*Error|fatal|aborted|Timestep too small|\bnan\b", text, re.M | re.I):
-            raise Failure(f"simulation {name} failed (exit {status}, see {log_path})")
-        times = []
-        values = []
-        if os.path.exists(data_path):
-            with open(data_path) as handle:
-                for line in handle:
-                    fields = line.split()
-                    if len(fields) >= 2:
-                        times.append(float(fields[0]))
-                        values.append(float(fields[1]))
-        if not times or times[-1] < self.stop * 0.999:
-            raise Failure(f"simulation {name} stopped before {self.stop / PS:.0f} ps (see {log_path})")
+                raise Failure(f"{name}: ngspice ran past 600 s (see {log})")
+        with self.lock:
+            self.runs += 1
+        with open(log) as handle:
+            text = handle.read()
+
+        # A crossing that never comes is an answer, not a fault, where QN keeps its old value
+        for key in optional:
+            text = re.sub(rf"^Error: measure\s+{key}\s.*\n.*{key}.*failed!\n", "", text, flags=re.M)
+        if status != 0 or re.search(r"error|fatal|abort|timestep too small|\bnan\b", text, re.I):
+            raise Failure(f"{name}: ngspice failed with status {status} (see {log})")
+        measured = {key: float(value) for key, value in re.findall(r"^(\w+)\s+=\s+(\S+)", text, re.M)}
+        for key in required:
+            if key not in measured:
+                raise Failure(f"{name}: no {key} in the output (see {log})")
+        return measured
+
+    def waveform(self, name):
+        times, values = [], []
+        with open(os.path.join(self.folder, name + ".qn")) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 2:
+                    times.append(float(fields[0]))
+                    values.append(float(fields[1]))
+        if len(times) < 100:
+            raise Failure(f"{name}: no QN waveform")
         return times, values
 
-    def outcome(self, rising, offset, name):
-        """Whether the new value was taken and held, and the clock-to-QN time of its last crossing."""
-        times, values = self.simulate(rising, offset, name)
-        half = self.vdd / 2
-        new_high = not rising
-        final = values[-1]
-        captured = (final > half) == new_high
-        resolved = abs(final - half) > 0.4 * self.vdd
-        crossing = None
-        for index in range(1, len(times)):
-            if times[index] < self.edge:
-                continue
-            before, after = values[index - 1], values[index]
-            if (before - half) * (after - half) <= 0 and before != after and (after > before) == new_high:
-                crossing = times[index - 1] + (half - before) / (after - before) * (times[index] - times[index - 1])
-        if captured and resolved and crossing is not None:
-            return True, crossing - self.edge
-        return captured and resolved, None
+
+def instance(name, cell, pins, nodes):
+    return f"{name} " + " ".join(nodes[pin] for pin in pins[cell]) + f" {cell}"
 
 
-# Sweep
-def boundary(deck, rising, label):
-    early = 150 * PS
-    late = -100 * PS
-    taken, nominal = deck.outcome(rising, early, f"{label}_early")
-    if not taken or nominal is None:
-        raise Failure(f"{label}: the flop never resolves to data given {early / PS:.0f} ps before the clock")
-    taken, _ = deck.outcome(rising, late, f"{label}_late")
-    if taken:
-        raise Failure(f"{label}: the flop takes data given {-late / PS:.0f} ps after the clock")
+# Critical offset
+def search(bench, pool, rising, state, resolution, split):
+    """Narrow the critical offset by split runs a round. Every run is kept, taken or not."""
+    label = "rise" if rising else "fall"
+    early, late = 60 * PS, -40 * PS
+    if bench.run(rising, state, early, f"{label}_early") is None:
+        raise Failure(f"{label}: data {early / PS:.0f} ps ahead of the clock is not taken")
+    if bench.run(rising, state, late, f"{label}_late") is not None:
+        raise Failure(f"{label}: data {-late / PS:.0f} ps after the clock is taken")
+    early_name, late_name = f"{label}_early", f"{label}_late"
 
-    # Bisection: late never takes the new value, early always does
-    steps = 0
-    while early - late > 1e-21 and steps < 80:
-        middle = (early + late) / 2
-        taken, _ = deck.outcome(rising, middle, f"{label}_bisect")
-        if taken:
-            early = middle
-        else:
-            late = middle
-        steps += 1
-    return early, early - late, nominal, steps
+    taken = []
+    rounds = 0
+    ordered = True
+    while ordered and early - late > resolution:
+        offsets = [late + (early - late) * (index + 1) / (split + 1) for index in range(split)]
+        names = [f"{label}_search_{rounds:02d}_{index}" for index in range(split)]
+        results = list(pool.map(lambda job: bench.run(rising, state, *job), zip(offsets, names)))
+        rounds += 1
+        for offset, name, clock_to_q in zip(offsets, names, results):
+            if clock_to_q is None:
+                if offset > late:
+                    late, late_name = offset, name
+            else:
+                taken.append((offset, clock_to_q))
+                if offset < early:
+                    early, early_name = offset, name
+
+        # Below some distance the simulator's own error decides, and a later data edge can be taken
+        # where an earlier one was not. The search stops there, and the bracket shows how far it got.
+        if early <= late:
+            ordered = False
+    return {"boundary": early, "bracket": abs(early - late), "rounds": rounds, "ordered": ordered,
+            "taken": taken, "pair": (early_name, late_name)}
 
 
-def fit(points):
-    """Least-squares line through (ln offset, clock-to-QN): tau, t0, r squared, worst residual."""
-    xs = [math.log(delta) for delta, _ in points]
-    ys = [clock_to_q for _, clock_to_q in points]
-    count = len(points)
+# Fits
+def line_fit(xs, ys):
+    count = len(xs)
     mean_x = sum(xs) / count
     mean_y = sum(ys) / count
     sxx = sum((x - mean_x) ** 2 for x in xs)
-    sxy = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys))
-    slope = sxy / sxx
-    t0 = mean_y - slope * mean_x
-    residuals = [y - (t0 + slope * x) for x, y in zip(xs, ys)]
+    slope = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys)) / sxx
+    intercept = mean_y - slope * mean_x
+    residuals = [y - intercept - slope * x for x, y in zip(xs, ys)]
     syy = sum((y - mean_y) ** 2 for y in ys)
-    r_squared = 1 - sum(residual ** 2 for residual in residuals) / syy
-    return -slope, t0, r_squared, max(abs(residual) for residual in residuals)
+    return slope, intercept, 1 - sum(r * r for r in residuals) / syy, max(abs(r) for r in residuals)
 
 
-def logarithmic_region(points, width=9):
-    """The two decades of offset over which clock-to-QN lies closest to a line in ln(offset).
-
-    Larger offsets bend the line because the latch does not start near its balance point, and the
-    smallest ones scatter once the simulator can no longer order them, so both ends fit worse than
-    the stretch between. Only points up to the first that was not taken or did not rise are used.
-    """
-    clean = [points[0]]
-    for delta, clock_to_q in points[1:]:
-        if clock_to_q is None or clock_to_q <= clean[-1][1]:
-            break
-        clean.append((delta, clock_to_q))
-    windows = [(fit(clean[first:first + width]), first) for first in range(len(clean) - width + 1)]
-    if not windows:
-        return None, clean, []
-    best = min(windows, key=lambda window: window[0][3])
-    first = best[1]
-    neighbours = [window[0][0] for window in windows if abs(window[1] - first) <= 2]
-    return best[0], clean[first:first + width], neighbours
+def straight_region(points, min_decades, max_residual):
+    """The widest run of neighbouring points, in decades of distance, on a line in ln(distance)."""
+    best = None
+    for first in range(len(points)):
+        for last in range(first + 5, len(points)):
+            window = points[first:last + 1]
+            decades = math.log10(window[0][0] / window[-1][0])
+            if decades < min_decades:
+                continue
+            slope, intercept, r_squared, worst = line_fit([math.log(d) for d, _ in window], [c for _, c in window])
+            if worst > max_residual or r_squared < 0.999:
+                continue
+            if best is None or (decades, -worst) > (best["decades"], -best["worst"]):
+                best = {"tau": -slope, "r2": r_squared, "worst": worst, "decades": decades, "points": window}
+    return best
 
 
-def sweep(deck, rising, points_pool):
+def divergence(bench, pair):
+    """Time constant from the growth of the QN difference of the closest runs on either side."""
+    first, second = (bench.waveform(name) for name in pair)
+    end = min(first[0][-1], second[0][-1])
+    grid = [bench.clock_edge + index * 0.1 * PS for index in range(int((end - bench.clock_edge) / (0.1 * PS)))]
+
+    def sample(wave, moment):
+        index = bisect.bisect_left(wave[0], moment)
+        index = min(max(index, 1), len(wave[0]) - 1)
+        t0, t1 = wave[0][index - 1], wave[0][index]
+        v0, v1 = wave[1][index - 1], wave[1][index]
+        return v0 + (v1 - v0) * (moment - t0) / (t1 - t0) if t1 > t0 else v1
+
+    gap = [abs(sample(first, moment) - sample(second, moment)) for moment in grid]
+
+    # The growth rate still rises for 200 ps after the edge, so the fit takes the last decade below
+    # 10 mV, the latest stretch in which the cell is still linear.
+    top = next((index for index, value in enumerate(gap) if value >= 1e-2), None)
+    if top is None:
+        raise Failure(f"{pair[0]} and {pair[1]}: QN never differs by 10 mV")
+    bottom = top
+    while bottom > 0 and gap[bottom - 1] >= 1e-3:
+        bottom -= 1
+    if bottom == 0 or top - bottom < 50:
+        raise Failure(f"{pair[0]} and {pair[1]}: QN differs by 1 mV too soon after the clock edge")
+    times = grid[bottom:top]
+    slope, intercept, r_squared, worst = line_fit(times, [math.log(value) for value in gap[bottom:top]])
+    return {"tau": 1 / slope, "r2": r_squared, "worst": worst, "start": times[0], "end": times[-1]}
+
+
+def characterize(bench, pool, rising, arguments):
     label = "rise" if rising else "fall"
-    edge, bracket, nominal, steps = boundary(deck, rising, label)
+    state = bench.precondition(rising)
+    found = search(bench, pool, rising, state, arguments.resolution, max(1, arguments.jobs // 2))
+    boundary = found["boundary"]
 
-    # Offsets past the boundary, four a decade, down to 20 times the bracket
-    deltas = [10 ** (exponent / 4) * PS for exponent in range(4, -36, -1)]
-    deltas = [delta for delta in deltas if delta > 20 * bracket]
-    jobs = [points_pool.submit(deck.outcome, rising, edge + delta, f"{label}_{index:02d}")
-            for index, delta in enumerate(deltas)]
-    points = []
-    for delta, job in zip(deltas, jobs):
-        taken, clock_to_q = job.result()
-        points.append((delta, clock_to_q if taken else None))
-    for delta, clock_to_q in points:
-        if delta >= 0.1 * PS and clock_to_q is None:
-            raise Failure(f"{label}: data {delta / PS:.3g} ps before the setup boundary was not taken")
-    return {"label": label, "edge": edge, "bracket": bracket, "nominal": nominal, "steps": steps,
-            "points": points}
+    # Distances past the boundary, two a decade from 10 ps down to 1e-18 s, besides the search's own runs
+    distances = [10 ** (-11 - step / 2) for step in range(15)]
+    names = [f"{label}_sweep_{index:02d}" for index in range(len(distances))]
+    results = pool.map(lambda job: bench.run(rising, state, boundary + job[0], job[1]), zip(distances, names))
+    points = list(zip(distances, results))
+    points += [(offset - boundary, clock_to_q) for offset, clock_to_q in found["taken"] if offset > boundary]
+    points.sort(key=lambda point: -point[0])
+    with open(os.path.join(arguments.build, f"{label}.tsv"), "w") as handle:
+        handle.write("distance_s\tclock_to_qn_ps\n")
+        for distance, clock_to_q in points:
+            handle.write(f"{distance:.4e}\t{'-' if clock_to_q is None else f'{clock_to_q / PS:.3f}'}\n")
 
-
-def report(result, output):
-    label = result["label"]
-    line, region, neighbours = logarithmic_region(result["points"])
-    fitted = {delta for delta, _ in region} if line else set()
-    with open(os.path.join(output, f"{label}.tsv"), "w") as handle:
-        handle.write("offset_s\tclock_to_qn_ps\tin_fit\n")
-        for delta, clock_to_q in result["points"]:
-            value = "-" if clock_to_q is None else f"{clock_to_q / PS:.3f}"
-            handle.write(f"{delta:.3e}\t{value}\t{int(delta in fitted)}\n")
-    print(f"{label}: setup boundary {result['edge'] / PS:.6f} ps before the clock, bracket "
-          f"{result['bracket']:.1e} s after {result['steps']} runs, clock to QN {result['nominal'] / PS:.2f} ps "
-          f"with data 150 ps before the clock")
-    if line is None:
-        raise Failure(f"{label}: only {len(region)} points rise as the offset falls, a fit needs 9")
-    tau, t0, r_squared, worst = line
-    print(f"{label}: fit over offsets {region[0][0]:.2e} to {region[-1][0]:.2e} s ({len(region)} points), "
-          f"tau {tau / PS:.2f} ps, t0 {t0 / PS:.1f} ps, r2 {r_squared:.6f}, worst residual {worst / PS:.2f} ps; "
-          f"windows up to half a decade either side give {min(neighbours) / PS:.2f} to {max(neighbours) / PS:.2f} ps")
-    if r_squared < 0.999 or worst > 1 * PS:
-        raise Failure(f"{label}: poor fit (r2 {r_squared:.5f}, worst residual {worst / PS:.2f} ps)")
-    result["tau"] = tau
-    return result
+    # Only distances well above the bracket are fitted, since the boundary is known only to within it
+    usable = [(distance, clock_to_q) for distance, clock_to_q in points
+              if clock_to_q is not None and distance >= 100 * found["bracket"]]
+    fit = straight_region(usable, arguments.min_decades, arguments.max_residual * PS)
+    if fit is None:
+        raise Failure(f"{label}: no {arguments.min_decades:g} decades of distance lie on a line within "
+                      f"{arguments.max_residual:g} ps (see {label}.tsv)")
+    return dict(found, label=label, points=points, fit=fit, divergence=divergence(bench, found["pair"]))
 
 
 def main():
     arguments = parse_arguments()
+    started = time.time()
     try:
         if shutil.which("ngspice") is None:
-            raise Failure("ngspice is not installed")
-        for path in (arguments.netlist, arguments.load_netlist, arguments.models, arguments.osdi):
+            raise Failure("ngspice is not on the path")
+        for path in (arguments.models, arguments.osdi):
             if not os.path.isfile(path):
                 raise Failure(f"missing kit file {path}")
-        version = subprocess.run(["ngspice", "--version"], capture_output=True, text=True).stdout
-        version = re.search(r"ngspice-\S+", version)
-        print(f"simulator: {version.group(0) if version else 'ngspice, version unknown'}")
-        print(f"cell {arguments.cell} at {arguments.vdd} V, {arguments.temperature:g} C, "
-              f"{os.path.basename(arguments.models)}; clock slew {arguments.clock_slew_ps:g} ps, data slew "
-              f"{arguments.data_slew_ps:g} ps, QN load {arguments.load_cell} and {arguments.load_ff:g} fF")
+        os.makedirs(arguments.build, exist_ok=True)
+        with open(os.path.join(arguments.build, ".spiceinit"), "w") as handle:
+            handle.write(f"osdi {arguments.osdi}\n")
+        pins = write_cells(arguments, os.path.join(arguments.build, "cells.sp"))
+        bench = Bench(arguments, pins, arguments.build)
+        version = re.search(r"ngspice-\S+", subprocess.run(["ngspice", "-v"], capture_output=True, text=True).stdout)
+        print(f"tau: {arguments.cell} with SE low, QN into {arguments.inverter} and {arguments.qn_wire:g} fF, "
+              f"the inverter into {arguments.compare}")
+        print(f"tau: {os.path.basename(arguments.models)}, {arguments.vdd:g} V, {arguments.temperature:g} C, "
+              f"clock slew {arguments.clock_slew:g} ps, data slew {arguments.data_slew:g} ps, "
+              f"largest step {arguments.step:g} ps, {version.group(0) if version else 'ngspice'}")
 
-        runs = os.path.join(arguments.output, "runs")
-        os.makedirs(runs, exist_ok=True)
-        cells_path = os.path.join(arguments.output, "cells.sp")
-        flop_pins, load_pins = write_cells(arguments, cells_path)
-        deck = Deck(arguments, flop_pins, load_pins, cells_path, runs)
-
-        # Both data edges at once, each bisection on its own, the log steps shared out
-        with ThreadPoolExecutor(max_workers=arguments.jobs) as points_pool, \
-                ThreadPoolExecutor(max_workers=2) as edge_pool:
-            jobs = [edge_pool.submit(sweep, deck, rising, points_pool) for rising in (True, False)]
+        # Both edges at once, each search splitting its bracket over half of the jobs
+        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool, ThreadPoolExecutor(max_workers=2) as edges:
+            jobs = [edges.submit(characterize, bench, pool, rising, arguments) for rising in (True, False)]
+            for job in as_completed(jobs):
+                job.result()
             results = [job.result() for job in jobs]
-        results = [report(result, arguments.output) for result in results]
     except Failure as error:
         print(f"FAIL tau: {error}")
         return 1
 
-    worst = max(results, key=lambda result: result["tau"])
-    lnnt = math.log(arguments.rate * arguments.mtbf_s)
-    floor = worst["tau"] * lnnt
-    print(f"PASS tau: {worst['tau'] / PS:.2f} ps with {'rising' if worst['label'] == 'rise' else 'falling'} data; "
-          f"floor tau ln(N T) = {lnnt:.1f} tau = {floor / PS:.0f} ps "
-          f"(N {arguments.rate:g} per s, T {arguments.mtbf_s:g} s)")
+    print(f"tau: {'distance (s)':>12} {'rise (ps)':>10} {'fall (ps)':>10}")
+    for step in range(15):
+        exponent = -11 - step / 2
+        cells = []
+        for result in results:
+            near = min(result["points"], key=lambda point: abs(math.log10(point[0]) - exponent))
+            close = abs(math.log10(near[0]) - exponent) < 0.01 and near[1] is not None
+            cells.append(f"{near[1] / PS:10.2f}" if close else f"{'-':>10}")
+        print(f"tau: {10 ** exponent:12.1e} " + " ".join(cells))
+
+    for result in results:
+        label, fit, spread = result["label"], result["fit"], result["divergence"]
+        order = "" if result["ordered"] else ", where the outcomes stopped being ordered"
+        print(f"tau: {label} boundary {result['boundary'] / PS:.9f} ps ahead of the clock, bracket "
+              f"{result['bracket']:.1e} s after {result['rounds']} rounds{order}")
+        print(f"tau: {label} fit from {fit['points'][0][0]:.1e} to {fit['points'][-1][0]:.1e} s "
+              f"({fit['decades']:.1f} decades, {len(fit['points'])} points, clock to QN "
+              f"{fit['points'][0][1] / PS:.0f} to {fit['points'][-1][1] / PS:.0f} ps), tau {fit['tau'] / PS:.2f} ps, "
+              f"r2 {fit['r2']:.6f}, worst residual {fit['worst'] / PS:.2f} ps")
+        print(f"tau: {label} divergence from 1 to 10 mV on QN, {(spread['start'] - bench.clock_edge) / PS:.0f} to "
+              f"{(spread['end'] - bench.clock_edge) / PS:.0f} ps after the clock, tau {spread['tau'] / PS:.2f} ps, "
+              f"r2 {spread['r2']:.6f}")
+
+    # The fit covers early resolutions, the divergence late ones, and the floor takes the larger.
+    for result in results:
+        if result["fit"]["r2"] < 0.999 or result["divergence"]["r2"] < 0.999:
+            print(f"FAIL tau: {result['label']}: poor fit")
+            return 1
+    worst = max((max(result["fit"]["tau"], result["divergence"]["tau"]), result["label"]) for result in results)
+    logarithm = math.log(arguments.rate * arguments.mtbf)
+    print(f"tau: {bench.runs} runs in {time.time() - started:.0f} s")
+    print(f"PASS tau: {worst[0] / PS:.2f} ps ({worst[1]}), floor {logarithm:.2f} tau = {worst[0] * logarithm / PS:.0f} ps "
+          f"for N = {arguments.rate:g} per s and T = {arguments.mtbf:g} s")
     return 0
 
 
