@@ -22,6 +22,10 @@ class Failure(Exception):
     pass
 
 
+class TinyStep(Failure):
+    pass
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="folder for the decks and the simulator's output")
@@ -149,6 +153,7 @@ class Bench:
         self.limit = threading.Semaphore(arguments.jobs)
         self.lock = threading.Lock()
         self.runs = 0
+        self.repeated = 0
 
     def circuit(self, clock, data):
         arguments = self.arguments
@@ -231,7 +236,6 @@ class Bench:
             "set num_threads=1",
             "save clk d qn",
             f"stop when v(qn) {'<' if rising else '>'} {abs(old - 0.05 * self.vdd):g}",
-            f"stop when time > {self.stop / PS - 1:g}p",
             "run",
             "let qn_end = v(qn)[length(v(qn)) - 1]",
             "let time_end = time[length(time) - 1]",
@@ -243,13 +247,22 @@ class Bench:
             ".endc",
             ".end",
         ]
-        # ngspice can fail on a last step of 1e-25 s at the stop time, so each run halts 1 ps before it.
-        measured = self.execute(name, lines, ["qn_end", "time_end"], ["qn_edge"])
+        # ngspice can give up on a step of about 1e-25 s where the time lands just short of a breakpoint.
+        # Such a run is repeated once with a 2% smaller largest step, which moves every time point.
+        try:
+            measured = self.execute(name, lines, ["qn_end", "time_end"], ["qn_edge"])
+        except TinyStep:
+            step = f"{arguments.step * 0.98:g}p"
+            lines = [f".tran {step} {self.stop / PS:g}p 0 {step}" if line.startswith(".tran") else line
+                     for line in lines]
+            measured = self.execute(name, lines, ["qn_end", "time_end"], ["qn_edge"])
+            with self.lock:
+                self.repeated += 1
 
         # QN ends near its old level (data not taken) or near the new one
         final = measured["qn_end"]
         if abs(final - new) < 0.1 * self.vdd:
-            if measured["time_end"] < self.stop - 2 * PS:
+            if measured["time_end"] < self.stop - 1 * PS:
                 raise Failure(f"{name}: the run ended at {measured['time_end'] / PS:.1f} ps")
             return None
         if abs(final - old) > 0.1 * self.vdd:
@@ -277,6 +290,9 @@ class Bench:
         # A crossing that never comes is an answer, not a fault, where QN keeps its old value
         for key in optional:
             text = re.sub(rf"^Error: measure\s+{key}\s.*\n.*{key}.*failed!\n", "", text, flags=re.M)
+        tiny = re.search(r"Timestep too small; time = [-+.0-9eE]+, timestep = ([-+.0-9eE]+)", text)
+        if tiny and float(tiny.group(1)) < 1e-20:
+            raise TinyStep(f"{name}: ngspice stopped on a step of {tiny.group(1)} s (see {log})")
         if status != 0 or re.search(r"error|fatal|abort|timestep too small|\bnan\b", text, re.I):
             raise Failure(f"{name}: ngspice failed with status {status} (see {log})")
         measured = {key: float(value) for key, value in re.findall(r"^(\w+)\s+=\s+(\S+)", text, re.M)}
@@ -487,7 +503,7 @@ def main():
             return 1
     worst = max((max(result["fit"]["tau"], result["divergence"]["tau"]), result["label"]) for result in results)
     logarithm = math.log(arguments.rate * arguments.mtbf)
-    print(f"tau: {bench.runs} runs in {time.time() - started:.0f} s")
+    print(f"tau: {bench.runs} runs in {time.time() - started:.0f} s, {bench.repeated} repeated with a smaller step")
     print(f"PASS tau: {worst[0] / PS:.2f} ps ({worst[1]}), floor {logarithm:.2f} tau = {worst[0] * logarithm / PS:.0f} ps "
           f"for N = {arguments.rate:g} per s and T = {arguments.mtbf:g} s")
     return 0
