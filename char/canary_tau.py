@@ -399,7 +399,7 @@ def divergence(bench, pair):
 
     gap = [abs(sample(first, moment) - sample(second, moment)) for moment in grid]
 
-    # The growth rate still rises for 200 ps after the edge, so the fit takes the last decade below
+    # The time constant still grows for 200 ps after the edge, so the fit takes the last decade below
     # 10 mV, the latest stretch in which the cell is still linear.
     top = next((index for index, value in enumerate(gap) if value >= 1e-2), None)
     if top is None:
@@ -438,7 +438,7 @@ def characterize(bench, pool, rising, arguments):
     fit = straight_region(usable, arguments.min_decades, arguments.max_residual * PS)
     if fit is None:
         raise Failure(f"{label}: no {arguments.min_decades:g} decades of distance lie on a line within "
-                      f"{arguments.max_residual:g} ps (see {label}.tsv)")
+                      f"{arguments.max_residual:g} ps (see {os.path.join(arguments.build, label + '.tsv')})")
     return dict(found, label=label, points=points, fit=fit, divergence=divergence(bench, found["pair"]))
 
 
