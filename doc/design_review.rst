@@ -181,10 +181,10 @@ Second review
      - major
      - The floor is tau ln(N T), about 30 time constants for ten years at
        48,000 late resolutions per second. The simulated tau of the canary
-       flop at SS is 12.16 ps, so the floor is 369 ps, not 200 ps.
-     - ``make tau`` (tau from the kit's transistor models) and the own
-       canary slack report. The routed slack of 315.7 ps misses the floor,
-       which stays open, and the report still tests 200 ps.
+       flop at SS is 13.3 ps, so the floor is 403 ps, not 200 ps.
+     - ``make tau`` (run record "Canary flop time constant") and the own
+       compare check. The routed slack of 300.2 ps misses the floor, which
+       stays open, and the check still tests 200 ps.
    * - S3
      - The loop lowers the code while predictions stay rare, below the
        signed-off 0.63 V, where the crossbar and fabric paths without

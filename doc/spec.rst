@@ -525,22 +525,24 @@ We take N = 48,000 per second (one per 48 kHz frame) and T = ten years
 (3.16e8 s). Then N T = 1.5e13 and ln(N T) = 30.3, so the floor is about 30
 time constants. Each factor of ten in N adds 2.3 time constants.
 
-Every canary is an ``SDFHx1_ASAP7_75t_L`` scan flop, and we simulated its
-tau with the kit's transistor models and cell netlist at SS, 0.63 V and 100 C
-(``make tau``, recorded in runs/2026-12-21-canary-tau.rst). Clock-to-QN grows
-by 12.16 ps for each factor of e that the data edge comes closer to the setup
-boundary with rising data, and by 12.03 ps with falling data. We take the
-worse, tau = 12.16 ps, so the floor is 369 ps. The earlier floor of 200 ps
-rested on an estimated tau of at most 6.6 ps and no longer holds.
+Every canary is an ``SDFHx1_ASAP7_75t_L`` scan flop. We simulated its tau at
+SS, 0.63 V and 100 C with the kit's transistor models and cell netlist
+(``make tau``, run record "Canary flop time constant"). Over clock-to-QN
+times of 125 to 210 ps, clock-to-QN grows by about 12 ps for each factor of e
+by which the data edge comes closer to the critical offset. The time constant
+with which the flop leaves its balance point grows for about 200 ps after the
+clock edge and then settles at 13.3 ps, with rising and falling data alike.
+The floor lies beyond that time, so we take tau = 13.3 ps and the floor is
+403 ps. The earlier floor of 200 ps rested on an estimated tau of at most
+6.6 ps and does not hold.
 
-The routed compare slack of 315.7 ps (core 0) and 318.0 ps (core 1) misses
-the floor by 53 ps and 51 ps. At 315.7 ps the mean time between failures is
-exp(315.7 / 12.16) / N, about 3.9e6 s or 45 days. The compare budget of about
-430 ps (see "Timing budgets") would cover the floor, but the routed layout
-does not reach it. The floor stays open until the compare paths gain at least
-53 ps, or the canaries move to a flop whose tau is at most 10.4 ps. The same
-cell in SLVT (``SDFHx1_ASAP7_75t_SL``) simulated at 10.08 ps, a floor of
-306 ps. The own compare check still tests the 200 ps figure.
+The routed compare slack of 300.2 ps (core 0) and 325.3 ps (core 1) misses
+the floor by 103 ps and 78 ps. At 300.2 ps, for example, the mean time
+between failures is exp(300.2 / 13.3) / N, about 1.3e5 s or a day and a
+half. The floor stays open until the compare paths gain at least 103 ps, or
+the canaries move to a flop whose tau is at most 9.9 ps. The same cell in
+SLVT (``SDFHx1_ASAP7_75t_SL``) simulated at 11.5 ps, a floor of 348 ps, which
+core 0 would still miss. The own compare check still tests 200 ps.
 
 Canary windows
 ~~~~~~~~~~~~~~
@@ -970,7 +972,7 @@ the view is typical only, so the crossbar figures are estimates.
 The crossbar paths leave about 350 ps for wire that the estimates do not
 already hold, with the request path tightest at about 330 ps. The floorplan
 keeps the array next to the cores for that reason. The canary compare leaves
-about 430 ps against its floor of 369 ps in LVT cells.
+about 430 ps against its floor of 403 ps in LVT cells.
 
 The fabric port has 470 ps outside the block in each direction, which leaves
 about 540 ps inside, so each fabric signal is one flop from the west edge.

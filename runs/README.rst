@@ -72,12 +72,17 @@ without taps and macros. Each record gives the paths and the fix.
      - not run again
      - unchanged
      - `views <2026-12-21-views.rst>`_
+   * - canary flop tau
+     - cell simulation at SS, no layout step
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - unchanged
+     - `canary flop time constant <2026-12-21-canary-tau.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
 the mutant check: 27 of 30 drawn and 18 of 20 control mutants caught before,
 30 of 30 and 19 of 20 after.
-
-Cell characterization runs have records of their own beside these. The
-canary flop's time constant at SS is in `canary flop time constant
-<2026-12-21-canary-tau.rst>`_.
