@@ -5,7 +5,8 @@ The compare floor tau ln(N T) rested on an estimated tau of at most 6.6 ps
 for the canary flop at SS. We simulated the flop instead, with ngspice-45 on
 the kit's cell netlists and SS transistor models, at 0.63 V and 100 C. tau is
 13.3 ps, which puts the floor at 403 ps. The routed compare slack of 300.2 ps
-(core 0) and 325.3 ps (core 1) misses it, and so does the old floor of 200 ps.
+(core 0) and 325.3 ps (core 1) misses it, and the old floor of 200 ps no
+longer holds.
 
 Cell and load
 -------------
