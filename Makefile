@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include flow/views.mk
+include char/char.mk
 
 # Placed layout, unless the layout include names it
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def

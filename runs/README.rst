@@ -90,6 +90,15 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 6,869.4
      - `sign-off of the closed layout <2026-12-21-signoff-closed.rst>`_
+   * - canary flop tau
+     - cell simulation at SS, no layout step
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - unchanged
+     - `canary flop time constant <2026-12-21-canary-tau.rst>`_
    * - compare floor of 403 ps (four layouts, two stopped in placement)
      - GDS, whole sign-off run and own checks
      - +58.4 (extracted, all modes)
