@@ -181,10 +181,11 @@ Second review
      - major
      - The floor is tau ln(N T), about 30 time constants for ten years at
        48,000 late resolutions per second. The simulated tau of the canary
-       flop at SS is 13.3 ps, so the floor is 403 ps, not 200 ps.
-     - ``make tau`` (run record "Canary flop time constant") and the own
-       compare check. The routed slack of 300.2 ps misses the floor, which
-       stays open, and the check still tests 200 ps.
+       flop at SS is 13.3 ps, so the floor is 403 ps, not 200 ps. The
+       layout bounds the compare paths by that floor.
+     - ``make tau`` (run record "Canary flop time constant") and
+       ``make check-compare`` at 403 ps on the routed layout (run record
+       "Sign-off with the compare floor"): 455.5 and 447.4 ps
    * - S3
      - The loop lowers the code while predictions stay rare, below the
        signed-off 0.63 V, where the crossbar and fabric paths without
@@ -221,9 +222,9 @@ Second review
        routed design. Taps at the main flop's D net, pairs placed as blocks
        on one clock leaf, and a delay line with equal rising and falling
        delay keep them there.
-     - ``make check-window`` on the routed layout (run record "Canary
-       windows closed"): 53.1 to 204.7 ps at SS, 30.3 to 114.6 ps at FF,
-       spread at most 34.2 ps
+     - ``make check-window`` on the routed layout (run records "Canary
+       windows closed" and "Sign-off with the compare floor"): 51.7 to
+       200.6 ps at SS, 30.0 to 113.7 ps at FF, spread at most 32.3 ps
 
 Found while writing the specification
 -------------------------------------

@@ -8,9 +8,9 @@ every row carry the current down to the cells. The mesh and the bump array
 are written in ``flow/pdn.tcl`` and ``flow/bumps.csv``. The tables marked as
 generated are written by ``make doc-tables`` (``scripts/doc_tables.py``) from
 the routed DEF and the sign-off run, and every figure here comes from the
-closed layout and its whole sign-off run, both recorded in
-``runs/2026-12-21-signoff-closed.rst`` (layout built from the sources of
-commit ``f5904c4``). When the layout is rebuilt, ``make doc-tables`` and
+layout with the compare floor and its whole sign-off run, both recorded in
+``runs/2026-12-21-signoff-floor.rst`` (layout built from the sources of
+commit ``f491583``). When the layout is rebuilt, ``make doc-tables`` and
 ``make ir-report`` refresh the tables and the drop figures.
 
 Bumps
@@ -33,7 +33,7 @@ this grid every pad covers three straps of each net. The sign-off IR run
 feeds each bump at five points along each of its own net's straps under the
 pad (``signoff/power_sources.toml``, written by ``make power-sources``).
 
-.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand)
+.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ which the specification keeps free of bumps for the process monitor and its
 quiet supply, and it would have carried VSS. VSS therefore has five bumps and
 VDD six, and the grid is sized for VSS.
 
-.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand)
+.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ and M4 carry no straps, only the landing pads of the via stacks that join the
 M2 rails to M5. Signals use M1 to M7, so every supply layer below M8 shares
 its tracks with signal routing.
 
-.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand)
+.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ from a VSS strap. Every pad still covers three straps of each net.
 Keep-out
 --------
 
-.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand)
+.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
 
 The keep-out is the box x 138.672 to 173.34 um, y 0 to 34.83 um. Over it lie 5 VDD straps on M8, 6 VSS straps on M8, 6 VDD straps on M9 and 6 VSS straps on M9, joined by 66 M8-M9 via arrays. No supply shape on M1, M2, M3, M5, M6 or M7, and no other via, lies over it.
 
@@ -272,10 +272,10 @@ Sizing
 ------
 
 The workload of the sign-off run (bench run ``test=workload``) draws
-19.41 mW at TT. At 1.25 times that, 24.27 mW at 0.7 V is 34.7 mA on each
-net, on average 6.9 mA for each of the five VSS bumps and 5.8 mA for each of
+19.75 mW at TT. At 1.25 times that, 24.68 mW at 0.7 V is 35.3 mA on each
+net, on average 7.1 mA for each of the five VSS bumps and 5.9 mA for each of
 the six VDD bumps. Spread over the 20,728 um2 of core outside the keep-out, the
-current density is 1.67 uA/um2. The limit is 3% of 0.7 V, 21.0 mV on each
+current density is 1.70 uA/um2. The limit is 3% of 0.7 V, 21.0 mV on each
 net at 1.25 times the workload's power.
 
 The lower layers only carry current over short distances between straps of
@@ -304,7 +304,7 @@ none) and the same current density:
    * - M6, 1.32 ohm/um
      - 4.32, up to 11.0 over the bank array
      - 11.25 (M7)
-     - 0.15, 0.38
+     - 0.15, 0.39
    * - M7, 1.39 ohm/um
      - 11.25
      - 5.625 (M8)
@@ -325,14 +325,14 @@ farthest cell from a VSS bump sits at the northeast corner of the keep-out,
 pessimistic estimate of the worst case, because such a disc holds almost
 four bumps' share of the cells and the corner also draws on other bumps:
 
-- for 20 mV at the measured 19.41 mW the straps must be at least 0.78 um
+- for 20 mV at the measured 19.75 mW the straps must be at least 0.79 um
   wide,
 - for 20 mV at the plan's estimate of 40 mW (71 mA at 1.25 times) they must
   be at least 1.61 um wide,
-- the grid has 1.6 um, for which the estimate gives 9.8 mV at 1.25 times
+- the grid has 1.6 um, for which the estimate gives 9.9 mV at 1.25 times
   the measured power.
 
-The VDD estimate is lower (66.6 um to the nearest VDD bump, 8.5 mV). On M8 and
+The VDD estimate is lower (66.6 um to the nearest VDD bump, 8.6 mV). On M8 and
 M9 the straps of the two nets cover 3.2 um of every 5.625 um, 57% of each
 layer, which carries no signals.
 
@@ -354,23 +354,25 @@ here is of 0.7 V. The drop is linear in the cell currents, so the drop at
      - margin to 21.0 mV
      - where
    * - VDD
-     - 3.51 mV (0.50%)
-     - 4.39 mV (0.63%)
-     - 16.6 mV
-     - (97.0, 95.3) um, a clock leaf buffer in the pin channel between banks
-       2 and 3, 1.7 um from bank 3, 18.1 um from bump B22
+     - 3.03 mV (0.43%)
+     - 3.79 mV (0.54%)
+     - 17.2 mV
+     - (93.7, 33.8) um, a clock leaf buffer in the pin channel between banks
+       6 and 7, 5.0 um from bank 7, 20.5 um from bump B02
    * - VSS
-     - 6.13 mV (0.88%)
-     - 7.66 mV (1.09%)
-     - 13.3 mV
-     - (97.0, 95.0) um, the same clock leaf buffer, 32.7 um from bump B12
+     - 3.97 mV (0.57%)
+     - 4.96 mV (0.71%)
+     - 16.0 mV
+     - (96.8, 104.8) um, a repair buffer in the pin channel between banks 2
+       and 3, 1.9 um from bank 3, 33.8 um from bump B21
 
-Both worst nodes lie where M5 and M6 are both at twice their pitch, in a pin
-channel of the bank array. Before M6 was thinned over the whole array, the
-worst drops at 1.25 times were 3.79 mV on VDD and 4.08 mV on VSS, elsewhere on
-the die.
+Both worst nodes lie in the eastern pin channel of the bank array, where M5
+and M6 both run at twice their pitch. The drop there moves with the cells
+that the layout puts into the channel: the closed layout before the compare
+floor had 7.66 mV on VSS at 1.25 times at a clock buffer in the same channel
+(run record "Sign-off of the closed layout").
 
-.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-21-signoff-closed.rst; do not edit by hand)
+.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-21-signoff-floor.rst; do not edit by hand)
 
 Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV.
 
@@ -383,25 +385,25 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
      - x 87 to 130
      - x 130 to 173
    * - 97 to 130
-     - 1.74 / 2.84
-     - 2.95 / 3.18
-     - 2.66 / 3.84
-     - 2.80 / 3.01
+     - 2.76 / 4.53
+     - 2.83 / 3.73
+     - 3.51 / 4.96
+     - 2.98 / 2.67
    * - 65 to 97
-     - 3.50 / 3.46
-     - 3.21 / 2.97
-     - 4.39 / 7.66
-     - 3.18 / 3.71
+     - 3.59 / 3.15
+     - 3.51 / 3.36
+     - 3.25 / 3.52
+     - 2.90 / 3.51
    * - 32 to 65
-     - 3.44 / 3.75
-     - 2.94 / 3.71
-     - 3.63 / 5.96
-     - 2.40 / 4.09
+     - 3.47 / 3.47
+     - 2.91 / 3.99
+     - 3.79 / 4.20
+     - 2.21 / 3.80
    * - 0 to 32
-     - 2.92 / 3.26
-     - 3.19 / 5.01
-     - 3.51 / 4.73
-     - 1.02 / 2.71
+     - 3.03 / 4.19
+     - 3.31 / 4.83
+     - 3.39 / 4.76
+     - 0.92 / 2.78
 
 .. end of generated: drop map
 

@@ -10,9 +10,9 @@ interface", and the bumps and grid in "Gable-MCU bump and grid plan". These
 notes give what the chip around the block must provide and what it can rely
 on.
 
-Figures come from the closed layout and its whole sign-off run, recorded in
-``runs/2026-12-21-signoff-closed.rst`` (layout built from the sources of
-commit ``f5904c4``). The tables marked as generated are
+Figures come from the layout with the compare floor and its whole sign-off
+run, recorded in ``runs/2026-12-21-signoff-floor.rst`` (layout built from the
+sources of commit ``f491583``). The tables marked as generated are
 written by ``make doc-tables`` from that layout, so that they can be
 refreshed when the layout is rebuilt.
 
@@ -27,7 +27,7 @@ of the keep-out. The table gives each port's span, and "Gable-MCU pins"
 the placer and can move when the layout is rebuilt, so the chip must take
 them from the delivered LEF of the layout it integrates.
 
-.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand)
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -261,16 +261,16 @@ Clocks
    * - ``clk_core``
      - 960 MHz (1041.6 ps)
      - 100 MHz
-     - 212.4 / 155.8 / 124.2 ps
+     - 234.6 / 177.2 / 145.6 ps
    * - ``clk_aon``
      - 19.2 MHz (52.083 ns), asynchronous to ``clk_core``
      - 100 MHz, from the same source as ``clk_core``
-     - 124.7 / 93.8 / 76.8 ps
+     - 79.5 / 58.6 / 47.0 ps
 
 The block was constrained with 30 ps of setup and 8 ps of hold uncertainty on
 both clocks, and with a ``BUFx2_ASAP7_75t_L`` driving every input, clocks
-included, and 5 fF on every output. The clk_core tree has 33.7 ps of skew at
-SS, and the port registers lie within 19.5 ps of the mean arrival in every
+included, and 5 fF on every output. The clk_core tree has 18.9 ps of skew at
+SS, and the port registers lie within 11.7 ps of the mean arrival in every
 mode and corner. Every crossing between the two clocks is synchronized inside the
 block, so the chip needs no phase relation between them in operation. In
 scan shift both must come from one source, because the chains pass from one
@@ -339,7 +339,7 @@ The external budgets below are the specification's, set in
 is the part of the period that belongs to the chip, and it counts from the
 mean arrival of the port's clock at the block's registers, not from the clock
 pin. At SS a fabric input may thus arrive up to 470 ps after the clk_core edge
-as the block's registers see it, which is 212.4 ps after the edge at the
+as the block's registers see it, which is 234.6 ps after the edge at the
 ``clk_core`` pin. The chip must balance its own clock to the fabric master
 against that arrival. All minimum delays are 0, so the chip must hold every
 input at least until the block's clock edge at its registers.
@@ -504,7 +504,7 @@ enable of every clock gate. For capture ``scan_en`` goes low with
 an at-speed capture is not constrained. In operation both pins must be tied
 low. Shift through
 every chain was simulated on the final netlist (``make check-scan``), and
-setup in shift at SS has +828.5 ps of slack.
+setup in shift at SS has +827.1 ps of slack.
 
 Memory BIST
 -----------
@@ -537,7 +537,7 @@ The eight banks are ``fakeram_256x64`` macros of the platform, 16.72 x
 - Power is the view's flat 1.345 pJ on each clock edge and 128.9 uW of
   leakage, 2.71 mW for a macro clocked every cycle at 960 MHz against the
   specification's estimate of 2.0 mW. In the workload the macros draw
-  0.64 to 1.00 mW each and 6.44 mW together, because each macro's clock is
+  0.65 to 1.00 mW each and 6.43 mW together, because each macro's clock is
   gated by its chip enable. The power and IR figures are estimates for that
   reason.
 - The platform's simulation model ORs a write into the old word, so every
@@ -562,11 +562,17 @@ Open items
    * - Canary windows
      - Closed. Each canary and its delay line are placed as one block with
        the main flop and share its clock leaf. With the sign-off extraction
-       the windows run from 50.9 to 201.7 ps at SS and 29.6 to 113.3 ps at
-       FF, with at most 32.6 ps of spread at one setting
-       (``runs/2026-12-21-signoff-closed.rst``). The spread has 7.4 ps to
+       the windows run from 51.7 to 200.6 ps at SS and 30.0 to 113.7 ps at
+       FF, with at most 32.3 ps of spread at one setting
+       (``runs/2026-12-21-signoff-floor.rst``). The spread has 7.7 ps to
        spare at SS, so a rebuilt layout must pass ``make check-window``
        again.
+   * - Canary compare floor
+     - Closed at 403 ps, from the canary flop's time constant of 13.3 ps
+       simulated at SS (``make tau``). The simulation covers SS alone, with
+       the cell's own parasitics and 0.7 fF on QN, and no mismatch or
+       variation. The compare slack is 447.4 ps at worst, so the floor holds
+       for a time constant up to 14.7 ps.
    * - Pin positions
      - Set by the pin placer, not fixed, so they may move in a rebuilt layout.
    * - Bump pad size

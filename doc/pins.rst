@@ -1,9 +1,9 @@
 Gable-MCU pins
 ==============
 
-.. Written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d); do not edit by hand.
+.. Written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand.
 
-Every signal pin of ``gable_mcu`` with its centre, from the routed DEF of runs/2026-12-21-signoff-closed.rst (sha256 f4c28c849f76df0d). The supply pins are the M9 straps, given in "Gable-MCU bump and grid plan".
+Every signal pin of ``gable_mcu`` with its centre, from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea). The supply pins are the M9 straps, given in "Gable-MCU bump and grid plan".
 
 =====  =====================  =========  =====  =======  =======
 edge   pin                    direction  layer  x (um)   y (um)

@@ -536,13 +536,14 @@ The floor lies beyond that time, so we take tau = 13.3 ps and the floor is
 403 ps. The earlier floor of 200 ps rested on an estimated tau of at most
 6.6 ps and does not hold.
 
-The routed compare slack of 300.2 ps (core 0) and 325.3 ps (core 1) misses
-the floor by 103 ps and 78 ps. At 300.2 ps, for example, the mean time
-between failures is exp(300.2 / 13.3) / N, about 1.3e5 s or a day and a
-half. The floor stays open until the compare paths gain at least 103 ps, or
-the canaries move to a flop whose tau is at most 9.9 ps. The same cell in
-SLVT (``SDFHx1_ASAP7_75t_SL``) simulated at 11.5 ps, a floor of 348 ps, which
-core 0 would still miss. The own compare check still tests 200 ps.
+The layout holds every path through a compare XOR to the floor by a
+maximum-delay bound of the period less 403 ps (``constraints/flow_margins.sdc``),
+so that repair sizes the reduction, and the own compare check tests 403 ps.
+The routed compare slack is 455.5 ps on core 0 and 447.4 ps on core 1 at SS
+with the sign-off extraction (run record "Sign-off with the compare floor"),
+which covers tau up to 14.7 ps. With the old bound of 200 ps the reduction
+kept its smallest gates and the slack was 319.0 ps (run record "Compare floor
+from the simulated time constant").
 
 Canary windows
 ~~~~~~~~~~~~~~
@@ -972,7 +973,8 @@ the view is typical only, so the crossbar figures are estimates.
 The crossbar paths leave about 350 ps for wire that the estimates do not
 already hold, with the request path tightest at about 330 ps. The floorplan
 keeps the array next to the cores for that reason. The canary compare leaves
-about 430 ps against its floor of 403 ps in LVT cells.
+about 430 ps against its floor of 403 ps, and the routed layout reaches
+447 ps once the reduction is sized for it.
 
 The fabric port has 470 ps outside the block in each direction, which leaves
 about 540 ps inside, so each fabric signal is one flop from the west edge.

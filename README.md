@@ -14,59 +14,93 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-The whole flow runs from RTL to a routed, streamed layout, and the whole
-sign-off run on that layout ended in **SIGNOFF PASS** in every mode at every
-corner ([runs/2026-12-21-signoff.rst](runs/2026-12-21-signoff.rst)). The
-design is still **not signed off**: the project's own canary-window check fails
-on the same layout, and that miss stands with its figures in
-[signoff/pending](signoff/pending). Every other own check passes. `make
-signoff` on a clean checkout of commit `72efe99` rebuilt the layout from RTL,
-gave SIGNOFF PASS again with every figure within 2% of the record, and ended
-with exit status 2 only because of the window check (38.5 minutes).
+**Signed off** on the layout of these sources: the whole sign-off run gave
+**SIGNOFF PASS** and every own check passed. Release 1.0 is made from this
+commit by one `make signoff` on a clean checkout, and this section will name
+that run once it has been recorded.
 
-**RTL freeze: commit `415eb3a`.** The RTL is frozen there, and from then on an
-RTL change needs a reason from a report, a review or a failing test. The
-outline at freeze is 173.34 x 129.87 um. One change already has its reason:
-moving the injection gate out of bit 0's canary path, which was tried and taken
-back because of one congested gcell
-([runs/2026-12-21-injection-flop.rst](runs/2026-12-21-injection-flop.rst)).
+The layout that the figures below come from was built by `make final` from
+the sources of commit `f491583`, which are the release's RTL, constraints and
+flow. The whole sign-off run on it ended in **SIGNOFF PASS** in func, shift
+and mbist at SS, TT and FF and wrote [runs/signoff.csv](runs/signoff.csv),
+and every own check passed on it with that run's extraction
+([runs/2026-12-21-signoff-floor.rst](runs/2026-12-21-signoff-floor.rst)).
+[signoff/pending](signoff/pending) is empty. The canary windows were closed
+by placing each canary, its delay line and its main flop as one block on one
+clock leaf and by a new delay line
+([runs/2026-12-21-canary-closure.rst](runs/2026-12-21-canary-closure.rst)).
+The canary flop's time constant, simulated at SS, is 13.3 ps, which raises
+the compare floor from 200 to 403 ps
+([runs/2026-12-21-canary-tau.rst](runs/2026-12-21-canary-tau.rst)); the
+layout now bounds the compare paths by that floor
+([runs/2026-12-21-compare-floor.rst](runs/2026-12-21-compare-floor.rst)).
 
-Figures come from the layout that `make final` built from the sources of
-commit `525cf16`, which are identical in RTL, constraints, flow and testbench
-to the frozen commit, and from the whole sign-off run on it recorded in
-[runs/signoff.csv](runs/signoff.csv). The bench figures are that run's.
+**RTL freeze: commit `415eb3a`.** Three RTL changes followed, each with its
+reason: the injection flop and the inverter-pair delay line, which the
+failing window check asked for, and the count of a branch that waits in EX,
+a bug that a surviving mutant showed
+([runs/2026-12-21-mutants.rst](runs/2026-12-21-mutants.rst)). The outline
+stayed at 173.34 x 129.87 um.
+
+What is open is listed under "Open items" in
+[doc/integration.rst](doc/integration.rst): the SRAM is the platform's
+abstract with a typical-only view, so every figure through the macros
+(crossbar timing, SRAM power, IR drop) is an estimate, and the package's
+share of the drop, electromigration and dynamic drop are not analysed.
+The compare floor rests on a time constant simulated at SS alone, without
+mismatch or variation.
+
+## Release 1.0
+
+Release 1.0 is this commit. It contains the RTL, testbench, constraints,
+layout flow and sign-off configuration from which `make signoff` rebuilds the
+routed, signed-off block, and `make views` builds the hand-off views (routed
+database, GDS with fill, LEF abstract, Liberty at SS, TT and FF, netlists
+with and without physical cells, SPEF at each corner and the SDC of each
+mode) into `build/views/`. It contains no built view, GDS, netlist or SPEF,
+and no real SRAM: the chip must merge the real macro's layout and run its own
+sign-off with the macro's views. The bump and grid plan is
+[doc/grid.rst](doc/grid.rst), the pins are in [doc/pins.rst](doc/pins.rst),
+and [doc/integration.rst](doc/integration.rst) has what the chip must
+provide.
 
 ## Targets and results
 
+Figures are from the sign-off run and the own checks on the layout built
+from commit `f491583` ([runs/2026-12-21-signoff-floor.rst](runs/2026-12-21-signoff-floor.rst)).
+Every IR percentage is of 0.70 V, the TT supply at which the workload's power
+is taken, not of 0.63 V at SS.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | +46.8 ps, extracted parasitics, propagated clocks | sign-off `slack` |
-| setup at SS in shift, 100 MHz | met | +818.7 ps | sign-off `slack` |
-| hold at SS and FF, every mode | met | +5.5 ps at FF, +17.9 ps at SS | sign-off `slack` |
-| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | pass, port skew 15 ps | sign-off `sdc`, `clocks` |
-| clock slew at TT | at most 60 ps | 37.2 ps (sign-off), 56.1 ps worst clock pin in the tree report | sign-off `clocks` |
-| static IR drop at the workload's power | at most 2.4% per net | VSS 0.47% (3.27 mV), VDD 0.43% (3.03 mV) | sign-off `ir` |
-| static IR drop at 1.25 times the workload's power | at most 3% | VSS 0.58%, VDD 0.54%; worst VSS beside the keep-out at (136, 31) um | `make ir-report` |
-| power of the workload at TT | estimate | 19.7 mW, SRAMs 6.4 mW (0.64 to 1.00 mW each) | sign-off `power` |
-| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | the view charges 2.69 pJ a cycle, 2.7 mW at 960 MHz with leakage | Liberty of the macro |
+| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | +58.4 ps, extracted parasitics, propagated clocks | sign-off `slack` |
+| setup at SS in shift, 100 MHz | met | +827.1 ps | sign-off `slack` |
+| hold at SS, TT and FF, every mode | met | +5.3 ps at FF, +8.1 ps at TT, +13.3 ps at SS | sign-off `slack` |
+| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | pass, port skew 11.7 ps | sign-off `sdc`, `clocks` |
+| clock slew at TT | at most 60 ps | 37.9 ps | sign-off `clocks` |
+| static IR drop at the workload's power | at most 2.4% per net | VSS 0.57% (3.97 mV), VDD 0.43% (3.03 mV), of 0.70 V | sign-off `ir`, `make ir-report` |
+| static IR drop at 1.25 times the workload's power | at most 3% | VSS 0.71% (4.96 mV), VDD 0.54% (3.79 mV), of 0.70 V; both in the eastern pin channel of the bank array | `make ir-report` |
+| power of the workload at TT | estimate | 19.75 mW: cores 7.55, crossbar 0.99, SRAMs 5.40, clock 3.42, other 1.24, leakage 1.14 | sign-off `power`, `make ir-report` |
+| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | the view gives 2.71 mW for a macro clocked every cycle; 6.43 mW in the workload against 4.12 mW from the estimate | `make ir-report` |
 | routing, DRC, LVS | no violations | 0 router violations, DRC no class beyond a stock block's, LVS pass | sign-off `routing`, `drc`, `lvs` |
 | signals on M1 to M7, power alone on M8 and M9 | as the limits | pass | sign-off `routing` |
 | `core_ipc_milli`, workload run | at least 800 | 863 | bench `test=workload` |
 | `fabric_beats_per_kcycle`, workload run | at least 950 | 1000 | bench `test=workload` |
 | load-to-use without a bank conflict | at most 4 cycles | 3 | bench `test=latency`, sign-off `goals` |
 | peak throughput, straight-line code | one instruction per core per cycle | 1000 per 1000 cycles | bench `test=latency`, sign-off `goals` |
-| bench on RTL and both netlists | BENCH PASS | 12 of 12 runs; gate simulation 24 of 24 | sign-off `bench`, `gatesim` |
+| bench on RTL and both netlists | BENCH PASS | every run passes (16 of 16 items); gate simulation 24 of 24 | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 98.1% lines, 97.2% branches | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | sign-off `mutants` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants` |
 | equivalence, final netlist with synthesis and RTL | proved | pass | sign-off `equiv`, `rtl` |
 | crossings | every one listed with its scheme | pass | sign-off `crossings` |
-| placed instances | about 50,000 | 54,350 cells placed including clock-tree and hold buffers (sign-off's count), 50,006 after placement, 8 macros; `NUM_CORES` = 2 | sign-off `placement`, `make place` |
-| utilization | 54% at the floorplan | 54.1% at the floorplan, 57.9% routed (cells, taps and macros) | `make floorplan`, sign-off `placement` |
-| outline | 4:3 at 54% | die 173.34 x 129.87 um, keep-out 34.7 um square | sign-off `placement` |
-| floorplan and layers: keep-out empty and blocked on M1 to M7, no supply below M8 over it, pin sides, macro pairs, chains | as the specification | pass on the final DEF | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of instances | 4.0% | `make check-vt` |
-| canary compare to commit hold enables at SS | at least 200 ps | 315.7 ps (core 0), 318.0 ps (core 1) | `make check-compare` |
-| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | **missed**: 48.8 to 307.9 ps at SS setting 0, spread 259 ps | `make check-window` |
+| placed instances | about 50,000 | 57,187 cells placed including clock-tree and hold buffers, 8 macros; 47,354 cells after synthesis | sign-off `placement`, `size` |
+| utilization | 54% at the floorplan | 54.2% at the floorplan in the fixed outline, 58.1% routed (cells, taps and macros) | `make floorplan`, sign-off `placement` |
+| outline | 4:3 at 54%, die at most 22,512 um2 | die 173.34 x 129.87 um (22,512 um2), keep-out 34.7 um square | sign-off `placement`, `goals` |
+| floorplan and layers: keep-out empty and blocked on M1 to M7, no supply below M8 over it, pin sides, macro pairs, chains | as the specification | pass on the floorplan DEF | `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of instances | 21.6% | `make check-vt` |
+| canary compare to commit hold enables at SS | the resolution floor, 403 ps for the simulated tau of 13.3 ps (200 ps before) | 455.5 ps (core 0), 447.4 ps (core 1) | `make check-compare`, `make tau` |
+| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | SS 51.7 to 200.6 ps, spread at most 32.3 ps; FF 30.0 to 113.7 ps, spread at most 16.7 ps | `make check-window` |
+| canary pairs | beside the main flop, one clock leaf | at most 1.51 um apart, pair skew at most 1.1 ps at SS | layout `canary` report |
 | full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 8 lock-up latches; shift simulated on the final netlist | `make check-scan` |
 | memory BIST on the final netlist | passes | passes, all 2,048 words zero after | `make check-bist` |
 | no control output unknown after reset, four-state | none unknown | none unknown on the final netlist | `make check-reset` |
@@ -89,7 +123,11 @@ equivalence and simulation tools, whose versions and roles are in
 | `make model` | the Murphi models of the bank protocol and of the commit and replay pipeline (outside CI) |
 | `make final` | clock tree, routing, fill and the GDS, DEF and netlist in `build/final` |
 | `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one) |
-| `make signoff` | the whole flow to GDS, the whole sign-off run, the own checks and the IR report |
+| `make signoff` | the whole flow to GDS, the whole sign-off run, the own checks with that run's extraction, the IR report and the hand-off views |
+| `make ir-report` | the static drop of both nets at 1.0 and 1.25 times the workload's power, with the power by group, from the sign-off run |
+| `make views` | the hand-off views of the routed block in `build/views/`, each read back by the tool that takes it |
+| `make tau` | the canary flop's time constant at SS from the kit's transistor models, and the compare floor it gives (outside CI) |
+| `make doc-tables` | the generated tables of the grid plan, pins and integration notes, from the routed DEF and the sign-off run |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
@@ -102,7 +140,13 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the
   test or run that covers each finding
 - [doc/models.rst](doc/models.rst): the Murphi models and what they found
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration,
+  with the views, the port budgets and the open items
+- [doc/grid.rst](doc/grid.rst): the bump and grid plan, with the strap
+  sizing and the measured drop by region
+- [doc/pins.rst](doc/pins.rst): every signal pin with its layer and centre
+- [doc/checks.rst](doc/checks.rst): the project's own checks and the bad
+  input each was seen to fail on
 - [runs/](runs/): the table of runs and a record of each run that decided
   something
 - [signoff/](signoff/): the sign-off configuration, the locked limits and the
