@@ -4,9 +4,12 @@ Canary flop time constant
 The compare floor tau ln(N T) rested on an estimated tau of at most 6.6 ps
 for the canary flop at SS. We simulated the flop instead, with ngspice-45 on
 the kit's cell netlists and SS transistor models, at 0.63 V and 100 C. tau is
-13.3 ps, which puts the floor at 403 ps. The routed compare slack of 300.2 ps
-(core 0) and 325.3 ps (core 1) misses it, and the old floor of 200 ps no
-longer holds.
+13.3 ps, which puts the floor at 403 ps. The routed compare slack of the
+layout at the time, 300.2 ps (core 0) and 325.3 ps (core 1), missed it, and
+the old floor of 200 ps no longer holds. The layout now bounds the compare
+paths by 403 ps, and its compare slack is 455.5 and 447.4 ps (run records
+"Compare floor from the simulated time constant" and "Sign-off with the
+compare floor").
 
 Cell and load
 -------------
