@@ -476,20 +476,20 @@ south edge, stitched by location after global placement.
    * - chains
      - flops
      - lock-up latch
-   * - 0, 1, 2, 4, 5, 14
+   * - 0, 4
      - 495
      - none
-   * - 3, 15
+   * - 1, 2, 3, 5, 6, 7, 14, 15
      - 496
      - none
-   * - 6, 8, 9, 10, 12, 13
+   * - 8, 12
      - 495
      - one, where the chain passes from clk_aon to clk_core flops
-   * - 7, 11
+   * - 9, 10, 11, 13
      - 496
      - one, as above
 
-The chains hold 7,924 flops and eight lock-up latches (``scan_lockup_*``), and
+The chains hold 7,932 flops and six lock-up latches (``scan_lockup_*``), and
 a latch adds no shift cycle. Each flop passes its inverted output to the
 next, so data inverts at every flop along a chain, and a chain of odd length
 delivers the complement of what was shifted in. The SRAMs are not on the
@@ -653,5 +653,5 @@ The SDC views are written with propagated clocks from the routed database
 with the three corners' parasitics loaded. Each port budget counts from a
 fixed register clock pin (``-reference_pin``), the one whose arrival lies
 nearest the clock's mean at every corner. Read back with the netlist and
-SPEF, they give the sign-off slacks to within 0.6 ps (run record "Hand-off
-views"). The reasons for each exception are given in ``constraints/``.
+SPEF, they give the sign-off slacks to within 0.8 ps (run record "Release
+1.0"). The reasons for each exception are given in ``constraints/``.

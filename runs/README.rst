@@ -108,6 +108,15 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 6,978.4
      - `compare floor <2026-12-21-compare-floor.rst>`_, `sign-off with the floor <2026-12-21-signoff-floor.rst>`_
+   * - release 1.0, ``make signoff`` on a clean clone
+     - GDS, whole sign-off run, own checks, views written and read back
+     - +58.4 (extracted, all modes)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 6,978.4
+     - `release 1.0 <2026-12-21-release.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

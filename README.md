@@ -14,10 +14,13 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-**Signed off** on the layout of these sources: the whole sign-off run gave
-**SIGNOFF PASS** and every own check passed. Release 1.0 is made from this
-commit by one `make signoff` on a clean checkout, and this section will name
-that run once it has been recorded.
+**Signed off: release 1.0, commit `b255648`.** `make signoff` on a clean
+clone of that commit rebuilt the block from RTL to GDS, gave **SIGNOFF PASS**
+(29 checks, every figure within 2% of [runs/signoff.csv](runs/signoff.csv)),
+passed every own check and the IR report, and wrote and read back every
+hand-off view, with exit status 0 in 36.2 minutes
+([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)). Later commits
+change only documents and run records.
 
 The layout that the figures below come from was built by `make final` from
 the sources of commit `f491583`, which are the release's RTL, constraints and
@@ -52,22 +55,23 @@ mismatch or variation.
 
 ## Release 1.0
 
-Release 1.0 is this commit. It contains the RTL, testbench, constraints,
-layout flow and sign-off configuration from which `make signoff` rebuilds the
-routed, signed-off block, and `make views` builds the hand-off views (routed
-database, GDS with fill, LEF abstract, Liberty at SS, TT and FF, netlists
-with and without physical cells, SPEF at each corner and the SDC of each
-mode) into `build/views/`. It contains no built view, GDS, netlist or SPEF,
-and no real SRAM: the chip must merge the real macro's layout and run its own
-sign-off with the macro's views. The bump and grid plan is
-[doc/grid.rst](doc/grid.rst), the pins are in [doc/pins.rst](doc/pins.rst),
-and [doc/integration.rst](doc/integration.rst) has what the chip must
-provide.
+Release 1.0 is commit `b255648`. It contains the RTL, testbench,
+constraints, layout flow and sign-off configuration from which `make
+signoff` rebuilds the routed, signed-off block, and `make views` builds the
+hand-off views (routed database, GDS with fill, LEF abstract, Liberty at SS,
+TT and FF, netlists with and without physical cells, SPEF at each corner and
+the SDC of each mode) into `build/views/`. It contains no built view, GDS,
+netlist or SPEF, and no real SRAM: the chip must merge the real macro's
+layout and run its own sign-off with the macro's views. The bump and grid
+plan is [doc/grid.rst](doc/grid.rst), the pins are in
+[doc/pins.rst](doc/pins.rst), and [doc/integration.rst](doc/integration.rst)
+has what the chip must provide and what is open.
 
 ## Targets and results
 
 Figures are from the sign-off run and the own checks on the layout built
-from commit `f491583` ([runs/2026-12-21-signoff-floor.rst](runs/2026-12-21-signoff-floor.rst)).
+from commit `f491583` ([runs/2026-12-21-signoff-floor.rst](runs/2026-12-21-signoff-floor.rst)),
+which the release run of commit `b255648` reproduced.
 Every IR percentage is of 0.70 V, the TT supply at which the workload's power
 is taken, not of 0.63 V at SS.
 
@@ -101,7 +105,7 @@ is taken, not of 0.63 V at SS.
 | canary compare to commit hold enables at SS | the resolution floor, 403 ps for the simulated tau of 13.3 ps (200 ps before) | 455.5 ps (core 0), 447.4 ps (core 1) | `make check-compare`, `make tau` |
 | canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | SS 51.7 to 200.6 ps, spread at most 32.3 ps; FF 30.0 to 113.7 ps, spread at most 16.7 ps | `make check-window` |
 | canary pairs | beside the main flop, one clock leaf | at most 1.51 um apart, pair skew at most 1.1 ps at SS | layout `canary` report |
-| full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 8 lock-up latches; shift simulated on the final netlist | `make check-scan` |
+| full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 6 lock-up latches; shift simulated on the final netlist | `make check-scan` |
 | memory BIST on the final netlist | passes | passes, all 2,048 words zero after | `make check-bist` |
 | no control output unknown after reset, four-state | none unknown | none unknown on the final netlist | `make check-reset` |
 
