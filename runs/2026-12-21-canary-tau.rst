@@ -200,8 +200,20 @@ The same script with one setting changed at a time:
 Below 0.2 ps the step moves tau by less than 0.1 ps, and the 0.02 ps run
 took 9 minutes against 4 for ``make tau``. The 42 ps clock slew is the
 median at the canary CLK pins that ``make tau-pins`` measured on the routed
-layout of commit ``525cf16``, the last time it was run. It moves the
-boundaries (rise 16.58 ps, fall -0.11 ps) but not tau.
+layout of commit ``525cf16``. It moves the boundaries (rise 16.58 ps, fall
+-0.11 ps) but not tau. On the released layout (``make tau-pins`` with the
+sign-off run's SS extraction of the release run) the canaries see:
+
+.. code-block:: text
+
+   pins: CLK slew  256 flops, min 26.34, median 33.50, 90% below 35.16, max 36.60
+   pins: D slew    256 flops, min 20.69, median 22.64, 90% below 23.61, max 24.42
+   pins: QN load   256 flops, min  0.63, median  1.37, 90% below  2.00, max  3.55
+
+Every CLK slew lies between the deck's 20 ps and the 42 ps run, D is within
+5 ps of the deck's edge, and the 90% QN load of 2.0 fF is the load of the
+sensitivity run above, so the floor of 403 ps covers them. A second
+``make tau`` on the release's sources gave the same 13.28 ps in 251 s.
 
 Every run starts from the node set of the rest state instead of loading the
 old value itself. As a check we repeated the rising-data search on decks that
