@@ -210,9 +210,10 @@ sign-off run's SS extraction of the release run) the canaries see:
    pins: D slew    256 flops, min 20.69, median 22.64, 90% below 23.61, max 24.42
    pins: QN load   256 flops, min  0.63, median  1.37, 90% below  2.00, max  3.55
 
-Every CLK slew lies between the deck's 20 ps and the 42 ps run, D is within
-5 ps of the deck's edge, and the 90% QN load of 2.0 fF is the load of the
-sensitivity run above, so the floor of 403 ps covers them. A second
+Every CLK slew lies between the deck's 20 ps and the 42 ps run, and D is
+within 5 ps of the deck's edge. The QN loads include the inverter's input,
+so 90% of them lie below the sensitivity run's inverter and 2.0 fF, which
+lowered the floor to 397 ps. The largest load, 3.55 fF, was not simulated. A second
 ``make tau`` on the release's sources gave the same 13.28 ps in 251 s.
 
 Every run starts from the node set of the rest state instead of loading the
