@@ -135,25 +135,38 @@ canary_follow_main
 canary_report floorplan
 
 # Pins
-set north {}
-set south {}
-set west {}
+# Every signal pin keeps the layer and place it had in release 1.0, from the
+# fixed pin file, so that a rebuilt layout does not move a pin under the
+# chip's routing. A port that the file lacks stops the floorplan.
+set pin_file [open $flow_dir/pins.csv]
+set fixed_pins {}
+foreach line [split [read $pin_file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name direction layer xlo ylo xhi yhi
+  dict set fixed_pins $name [list $layer $xlo $ylo $xhi $yhi]
+}
+close $pin_file
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  switch -regexp -- $name {
-    {^fab_} { lappend west $name }
-    {^(reg_|vreg_|irq_|clk_|rst_)} { lappend north $name }
-    {^(scan_|test_mode|mbist_)} { lappend south $name }
-    default { error "port $name has no edge" }
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
   }
+  if {![dict exists $fixed_pins $name]} {
+    error "port $name is not in the pin file"
+  }
+  lassign [dict get $fixed_pins $name] layer xlo ylo xhi yhi
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($xlo + $xhi) / 2.0}] [expr {($ylo + $yhi) / 2.0}]] \
+    -pin_size [list [expr {$xhi - $xlo}] [expr {$yhi - $ylo}]]
+  dict unset fixed_pins $name
 }
-
-set pin_end [format %.3f [expr {$keepout_x - 2.0}]]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:2-$pin_end
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
-  -exclude bottom:$pin_end-$die_width -exclude right:*
+if {[dict size $fixed_pins] > 0} {
+  error "pin file names ports the netlist lacks: [dict keys $fixed_pins]"
+}
+puts "floorplan: pins placed from the pin file"
 
 # Taps
 # Rows are cut around the macros with a halo. The pin channels keep rows

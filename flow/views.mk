@@ -72,12 +72,15 @@ $(VIEW)_%.sdc: $(VIEW).odb $(VIEW_SPEFS) $(wildcard constraints/*.sdc) flow/cons
 # Each view is read by the tool that takes it at the chip: the router's
 # database reads the database, LEF, SPEF and the netlist with physical cells,
 # static timing reads the netlist, SDC and Liberty, and KLayout the GDS.
-VIEW_CHECKS := flow/view_check.tcl flow/netlist_check.tcl flow/view_timing.tcl flow/view_gds.py
+VIEW_CHECKS := flow/view_check.tcl flow/netlist_check.tcl flow/view_timing.tcl flow/view_gds.py \
+	scripts/check_pins.py flow/pins.csv
 
 $(VIEWS_WORK)/read.txt: $(VIEW_FILES) $(VIEW_CHECKS) $(VIEW_SETUP)
 	for view in $(VIEW_FILES); do \
 	  if [ ! -s $$view ]; then echo "view $$view is empty"; exit 1; fi; \
 	done
+	python3 scripts/check_pins.py --pins flow/pins.csv --lef $(VIEW).lef > $(VIEWS_WORK)/pins.log 2>&1 \
+	  || { cat $(VIEWS_WORK)/pins.log; exit 1; }
 	$(call view_layout_run,read_layout,flow/view_check.tcl)
 	$(call view_layout_run,read_netlist,flow/netlist_check.tcl)
 	for mode in $(VIEW_MODES); do \
@@ -92,8 +95,8 @@ $(VIEWS_WORK)/read.txt: $(VIEW_FILES) $(VIEW_CHECKS) $(VIEW_SETUP)
 	done
 	klayout -zz -r flow/view_gds.py -rd gds_file=$(abspath $(VIEW).gds) -rd lef_file=$(abspath $(VIEW).lef) \
 	  -rd top=$(TOP) > $(VIEWS_WORK)/read_gds.log 2>&1 || { tail -20 $(VIEWS_WORK)/read_gds.log; exit 1; }
-	grep -h '^read $(TOP)' $(VIEWS_WORK)/read_layout.log $(VIEWS_WORK)/read_netlist.log \
-	  $(VIEWS_WORK)/read_timing_*.log $(VIEWS_WORK)/read_gds.log > $@.new
+	grep -h '^read $(TOP)\|^PASS pins' $(VIEWS_WORK)/read_layout.log $(VIEWS_WORK)/read_netlist.log \
+	  $(VIEWS_WORK)/read_timing_*.log $(VIEWS_WORK)/read_gds.log $(VIEWS_WORK)/pins.log > $@.new
 	mv $@.new $@
 
 .PHONY: views
