@@ -16,5 +16,32 @@ link_design gable_mcu
 puts "constraints: $env(SDC)"
 read_sdc $env(SDC)
 
-check_setup -verbose
+# Spare flops
+# Their clocks stay tied low until a metal fix puts one to use, so they are
+# taken off the list of unclocked register pins. Any other pin on it fails.
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+  -loops -generated_clocks
+with_output_to_variable unclocked_report {
+  check_setup -verbose -no_clock
+}
+set unclocked {}
+set spares 0
+foreach line [split $unclocked_report "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match spare_*_flop/CLK $pin]} {
+      incr spares
+    } else {
+      lappend unclocked $pin
+    }
+  } elseif {[string trim $line] ne "" && ![string match "*unclocked register/latch pins*" $line]} {
+    puts "Warning: unread line of the clock check: $line"
+  }
+}
+if {[llength $unclocked] > 0} {
+  puts "Warning: There are [llength $unclocked] unclocked register/latch pins besides the spare flops."
+  foreach pin $unclocked {
+    puts "  $pin"
+  }
+}
+puts "spare flops left unclocked: $spares"
 puts "checked"

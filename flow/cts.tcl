@@ -109,6 +109,7 @@ canary_follow_main
 detailed_placement
 check_placement -verbose
 canary_report cts
+spare_report cts
 
 write_db $cts_dir/cts.odb
 write_def $cts_dir/cts.def

@@ -24,6 +24,7 @@ check_placement -verbose
 # Views
 canary_hold PLACED
 canary_report final
+spare_report final
 write_db $final_dir/gable_mcu.odb
 write_def $final_dir/gable_mcu.def
 # Taps and fillers have no timing view, so they are named by master.

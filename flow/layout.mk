@@ -9,8 +9,8 @@ FLOORPLAN_DB   := $(BUILD)/floorplan/floorplan.odb
 PLACED_DEF     := $(BUILD)/place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
-FLOORPLAN_SOURCES = flow/setup.tcl flow/canary.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/bumps.csv flow/check_supply.tcl
-PLACE_SOURCES = flow/setup.tcl flow/canary.tcl flow/place.tcl flow/scan.tcl flow/check_supply.tcl
+FLOORPLAN_SOURCES = scripts/check_pins.py flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/bumps.csv flow/pins.csv flow/check_supply.tcl
+PLACE_SOURCES = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/place.tcl flow/scan.tcl flow/check_supply.tcl
 
 .PHONY: floorplan place check-floorplan layout-picture
 
@@ -22,6 +22,7 @@ $(FLOORPLAN_DB): $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) $(FLOORPLAN_SOU
 	  || { tail -40 $(@D)/floorplan.log; exit 1; }
 	grep -E '^(floorplan|canary):' $(@D)/floorplan.log | grep -v ' bank '
 	python3 scripts/check_floorplan.py --stage floorplan $(@D)/floorplan.def
+	python3 scripts/check_pins.py --pins flow/pins.csv --def $(@D)/floorplan.def
 
 place: $(PLACED_DEF)
 
@@ -29,7 +30,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(PLACE_SOURCES)
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -40 $(@D)/place.log; exit 1; }
-	grep -E '^scan:|^canary:|^worst slack|^tns' $(@D)/place.log
+	grep -E '^scan:|^canary:|^spares:|^worst slack|^tns' $(@D)/place.log
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --stage place $(PLACED_DEF)
@@ -42,7 +43,7 @@ layout-picture: $(PLACED_DEF)
 CTS_DB   := $(BUILD)/cts/cts.odb
 ROUTE_DB := $(BUILD)/route/route.odb
 
-LAYOUT_COMMON = flow/setup.tcl flow/canary.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
+LAYOUT_COMMON = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
 
 # Each stage below keeps a stamp of its scripts' content, so that a file
 # that is only touched redoes nothing.
@@ -71,7 +72,7 @@ $(CTS_DB): $(PLACED_DEF) $(BUILD)/cts/scripts.sha256
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -40 $(@D)/cts.log; exit 1; }
-	grep -E '^canary:|^worst slack|^tns|^Design area' $(@D)/cts.log
+	grep -E '^canary:|^spares:|^cts:|^worst slack|^tns|^Design area' $(@D)/cts.log
 	$(call clock_report,$@,$(@D),ss tt,)
 
 # Detailed routing may take more threads than the other steps.
@@ -83,7 +84,7 @@ $(ROUTE_DB): $(CTS_DB) $(BUILD)/route/scripts.sha256
 	mkdir -p $(@D)
 	DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 \
 	  || { grep -E '^route:' $(@D)/route.log; tail -40 $(@D)/route.log; exit 1; }
-	grep -E '^route:|^canary:|^Design area' $(@D)/route.log
+	grep -E '^route:|^canary:|^spares:|^Design area' $(@D)/route.log
 	$(call clock_report,$@,$(@D),ss tt,$(abspath $(@D)/gable_mcu.spef))
 
 # Setup and hold of the placed design in every mode
@@ -121,7 +122,7 @@ $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v &: $(FINAL_FROM) $(BUILD)/final/scripts.sha25
 	mkdir -p $(@D)
 	FINAL_DB=$(abspath $(FINAL_FROM)) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -40 $(@D)/finish.log; exit 1; }
-	grep -E '^canary:|^worst slack|^tns|^Design area' $(@D)/finish.log
+	grep -E '^canary:|^spares:|^worst slack|^tns|^Design area' $(@D)/finish.log
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(FINAL_DEF)) -rd gds_file=$(abspath $@) \

@@ -53,8 +53,9 @@ if {$first <= 1} {
   save_step scan
 }
 
-# Electrical repair
+# Spare cells and electrical repair
 if {$first <= 2} {
+  spare_insert
   estimate_parasitics -placement
   repair_design
   canary_follow_main
@@ -69,6 +70,7 @@ if {$first <= 3} {
   improve_placement
   check_placement -verbose
   canary_report placed
+  spare_report placed
   save_step detail
 }
 

@@ -164,6 +164,7 @@ if {[file exists $route_dir/drc.rpt]} {
   close $report
 }
 puts "route: $violations violations left by the router"
+spare_report routed
 
 write_db $route_dir/route.odb
 write_def $route_dir/route.def

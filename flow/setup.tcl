@@ -86,3 +86,13 @@ set_dont_touch $delay_line_cells
 
 # Canary pairs
 source $flow_dir/canary.tcl
+
+# Spare cells
+# Once placed they are held in every later stage. The flops stay free, since
+# a dont_touch flop stops the clock tree builder.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells] > 0} {
+  set_dont_touch [get_cells spare_* -filter "ref_name !~ SDFH*"]
+  set_dont_touch [get_nets spare_*_tie_*]
+}
+source $flow_dir/spares.tcl

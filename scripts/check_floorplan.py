@@ -484,7 +484,10 @@ def check_chains(design, masters, report):
                 links += next_links(pin_net.get((component, "Y")), seen)
         return links
 
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stay off the chains, with every input tied, until a metal fix uses one.
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    spares = {name for name in scan_flops if name.lstrip("\\").startswith("spare_")}
+    flops = scan_flops - spares
     if not flops:
         report.result("scan chains", False, "no scan flops")
         return
@@ -537,6 +540,8 @@ def check_chains(design, masters, report):
         if SYNC_FIRST_STAGE.search(last) or SYNC_FIRST_STAGE.search(pin_net.get((last, "QN"), "")):
             faults.append(f"chain {chain} ends on synchronizer stage {last}")
 
+    if visited & spares:
+        faults.append(f"{len(visited & spares)} spare flops on a chain")
     missing = len(flops - visited)
     if missing:
         faults.append(f"{missing} scan flops on no chain")
@@ -544,7 +549,7 @@ def check_chains(design, masters, report):
     if not balanced:
         faults.append(f"lengths {min(lengths)} to {max(lengths)}")
     report.result("scan chains", not faults,
-                  f"{CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} flops, {latches} lock-up latches"
+                  f"{CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} flops, {latches} lock-up latches, {len(spares)} spare flops off them"
                   + (f"; {faults[0]}" + (f" and {len(faults) - 1} more" if len(faults) > 1 else "") if faults else ""))
 
 

@@ -6,7 +6,7 @@ import re
 import sys
 
 CHAIN_COUNT = 16
-SCAN_FLOP = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s+(\S+)", re.M)
 
 
 def main():
@@ -25,7 +25,8 @@ def main():
         if not re.search(rf"^\s*(input|output)\s+\[{CHAIN_COUNT - 1}:0\]\s+{port}\s*;", text, re.M):
             print(f"FAIL scan: {arguments.netlist} has no {CHAIN_COUNT}-bit port {port}")
             return 1
-    total = len(SCAN_FLOP.findall(text))
+    # Spare flops are not on the chains.
+    total = sum(1 for name in SCAN_FLOP.findall(text) if not name.lstrip("\\").startswith("spare_"))
     if total < CHAIN_COUNT:
         print(f"FAIL scan: {total} scan flops in {arguments.netlist}")
         return 1

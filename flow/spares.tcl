@@ -1,0 +1,193 @@
+# Spare-cell groups for metal-only fixes
+
+# Each group can build a small fix: inverters, buffers, NAND2, NOR2, AOI22,
+# OAI22, XOR2, XNOR2 and one flop of the kind the design uses. Every input is
+# tied low by one of the group's two tie cells, and every output is open.
+set spare_group_cells {
+  inv_0 INVx2_ASAP7_75t_R
+  inv_1 INVx2_ASAP7_75t_R
+  buf_0 BUFx2_ASAP7_75t_R
+  buf_1 BUFx2_ASAP7_75t_R
+  nand2_0 NAND2xp5_ASAP7_75t_R
+  nand2_1 NAND2xp5_ASAP7_75t_R
+  nor2_0 NOR2xp33_ASAP7_75t_R
+  nor2_1 NOR2xp33_ASAP7_75t_R
+  aoi22 AOI22xp5_ASAP7_75t_R
+  oai22 OAI22xp5_ASAP7_75t_R
+  xor2 XOR2xp5_ASAP7_75t_R
+  xnor2 XNOR2xp5_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+
+# Spacing
+# A square lattice of 84 rows' pitch over the whole standard-cell area, and a
+# second one offset by half the pitch where most flops nearby belong to a core
+# or the crossbar, so those have twice the density. A group needs room for its 5.1 um of cells in two rows, so
+# points within 4 um of a macro, the keep-out or the core edge are dropped.
+set spare_pitch 22.68
+set spare_clearance 4.0
+set spare_dense_share 0.5
+
+proc spare_group_points {} {
+  global spare_pitch spare_clearance spare_dense_share
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set clearance [expr {round($spare_clearance * $dbu)}]
+  set pitch [expr {round($spare_pitch * $dbu)}]
+
+  # Keep-out, macros and their clearance
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+
+  # Share of the named flops near a point that belong to a core or the crossbar
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $x $y [regexp {^(core|u_xbar)} [$inst getName]]]
+    }
+  }
+
+  set points {}
+  set xlo [expr {[$core xMin] + $clearance}]
+  set ylo [expr {[$core yMin] + $clearance}]
+  set xhi [expr {[$core xMax] - $clearance}]
+  set yhi [expr {[$core yMax] - $clearance}]
+  foreach offset {0 1} {
+    set start [expr {$offset * $pitch / 2}]
+    for {set y [expr {$ylo + $start}]} {$y <= $yhi} {incr y $pitch} {
+      for {set x [expr {$xlo + $start}]} {$x <= $xhi} {incr x $pitch} {
+        set free 1
+        foreach box $blocked {
+          lassign $box bxlo bylo bxhi byhi
+          if {$x >= $bxlo && $x <= $bxhi && $y >= $bylo && $y <= $byhi} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set near 0
+        set dense 0
+        foreach flop $flops {
+          lassign $flop fx fy in_core
+          if {abs($fx - $x) <= $pitch / 2 && abs($fy - $y) <= $pitch / 2} {
+            incr near
+            incr dense $in_core
+          }
+        }
+        set is_dense [expr {$near > 0 && double($dense) / $near >= $spare_dense_share}]
+        if {$offset == 0 || $is_dense} {
+          lappend points [list $x $y $offset]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# Groups are put down in two rows at their point, and detailed placement
+# legalizes them with the rest. Every spare is dont_touch, so that repair,
+# buffer removal and resizing leave it alone, except the flop: a dont_touch
+# flop stops the clock tree builder, and nothing there removes an unread
+# flop whose clock is tied.
+proc spare_insert {} {
+  global spare_group_cells spare_tie_master
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(0.27 * $dbu)}]
+
+  set index 0
+  set cells 0
+  set area 0.0
+  set dense_groups 0
+  foreach point [spare_group_points] {
+    lassign $point x y lattice
+    incr dense_groups $lattice
+    set prefix [format spare_%02d $index]
+    set y [expr {($y / $row_height) * $row_height}]
+
+    set ties {}
+    foreach side {0 1} {
+      set net [odb::dbNet_create $block ${prefix}_tie_$side]
+      set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] ${prefix}_tie_$side]
+      [$tie findITerm L] connect $net
+      $tie setLocation [expr {$x - round(0.324 * $dbu) + $side * round(0.162 * $dbu)}] [expr {$y + $side * $row_height}]
+      $tie setPlacementStatus PLACED
+      lappend ties $net
+      incr cells
+      set area [expr {$area + 0.162 * 0.27}]
+    }
+
+    set offsets {0 0}
+    set member 0
+    foreach {name master_name} $spare_group_cells {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master ${prefix}_$name]
+      set side [expr {$member % 2}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [lindex $ties $side]
+        }
+      }
+      set offset [lindex $offsets $side]
+      $inst setLocation [expr {$x + $offset}] [expr {$y + $side * $row_height}]
+      $inst setPlacementStatus PLACED
+      lset offsets $side [expr {$offset + [$master getWidth]}]
+      incr member
+      incr cells
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    incr index
+  }
+
+  set keep {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![string match *_flop $name]} {
+      lappend keep $name
+    }
+  }
+  set_dont_touch [get_cells $keep]
+  set_dont_touch [get_nets spare_*_tie_*]
+  puts [format "spares: %d groups (%d on the offset lattice), %d cells, %.1f um2" \
+          $index $dense_groups $cells $area]
+}
+
+# Every spare is still there and every input still tied
+proc spare_report {stage} {
+  set block [ord::get_db_block]
+  set count 0
+  set untied 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
+          incr untied
+        }
+      }
+    }
+  }
+  puts "spares: $stage $count cells, $untied inputs not tied"
+  return $count
+}
