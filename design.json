@@ -25,6 +25,7 @@
     "rtl/gable_reg_bridge_aon.v",
     "rtl/gable_regs.v",
     "rtl/gable_reset_sync.v",
+    "rtl/gable_revision.v",
     "rtl/gable_sram.v",
     "rtl/gable_sync2.v",
     "rtl/gable_vreg_port.v",

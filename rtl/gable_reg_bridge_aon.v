@@ -50,6 +50,7 @@ module gable_reg_bridge_aon #(
   wire        ack_sync;
   wire [31:0] rdata_sync;
   wire        aon_select;
+  wire [15:0] revision;
 
   // clk_core reset seen on clk_aon
   // The synchronizer asserts at once, so even a reset shorter than a clk_aon
@@ -78,6 +79,11 @@ module gable_reg_bridge_aon #(
     .q   ({ack_sync, rdata_sync})
   );
 
+  // Revision
+  gable_revision u_revision (
+    .revision (revision)
+  );
+
   // clk_aon registers
   assign aon_select = (reg_addr[15:8] == 8'h00);
 
@@ -86,6 +92,7 @@ module gable_reg_bridge_aon #(
       6'd0:    aon_rdata = ID_VALUE;
       6'd1:    aon_rdata = scratch;
       6'd2:    aon_rdata = {23'd0, vreg_busy, vreg_last_code};
+      6'd3:    aon_rdata = {ID_VALUE[31:16], revision};
       default: aon_rdata = 32'd0;
     endcase
   end

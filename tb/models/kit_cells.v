@@ -99,3 +99,19 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module TIEHIx1_ASAP7_75t_R (
+  output wire H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_R (
+  output wire L
+);
+
+  assign L = 1'b0;
+
+endmodule
