@@ -40,6 +40,12 @@ foreach delay [get_cells -hierarchical *.u_mux1_0] {
 set_dont_touch [get_cells -hierarchical *.u_cell]
 set_dont_touch [get_cells -hierarchical *.u_compare]
 
+# Revision tie cells and their bit nets
+# The RTL's keep attribute already holds the cells. Holding the nets too keeps
+# their source names (g_bit[N].high or .low), which a metal fix has to find.
+set_dont_touch [get_cells -hierarchical *.u_revision.g_bit*]
+set_dont_touch [get_nets -hierarchical *.u_revision.g_bit*]
+
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
