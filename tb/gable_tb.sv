@@ -16,6 +16,7 @@ module gable_tb;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_SCRATCH = 16'h0004;
   localparam logic [15:0] ADDR_VREG_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_REVISION = 16'h000C;
   localparam logic [15:0] ADDR_RUN = 16'h0100;
   localparam logic [15:0] ADDR_STATUS = 16'h0104;
   localparam logic [15:0] ADDR_MBIST = 16'h0108;
@@ -993,7 +994,7 @@ module gable_tb;
     end
   endtask
 
-  logic [15:0] hole_addresses [6] = '{16'h000C, 16'h0080, 16'h0118, 16'h0170, 16'h0300, 16'hFFFC};
+  logic [15:0] hole_addresses [6] = '{16'h0010, 16'h0080, 16'h0118, 16'h0170, 16'h0300, 16'hFFFC};
 
   // every register: reset value, access type and field widths
   task automatic test_registers();
@@ -1001,6 +1002,7 @@ module gable_tb;
     register_check(ADDR_ID, 32'h4741_0002, "ID");
     register_check(ADDR_SCRATCH, 0, "SCRATCH reset");
     register_check(ADDR_VREG_STATUS, 32'h80, "VREG_STATUS reset");
+    register_check(ADDR_REVISION, 32'h4741_0101, "REVISION");
     register_check(ADDR_RUN, 0, "RUN reset");
     register_check(ADDR_STATUS, 0, "STATUS reset");
     register_check(ADDR_MBIST, 0, "MBIST reset");
@@ -1070,6 +1072,11 @@ module gable_tb;
     register_check(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after writing ones");
     register_write(ADDR_VREG_STATUS, '1);
     register_check(ADDR_VREG_STATUS, 32'h80, "VREG_STATUS after a write");
+    register_write(ADDR_REVISION, '1);
+    register_check(ADDR_REVISION, 32'h4741_0101, "REVISION after writing ones");
+    register_write(ADDR_REVISION, 0);
+    register_check(ADDR_REVISION, 32'h4741_0101, "REVISION after writing zeros");
+    register_check(ADDR_SCRATCH, 32'h5A3C_F00E, "SCRATCH after writes to REVISION");
     foreach (hole_addresses[index]) begin
       register_write(hole_addresses[index], '1);
       register_check(hole_addresses[index], 0, "unused address");
