@@ -291,6 +291,13 @@ not listed read 0.
      - RO
      - 0x080
      - last code acknowledged by the regulator, and a transfer in progress
+   * - 0x000C
+     - ``REVISION``
+     - clk_aon
+     - 7:0 minor, 15:8 major, 31:16 block
+     - RO
+     - 0x4741_0101
+     - revision of the layout (1.1 in release 1.1) under the block identifier 0x4741
    * - 0x0100
      - ``RUN``
      - clk_core

@@ -1011,6 +1011,9 @@ Wrappers
    * - ``gable_delay_line``
      - ``d``, ``setting[2:0]``, ``q``
      - seven kit delay cells and an 8:1 tap mux; setting 0 is the mux alone
+   * - ``gable_revision``
+     - ``#(MAJOR, MINOR)`` ``revision[15:0]``
+     - one kit TIEHI and TIELO pair per bit, the bit taken from one of them
    * - ``gable_sram``
      - ``clk``, ``chip_enable``, ``write_enable``, ``address[7:0]``,
        ``write_data[63:0]``, ``read_data[63:0]``
@@ -1364,3 +1367,27 @@ after the reset or, when the acknowledge came first, the value before it. No
 register write appears on the register bus after a reset of either domain
 unless the port requested it after that reset or had it in flight across a
 clk_core reset.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` lets software tell a die that was fixed in metal from the
+original. Bits 31:16 hold the block identifier 0x4741, which is ordinary
+constant logic in the clk_aon read mux. Bits 15:8 (major) and 7:0 (minor)
+come from ``gable_revision``, and release 1.1 reads 0x4741_0101.
+
+Every revision bit has its own pair of kit tie cells placed side by side, a
+``TIEHIx1_ASAP7_75t_R`` (output H) and a ``TIELOx1_ASAP7_75t_R`` (output L).
+The bit net is connected to H for a 1 and to L for a 0, and the other output
+is left open. A bit is flipped by moving its net to the other cell of its
+pair, which changes only metal and vias. For example, going from 1.1 to 1.2
+moves bit 0 from H to L and bit 1 from L to H.
+
+This only works while both cells of every pair are still there and the read
+mux takes each bit from its tie net, not from a constant folded into it. The
+cells carry the keep attribute in the RTL, synthesis holds the 32 cells and
+the 16 bit nets as dont_touch, and the layout holds them dont_touch as well. In
+the netlist the cells are ``u_reg_bridge_aon.u_revision.g_bit[N].u_high`` and
+``u_reg_bridge_aon.u_revision.g_bit[N].u_low`` for N from 0 to 15, and the bit
+net is ``u_reg_bridge_aon.u_revision.g_bit[N].high`` or ``.low``, whichever
+carries the bit.
