@@ -34,6 +34,9 @@ module gable_tb;
   localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0220;
   localparam logic [15:0] ADDR_INJECT = 16'h0230;
 
+  // block identifier and revision 1.1
+  localparam logic [31:0] REVISION = 32'h4741_0101;
+
   // clocks and resets
   real core_period = 1.0416;
   real aon_period = 52.083;
@@ -1002,7 +1005,7 @@ module gable_tb;
     register_check(ADDR_ID, 32'h4741_0002, "ID");
     register_check(ADDR_SCRATCH, 0, "SCRATCH reset");
     register_check(ADDR_VREG_STATUS, 32'h80, "VREG_STATUS reset");
-    register_check(ADDR_REVISION, 32'h4741_0101, "REVISION");
+    register_check(ADDR_REVISION, REVISION, "REVISION");
     register_check(ADDR_RUN, 0, "RUN reset");
     register_check(ADDR_STATUS, 0, "STATUS reset");
     register_check(ADDR_MBIST, 0, "MBIST reset");
@@ -1073,9 +1076,9 @@ module gable_tb;
     register_write(ADDR_VREG_STATUS, '1);
     register_check(ADDR_VREG_STATUS, 32'h80, "VREG_STATUS after a write");
     register_write(ADDR_REVISION, '1);
-    register_check(ADDR_REVISION, 32'h4741_0101, "REVISION after writing ones");
+    register_check(ADDR_REVISION, REVISION, "REVISION after writing ones");
     register_write(ADDR_REVISION, 0);
-    register_check(ADDR_REVISION, 32'h4741_0101, "REVISION after writing zeros");
+    register_check(ADDR_REVISION, REVISION, "REVISION after writing zeros");
     register_check(ADDR_SCRATCH, 32'h5A3C_F00E, "SCRATCH after writes to REVISION");
     foreach (hole_addresses[index]) begin
       register_write(hole_addresses[index], '1);
