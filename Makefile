@@ -15,6 +15,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/views.mk
 include char/char.mk
+include flow/eco_metal.mk
 
 # Placed layout, unless the layout include names it
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def

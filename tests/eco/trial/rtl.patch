@@ -66,3 +66,16 @@ Trial metal-only ECO of gable_mcu, a test of the ECO flow that is not part of an
  ) (
    output wire [15:0] revision
  );
+--- a/tb/gable_tb.sv
++++ b/tb/gable_tb.sv
+@@ -34,8 +34,8 @@
+   localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0220;
+   localparam logic [15:0] ADDR_INJECT = 16'h0230;
+ 
+-  // block identifier and revision 1.1
+-  localparam logic [31:0] REVISION = 32'h4741_0101;
++  // block identifier and revision 1.2
++  localparam logic [31:0] REVISION = 32'h4741_0102;
+ 
+   // clocks and resets
+   real core_period = 1.0416;
