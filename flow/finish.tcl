@@ -25,6 +25,7 @@ check_placement -verbose
 canary_hold PLACED
 canary_report final
 spare_report final
+revision_pair_report final
 write_db $final_dir/gable_mcu.odb
 write_def $final_dir/gable_mcu.def
 # Taps and fillers have no timing view, so they are named by master.

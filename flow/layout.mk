@@ -30,7 +30,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(PLACE_SOURCES)
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -40 $(@D)/place.log; exit 1; }
-	grep -E '^scan:|^canary:|^spares:|^worst slack|^tns' $(@D)/place.log
+	grep -E '^scan:|^canary:|^spares:|^revision:|^worst slack|^tns' $(@D)/place.log
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --stage place $(PLACED_DEF)
@@ -122,7 +122,7 @@ $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v &: $(FINAL_FROM) $(BUILD)/final/scripts.sha25
 	mkdir -p $(@D)
 	FINAL_DB=$(abspath $(FINAL_FROM)) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -40 $(@D)/finish.log; exit 1; }
-	grep -E '^canary:|^spares:|^worst slack|^tns|^Design area' $(@D)/finish.log
+	grep -E '^canary:|^spares:|^revision:|^worst slack|^tns|^Design area' $(@D)/finish.log
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(FINAL_DEF)) -rd gds_file=$(abspath $@) \

@@ -56,6 +56,7 @@ if {$first <= 1} {
 # Spare cells and electrical repair
 if {$first <= 2} {
   spare_insert
+  revision_pair_place
   estimate_parasitics -placement
   repair_design
   canary_follow_main
@@ -68,9 +69,11 @@ if {$first <= 2} {
 if {$first <= 3} {
   detailed_placement
   improve_placement
+  revision_pair_abut
   check_placement -verbose
   canary_report placed
   spare_report placed
+  revision_pair_report placed
   save_step detail
 }
 

@@ -96,3 +96,13 @@ if {[llength $spare_cells] > 0} {
   set_dont_touch [get_nets spare_*_tie_*]
 }
 source $flow_dir/spares.tcl
+
+# Revision tie cells and bit nets
+# A metal fix changes the revision by moving a bit net between the cells of
+# its pair, so neither cell nor net may be removed, merged or buffered.
+set revision_ties [get_cells -quiet u_reg_bridge_aon.u_revision.g_bit*]
+if {[llength $revision_ties] != 32} {
+  error "expected 32 revision tie cells, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]

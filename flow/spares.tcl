@@ -191,3 +191,150 @@ proc spare_report {stage} {
   puts "spares: $stage $count cells, $untied inputs not tied"
   return $count
 }
+
+# Revision tie pairs
+# Each revision bit has a TIEHI and a TIELO, and a metal fix moves the bit's
+# net from one to the other, so the pair must stand side by side. The cell
+# that drives nothing would otherwise be placed anywhere; after global
+# placement it is put against its partner, and detailed placement keeps it
+# close.
+proc revision_pair_cells {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set high [$block findInst "u_reg_bridge_aon.u_revision.g_bit\[$bit\].u_high"]
+    set low [$block findInst "u_reg_bridge_aon.u_revision.g_bit\[$bit\].u_low"]
+    if {$high eq "NULL" || $low eq "NULL"} {
+      error "revision bit $bit has no tie pair"
+    }
+    lappend pairs [list $bit $high $low]
+  }
+  return $pairs
+}
+
+proc revision_pair_place {} {
+  foreach pair [revision_pair_cells] {
+    lassign $pair bit high low
+    set high_used [expr {[[$high findITerm H] getNet] ne "NULL" && [llength [[[$high findITerm H] getNet] getITerms]] > 1}]
+    lassign [expr {$high_used ? [list $high $low] : [list $low $high]}] used open
+    lassign [$used getLocation] x y
+    $open setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+    $open setPlacementStatus PLACED
+  }
+}
+
+# After detailed placement each open cell is moved against its partner,
+# into free sites beside it on its row or on the row above or below. Where
+# none is free, the pair moves together to the nearest free slot within
+# 3 um that holds both. Both are then held FIRM, so that later legalization
+# keeps the pair together.
+proc revision_row_orient {block x y width} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+      return [$row getOrient]
+    }
+  }
+  return ""
+}
+
+proc revision_is_free {boxes x y width height} {
+  foreach box $boxes {
+    lassign $box xlo ylo xhi yhi
+    if {$xlo < $x + $width && $xhi > $x && $ylo < $y + $height && $yhi > $y} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc revision_pair_abut {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [expr {round(0.054 * $dbu)}]
+  set reach [expr {56 * $site}]
+  set beside 0
+  set moved 0
+  foreach pair [revision_pair_cells] {
+    lassign $pair bit high low
+    set high_used [expr {[[$high findITerm H] getNet] ne "NULL" && [llength [[[$high findITerm H] getNet] getITerms]] > 1}]
+    lassign [expr {$high_used ? [list $high $low] : [list $low $high]}] used open
+    set box [$used getBBox]
+    set used_width [[$used getMaster] getWidth]
+    set width [[$open getMaster] getWidth]
+    set height [[$open getMaster] getHeight]
+
+    # Cells near the pair, the pair itself left out
+    set boxes {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $used && $other ne $open
+          && [$other_box xMax] > [$box xMin] - 2 * $reach && [$other_box xMin] < [$box xMax] + 2 * $reach
+          && [$other_box yMax] > [$box yMin] - 2 * $reach && [$other_box yMin] < [$box yMax] + 2 * $reach} {
+        lappend boxes [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+      }
+    }
+
+    set spots [list [list [$box xMax] [$box yMin]] [list [expr {[$box xMin] - $width}] [$box yMin]]]
+    foreach y [list [$box yMax] [expr {[$box yMin] - $height}]] {
+      lappend spots [list [$box xMin] $y] [list [expr {[$box xMax] - $width}] $y]
+    }
+    set done 0
+    foreach spot $spots {
+      lassign $spot x y
+      set orient [revision_row_orient $block $x $y $width]
+      if {$orient ne "" && [revision_is_free $boxes $x $y $width $height]} {
+        $open setOrient $orient
+        $open setLocation $x $y
+        incr beside
+        set done 1
+        break
+      }
+    }
+
+    # Both cells to the nearest slot that holds them side by side
+    if {!$done} {
+      set candidates {}
+      for {set row -2} {$row <= 2} {incr row} {
+        set y [expr {[$box yMin] + $row * $height}]
+        for {set x [expr {[$box xMin] - $reach}]} {$x <= [$box xMin] + $reach} {incr x $site} {
+          lappend candidates [list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $x $y]
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y
+        set orient [revision_row_orient $block $x $y [expr {$used_width + $width}]]
+        if {$orient ne "" && [revision_is_free $boxes $x $y [expr {$used_width + $width}] $height]} {
+          $used setOrient $orient
+          $used setLocation $x $y
+          $open setOrient $orient
+          $open setLocation [expr {$x + $used_width}] $y
+          incr moved
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} {
+      error "revision bit $bit: no free slot within 3 um for its tie pair"
+    }
+    $used setPlacementStatus FIRM
+    $open setPlacementStatus FIRM
+  }
+  puts "revision: $beside open tie cells put beside their partners, $moved pairs moved together"
+}
+
+proc revision_pair_report {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set worst 0
+  foreach pair [revision_pair_cells] {
+    lassign $pair bit high low
+    set a [$high getBBox]
+    set b [$low getBBox]
+    set gap_x [expr {max(0, max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax]))}]
+    set gap_y [expr {max(0, max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax]))}]
+    set worst [expr {max($worst, $gap_x + $gap_y)}]
+  }
+  puts [format "revision: %s 16 tie pairs, largest gap between partners %.3f um" $stage [expr {double($worst) / $dbu}]]
+}
