@@ -130,6 +130,33 @@ proc scan_is_sync_first_stage {inst} {
   return 0
 }
 
+# Flops behind one clock gate
+# A hop from one gate's flops to another's sees the skew between the two
+# gates' subtrees in hold, and the worst hold paths of release 1.0 were such
+# hops in the register files. The flops of each gate are therefore kept
+# together, at the place of the first of them in the chain's order.
+proc scan_clock_gate {inst} {
+  set net [scan_pin_net $inst CLK]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc scan_group_by_gate {flops} {
+  set by_gate {}
+  foreach flop $flops {
+    dict lappend by_gate [scan_clock_gate $flop] $flop
+  }
+  set grouped {}
+  dict for {gate gate_flops} $by_gate {
+    lappend grouped {*}$gate_flops
+  }
+  return $grouped
+}
+
 # Chain order
 # The flops are cut by x into as many stripes as chains, with counts within
 # one. Each chain runs north through the west half of its stripe and back
@@ -161,7 +188,7 @@ proc scan_order_chains {flops chain_count} {
       dict lappend by_domain [scan_clock_root $flop] $flop
     }
     foreach domain [lsort [dict keys $by_domain]] {
-      foreach flop [dict get $by_domain $domain] {
+      foreach flop [scan_group_by_gate [dict get $by_domain $domain]] {
         lappend ordered $flop
         lappend domain_of $domain
       }
