@@ -104,6 +104,57 @@ repair_design
 canary_follow_main
 canary_drive_taps 50 40
 repair_timing -setup -setup_margin 5
+
+# Later clock for the worst capture flops
+# Where a worst setup path's capture clock arrives well before its launch
+# clock (40.6 ps early on release 1.0's worst path), its capture flop gets a
+# leaf of its own behind one buffer, which delays its clock by the buffer.
+# A flop is taken only if its own hold and the setup of the paths it
+# launches keep the buffer's delay and a margin. Canary and main flops stay
+# on their shared leaf. Slacks here are in ps.
+set late_leaf_buffer BUFx2_ASAP7_75t_R
+set late_leaf_delay_ps 15.0
+set late_leaf_margin_ps 10.0
+set canary_flops {}
+foreach pair [canary_pairs] {
+  lappend canary_flops [[dict get $pair canary] getName] [[dict get $pair main] getName]
+}
+set late_leaf_tried {}
+set late_leaf_count 0
+for {set attempt 0} {$attempt < [env_or LATE_LEAF_MAX 8]} {incr attempt} {
+  estimate_parasitics -placement
+  set chosen ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set flop [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[string match */D $pin] && $flop ni $canary_flops && $flop ni $late_leaf_tried
+        && [llength [get_pins -quiet $flop/QN]] == 1} {
+      set chosen $flop
+      set setup_ps [get_property $path slack]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+  lappend late_leaf_tried $chosen
+  set hold_ps [get_property [get_pins $chosen/D] slack_min]
+  set launch_ps [get_property [get_pins $chosen/QN] slack_max]
+  if {$hold_ps < $late_leaf_delay_ps + $late_leaf_margin_ps
+      || $launch_ps < $setup_ps + $late_leaf_delay_ps + $late_leaf_margin_ps} {
+    puts [format "cts: %s kept on its leaf: setup %.1f ps, hold %.1f ps, launched paths %.1f ps" \
+            $chosen $setup_ps $hold_ps $launch_ps]
+    continue
+  }
+  insert_buffer -load_pins [get_pins $chosen/CLK] -buffer_cell $late_leaf_buffer \
+    -buffer_name late_leaf_$late_leaf_count -net_name late_leaf_net_$late_leaf_count
+  incr late_leaf_count
+  estimate_parasitics -placement
+  puts [format "cts: %s moved to a later leaf: setup %.1f ps, now %.1f ps; hold %.1f ps, launched paths %.1f ps before" \
+          $chosen $setup_ps [get_property [get_pins $chosen/D] slack_max] $hold_ps $launch_ps]
+}
+puts "cts: $late_leaf_count capture flops on later leaves"
+
 repair_timing -hold -hold_margin 5
 canary_follow_main
 detailed_placement
