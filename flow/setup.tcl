@@ -93,7 +93,7 @@ source $flow_dir/canary.tcl
 set spare_cells [get_cells -quiet spare_*]
 if {[llength $spare_cells] > 0} {
   set_dont_touch [get_cells spare_* -filter "ref_name !~ SDFH*"]
-  set_dont_touch [get_nets spare_*_tie_*]
+  set_dont_touch [get_nets spare_*_low_*]
 }
 source $flow_dir/spares.tcl
 

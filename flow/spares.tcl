@@ -124,7 +124,7 @@ proc spare_insert {} {
 
     set ties {}
     foreach side {0 1} {
-      set net [odb::dbNet_create $block ${prefix}_tie_$side]
+      set net [odb::dbNet_create $block ${prefix}_low_$side]
       set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] ${prefix}_tie_$side]
       [$tie findITerm L] connect $net
       $tie setLocation [expr {$x - round(0.324 * $dbu) + $side * round(0.162 * $dbu)}] [expr {$y + $side * $row_height}]
@@ -164,7 +164,7 @@ proc spare_insert {} {
     }
   }
   set_dont_touch [get_cells $keep]
-  set_dont_touch [get_nets spare_*_tie_*]
+  set_dont_touch [get_nets spare_*_low_*]
   puts [format "spares: %d groups (%d on the offset lattice), %d cells, %.1f um2" \
           $index $dense_groups $cells $area]
 }
@@ -182,7 +182,7 @@ proc spare_report {stage} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
+        if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
           incr untied
         }
       }
