@@ -56,6 +56,23 @@ if {$first <= 0} {
     }
   }
   detailed_placement
+
+  # Timing repair removes buffers that it did not add, a port's buffer among
+  # them (scan_in[9] was left bare once), so each port's buffer is held.
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend port_buffers [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $port_buffers]
+  puts "cts: [llength $port_buffers] port buffers held"
 }
 
 # Clock tree
