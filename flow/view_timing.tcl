@@ -23,7 +23,21 @@ foreach clock [all_clocks] {
     fail "clock [get_name $clock] is not propagated in [file tail ${view_base}_$mode.sdc]"
   }
 }
-with_output_to_variable setup_problems {check_setup -verbose}
+# The spare flops' clocks are tied low until a metal fix uses one, so they
+# are the only unclocked register pins allowed.
+with_output_to_variable setup_problems {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+    -loops -generated_clocks
+}
+with_output_to_variable unclocked_report {check_setup -verbose -no_clock}
+set spare_clocks 0
+foreach line [split $unclocked_report "\n"] {
+  if {[regexp {^\s+spare_\d+_flop/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {[string trim $line] ne "" && ![string match "*unclocked register/latch pins*" $line]} {
+    append setup_problems "$line\n"
+  }
+}
 if {[string trim $setup_problems] ne ""} {
   puts $setup_problems
   fail "check_setup finds faults with [file tail ${view_base}_$mode.sdc]"
@@ -34,8 +48,8 @@ if {![regexp {worst slack (?:max )?([-0-9.]+)} $late -> setup_slack]
     || ![regexp {worst slack (?:min )?([-0-9.]+)} $early -> hold_slack]} {
   fail "no worst slack in '$late' and '$early'"
 }
-puts [format "read %s with %s at %s: %d clocks propagated, check_setup clean, worst setup slack %s ps, hold %s ps" \
-        [file tail ${view_base}_$mode.sdc] [file tail $view_base.v] $tag [llength [all_clocks]] $setup_slack $hold_slack]
+puts [format "read %s with %s at %s: %d clocks propagated, check_setup clean but %d spare flop clocks, worst setup slack %s ps, hold %s ps" \
+        [file tail ${view_base}_$mode.sdc] [file tail $view_base.v] $tag [llength [all_clocks]] $spare_clocks $setup_slack $hold_slack]
 
 # The netlist and the timing model are read once, in the func session of
 # each corner, the mode in which the model is written.
