@@ -418,7 +418,9 @@ def main():
     with open(arguments.pins, "w") as handle:
         handle.write("Gable-MCU pins\n==============\n\n")
         handle.write(".. Written by scripts/doc_tables.py from %s; do not edit by hand.\n\n" % layout_name)
-        handle.write("Every signal pin of ``gable_mcu`` with its centre, from %s. The supply pins are the M9 "
+        handle.write("Every signal pin of ``gable_mcu`` with its centre, from %s. Each pin is placed from the "
+                     "pin file ``flow/pins.csv``, which holds the pins of release 1.0, so the list does not change "
+                     "when the layout is rebuilt. The supply pins are the M9 "
                      "straps, given in \"Gable-MCU bump and grid plan\".\n\n" % layout_name)
         handle.write("\n".join(pin_list(layout["pins"], layout["die"])) + "\n")
     print("doc tables: %d bumps, %d grid layers, %d pins from %s" % (len(bumps), len(rows), len(layout["pins"]), layout_name))
