@@ -84,6 +84,47 @@ VDD node voltage unreadable, with one VSS node at 17.5 mV and the report's
 worst drop raised to match (21.88 mV at 1.25 times, 3.12%), and with every
 macro clock's activity tripled (``runs/2026-12-21-ir-report.rst``).
 
+Release 1.1 adds the checks of the fixed pins and of the metal-fix flow,
+each seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where it runs
+     - fails on
+     - seen to fail on
+   * - ``scripts/check_pins.py``
+     - ``make floorplan`` (floorplan DEF) and ``make views`` (LEF abstract)
+     - a pin missing, added, or on another layer or shape than in
+       ``flow/pins.csv`` (0.5 nm tolerance)
+     - a copy of the pin file with the west edge of ``clk_core`` moved by
+       54 nm
+   * - ``flow/base_xor.py``
+     - ``make eco-metal``
+     - any shape in the XOR of a base layer (every layer but M1 to M9 and
+       V1 to V9) between the release GDS and the ECO GDS
+     - the ECO layout with ``spare_00_inv_0`` moved by one site (12 of 18
+       base layers differ); ``make eco-metal`` builds that layout and needs
+       the XOR to fail on it every time
+   * - cell guard in ``flow/eco_metal.tcl``
+     - ``make eco-metal``
+     - a cell added, removed, moved, resized or given another orientation or
+       status by the change or by the router
+     - a change file that moves ``spare_00_inv_0`` by one site
+   * - spare flops in ``constraints/check.tcl``
+     - the constraint check of every netlist
+     - an unclocked register pin other than a spare flop's clock
+     - a placed netlist with ``spare_00_flop`` renamed
+   * - spare flops in ``scripts/check_floorplan.py``
+     - ``make check-floorplan`` and CI
+     - a spare flop (``spare_*``) on a scan chain
+     - a placed DEF with a chain flop renamed ``spare_99_flop``
+
+The equivalence of the ECO netlist with the patched RTL was also run once
+against the release RTL, where it must fail: it ended NOT-EQUIVALENT, with
+``irq_out`` the first output that differs.
+
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
 ``CHECK_SPEF`` and ``CHECK_SPEF_FF`` (below), ``CHECK_SDC`` (``constraints/func.sdc``) and
 ``CHECK_SRAM_MODEL`` (``tb/models/fakeram_256x64.v``). The failures above were

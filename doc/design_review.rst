@@ -289,6 +289,66 @@ Found while writing the specification
        core through memory before clearing its run bit.
      - test=regs
 
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed for what a chip team needs to take a fix on it
+without new base layers, and against its run records. Release 1.1 closes
+each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A logic bug found on silicon needs new cells. The layout has no spare
+       cells, so every fix needs new base layers.
+     - major
+     - Spare-cell groups on a 22.68 um lattice, twice as dense over the
+       cores and the crossbar, each able to build a small fix, tied and
+       held through every stage (specification, "Spare cells").
+     - every layout stage's ``spares:`` report; run record "Trial metal-only
+       ECO"
+   * - E2
+     - The register map has no read-only identification, so software
+       cannot tell a die fixed in metal from the original.
+     - major
+     - ``REVISION`` at 0x000C with the block identifier and a major and
+       minor revision, each bit on its own TIEHI and TIELO pair, so that a
+       metal fix can change it.
+     - test=regs on RTL, the synthesized and the final netlist (sign-off
+       ``bench`` and ``gatesim``); the trial ECO reads 0x4741_0102
+   * - E3
+     - The pin placer sets the pins, so a rebuilt layout can move a pin
+       under the chip's routing.
+     - major
+     - The pins of release 1.0 are a committed pin file, and the floorplan
+       places every pin from it.
+     - ``scripts/check_pins.py`` on the floorplan DEF and in ``make views``
+       (run record "Release 1.1")
+   * - E4
+     - There is no scripted way to make a metal-only change and show that
+       the base layers are untouched.
+     - major
+     - ``make eco-metal``: reconnection of spare and tie cells on the routed
+       release, incremental routing, a guard on every cell, a base-layer
+       XOR, equivalence with the patched RTL and a sign-off configuration
+       with a ``[frozen]`` table.
+     - run record "Trial metal-only ECO"
+   * - E5
+     - The worst setup path's capture clock arrived 40.6 ps before its
+       launch clock, and the worst hold path was a register-file scan hop
+       between two clock gates' subtrees (+5.3 ps at FF).
+     - minor
+     - The worst capture flops move to a later leaf when their hold allows,
+       and the chains keep each clock gate's flops together.
+     - run record "Worst paths of release 1.0"
+
 Found by the protocol models
 ----------------------------
 

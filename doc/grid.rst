@@ -8,9 +8,9 @@ every row carry the current down to the cells. The mesh and the bump array
 are written in ``flow/pdn.tcl`` and ``flow/bumps.csv``. The tables marked as
 generated are written by ``make doc-tables`` (``scripts/doc_tables.py``) from
 the routed DEF and the sign-off run, and every figure here comes from the
-layout with the compare floor and its whole sign-off run, both recorded in
-``runs/2026-12-21-signoff-floor.rst`` (layout built from the sources of
-commit ``f491583``). When the layout is rebuilt, ``make doc-tables`` and
+layout of release 1.1 and its whole sign-off run, both recorded in
+``runs/2026-12-21-release-1-1-layout.rst`` (layout built from the sources
+of commit ``a573aa3``). When the layout is rebuilt, ``make doc-tables`` and
 ``make ir-report`` refresh the tables and the drop figures.
 
 Bumps
@@ -33,7 +33,7 @@ this grid every pad covers three straps of each net. The sign-off IR run
 feeds each bump at five points along each of its own net's straps under the
 pad (``signoff/power_sources.toml``, written by ``make power-sources``).
 
-.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
+.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-release-1-1-layout.rst (sha256 c5a37e7f1edc4636); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ which the specification keeps free of bumps for the process monitor and its
 quiet supply, and it would have carried VSS. VSS therefore has five bumps and
 VDD six, and the grid is sized for VSS.
 
-.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
+.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-21-release-1-1-layout.rst (sha256 c5a37e7f1edc4636); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ and M4 carry no straps, only the landing pads of the via stacks that join the
 M2 rails to M5. Signals use M1 to M7, so every supply layer below M8 shares
 its tracks with signal routing.
 
-.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
+.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-release-1-1-layout.rst (sha256 c5a37e7f1edc4636); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ from a VSS strap. Every pad still covers three straps of each net.
 Keep-out
 --------
 
-.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
+.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-release-1-1-layout.rst (sha256 c5a37e7f1edc4636); do not edit by hand)
 
 The keep-out is the box x 138.672 to 173.34 um, y 0 to 34.83 um. Over it lie 5 VDD straps on M8, 6 VSS straps on M8, 6 VDD straps on M9 and 6 VSS straps on M9, joined by 66 M8-M9 via arrays. No supply shape on M1, M2, M3, M5, M6 or M7, and no other via, lies over it.
 
@@ -354,25 +354,27 @@ here is of 0.7 V. The drop is linear in the cell currents, so the drop at
      - margin to 21.0 mV
      - where
    * - VDD
-     - 3.03 mV (0.43%)
-     - 3.79 mV (0.54%)
-     - 17.2 mV
-     - (93.7, 33.8) um, a clock leaf buffer in the pin channel between banks
-       6 and 7, 5.0 um from bank 7, 20.5 um from bump B02
+     - 2.92 mV (0.42%)
+     - 3.66 mV (0.52%)
+     - 17.3 mV
+     - (40.2, 41.9) um, a delay-line cell of core 1 in the western pin
+       channel of the lower bank row, 7.8 um from bank 5, 31.4 um from bump
+       B00
    * - VSS
-     - 3.97 mV (0.57%)
-     - 4.96 mV (0.71%)
-     - 16.0 mV
-     - (96.8, 104.8) um, a repair buffer in the pin channel between banks 2
-       and 3, 1.9 um from bank 3, 33.8 um from bump B21
+     - 3.81 mV (0.54%)
+     - 4.76 mV (0.68%)
+     - 16.2 mV
+     - (83.2, 91.3) um, a clock leaf buffer in the pin channel between banks
+       2 and 3, 1.7 um from bank 2, 26.9 um from bump B21
 
-Both worst nodes lie in the eastern pin channel of the bank array, where M5
-and M6 both run at twice their pitch. The drop there moves with the cells
-that the layout puts into the channel: the closed layout before the compare
-floor had 7.66 mV on VSS at 1.25 times at a clock buffer in the same channel
-(run record "Sign-off of the closed layout").
+Both worst nodes lie in pin channels of the bank array, where M5 and M6 both
+run at twice their pitch. The drop there moves with the cells that the
+layout puts into the channels: release 1.0 had 4.96 mV on VSS at 1.25 times
+in the eastern channel, and the closed layout before the compare floor had
+7.66 mV at a clock buffer in the same channel (run record "Sign-off of the
+closed layout").
 
-.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-21-signoff-floor.rst; do not edit by hand)
+.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-21-release-1-1-layout.rst; do not edit by hand)
 
 Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV.
 
@@ -385,25 +387,25 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
      - x 87 to 130
      - x 130 to 173
    * - 97 to 130
-     - 2.76 / 4.53
-     - 2.83 / 3.73
-     - 3.51 / 4.96
-     - 2.98 / 2.67
+     - 3.19 / 3.79
+     - 3.35 / 3.95
+     - 3.48 / 3.98
+     - 2.76 / 2.61
    * - 65 to 97
-     - 3.59 / 3.15
-     - 3.51 / 3.36
-     - 3.25 / 3.52
-     - 2.90 / 3.51
+     - 3.42 / 3.08
+     - 3.15 / 4.76
+     - 3.65 / 3.56
+     - 3.04 / 3.38
    * - 32 to 65
-     - 3.47 / 3.47
-     - 2.91 / 3.99
-     - 3.79 / 4.20
-     - 2.21 / 3.80
+     - 3.66 / 3.48
+     - 3.31 / 3.53
+     - 3.29 / 3.29
+     - 2.68 / 3.69
    * - 0 to 32
-     - 3.03 / 4.19
-     - 3.31 / 4.83
-     - 3.39 / 4.76
-     - 0.92 / 2.78
+     - 3.12 / 3.36
+     - 3.05 / 4.14
+     - 1.99 / 3.84
+     - 1.55 / 3.44
 
 .. end of generated: drop map
 

@@ -10,24 +10,26 @@ interface", and the bumps and grid in "Gable-MCU bump and grid plan". These
 notes give what the chip around the block must provide and what it can rely
 on.
 
-Figures come from the layout with the compare floor and its whole sign-off
-run, recorded in ``runs/2026-12-21-signoff-floor.rst`` (layout built from the
-sources of commit ``f491583``). The tables marked as generated are
+Figures come from the layout of release 1.1 and its whole sign-off run,
+recorded in ``runs/2026-12-21-release-1-1-layout.rst`` (layout built from the
+sources of commit ``a573aa3``). The tables marked as generated are
 written by ``make doc-tables`` from that layout, so that they can be
 refreshed when the layout is rebuilt.
 
 Pins
 ----
 
-Pins are placed by the pin placer on the edges that the specification gives:
-the fabric port on the west edge on M4, everything else on the north and
-south edges on M5, and nothing on the east edge. The south pins end 2 um west
-of the keep-out. The table gives each port's span, and "Gable-MCU pins"
-(``doc/pins.rst``) lists every pin with its centre. Pin positions come from
-the placer and can move when the layout is rebuilt, so the chip must take
-them from the delivered LEF of the layout it integrates.
+Every pin stands where release 1.0 put it: the fabric port on the west edge
+on M4, everything else on the north and south edges on M5, and nothing on
+the east edge. The south pins end 2 um west of the keep-out. The layer and
+shape of each pin are fixed in the pin file ``flow/pins.csv``, written once
+from the release 1.0 layout, and the floorplan places every pin from it, so
+a rebuilt layout does not move a pin. ``make views`` compares the abstract's
+pins with the file and fails on a moved pin. The table gives each port's
+span, and "Gable-MCU pins" (``doc/pins.rst``) lists every pin with its
+centre.
 
-.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-signoff-floor.rst (sha256 2850bffb9f520fea); do not edit by hand)
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-21-release-1-1-layout.rst (sha256 c5a37e7f1edc4636); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +470,9 @@ Scan
 ----
 
 Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the
-south edge, stitched by location after global placement.
+south edge, stitched by location after global placement, with the flops of
+each clock gate next to each other. The table is read from the release 1.1
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -476,16 +480,16 @@ south edge, stitched by location after global placement.
    * - chains
      - flops
      - lock-up latch
-   * - 0, 4
+   * - 0, 4, 8
      - 495
      - none
-   * - 1, 2, 3, 5, 6, 7, 14, 15
+   * - 1, 2, 3, 5, 6, 7, 15
      - 496
      - none
-   * - 8, 12
+   * - 12
      - 495
      - one, where the chain passes from clk_aon to clk_core flops
-   * - 9, 10, 11, 13
+   * - 9, 10, 11, 13, 14
      - 496
      - one, as above
 
@@ -493,7 +497,9 @@ The chains hold 7,932 flops and six lock-up latches (``scan_lockup_*``), and
 a latch adds no shift cycle. Each flop passes its inverted output to the
 next, so data inverts at every flop along a chain, and a chain of odd length
 delivers the complement of what was shifted in. The SRAMs are not on the
-chains, and their read data is unknown in a capture.
+chains, and their read data is unknown in a capture. The 36 spare flops are
+not on the chains either, and a metal fix that uses one adds a flop that
+scan does not reach.
 
 For shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at
 100 MHz from one source. A full load takes 496 cycles, 4.96 us. ``test_mode``
@@ -504,7 +510,7 @@ enable of every clock gate. For capture ``scan_en`` goes low with
 an at-speed capture is not constrained. In operation both pins must be tied
 low. Shift through
 every chain was simulated on the final netlist (``make check-scan``), and
-setup in shift at SS has +827.1 ps of slack.
+setup in shift at SS has +838.5 ps of slack.
 
 Memory BIST
 -----------
@@ -551,6 +557,21 @@ A real SRAM needs its own timing views at SS and FF, a new sign-off run for
 the crossbar paths, the power and the IR drop, and the BIST on the netlist
 with the SRAM's own model.
 
+Spare cells and metal fixes
+---------------------------
+
+The block holds 36 spare-cell groups (540 cells), each with inverters,
+buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and one scan flop, with
+inputs tied low and outputs open. ``REVISION`` (0x000C) reads the block
+identifier and the revision, release 1.1 reading 0x4741_0101, and each
+revision bit sits on its own TIEHI and TIELO pair. A fix in metal and vias
+alone uses these with ``make eco-metal``, which reconnects them on the
+routed database, routes the changed nets and proves that no base layer
+changed. The chip team can take such a fix without new base masks. The
+lattice, the cells and the flow are in the specification ("Spare cells" and
+"Metal fixes"), and the trial fix that proved the flow is in
+``runs/2026-12-21-eco-trial.rst``.
+
 Open items
 ----------
 
@@ -562,19 +583,20 @@ Open items
    * - Canary windows
      - Closed. Each canary and its delay line are placed as one block with
        the main flop and share its clock leaf. With the sign-off extraction
-       the windows run from 51.7 to 200.6 ps at SS and 30.0 to 113.7 ps at
-       FF, with at most 32.3 ps of spread at one setting
-       (``runs/2026-12-21-signoff-floor.rst``). The spread has 7.7 ps to
-       spare at SS, so a rebuilt layout must pass ``make check-window``
+       the windows of release 1.1 run from 52.2 to 199.6 ps at SS and 29.9
+       to 113.1 ps at FF, with at most 31.8 ps of spread at one setting
+       (``runs/2026-12-21-release-1-1-layout.rst``). The spread has 8.2 ps
+       to spare at SS, so a rebuilt layout must pass ``make check-window``
        again.
    * - Canary compare floor
      - Closed at 403 ps, from the canary flop's time constant of 13.3 ps
        simulated at SS (``make tau``). The simulation covers SS alone, with
        the cell's own parasitics and 0.7 fF on QN, and no mismatch or
-       variation. The compare slack is 447.4 ps at worst, so the floor holds
-       for a time constant up to 14.7 ps.
+       variation. The compare slack of release 1.1 is 449.2 ps at worst, so
+       the floor holds for a time constant up to 14.8 ps.
    * - Pin positions
-     - Set by the pin placer, not fixed, so they may move in a rebuilt layout.
+     - Closed in release 1.1. Every pin is placed from the pin file written
+       from release 1.0, and ``make views`` fails on a pin that moved.
    * - Bump pad size
      - 16 um is our assumption. The package must confirm it, and a smaller
        pad that covers fewer straps raises the drop near the bumps.
@@ -588,6 +610,9 @@ Open items
    * - SRAM
      - A typical-only abstract view with estimated power and no layout, as
        above.
+   * - Spare flops and scan
+     - Open by choice. A metal fix that uses a spare flop adds a register
+       that scan does not reach and that has no reset.
    * - Monitor supply coupling
      - The block's M8 and M9 straps cross the keep-out, and their effect on
        the monitor's quiet supply has not been analysed.
@@ -653,5 +678,6 @@ The SDC views are written with propagated clocks from the routed database
 with the three corners' parasitics loaded. Each port budget counts from a
 fixed register clock pin (``-reference_pin``), the one whose arrival lies
 nearest the clock's mean at every corner. Read back with the netlist and
-SPEF, they give the sign-off slacks to within 0.8 ps (run record "Release
-1.0"). The reasons for each exception are given in ``constraints/``.
+SPEF, they give sign-off's slacks at SS and every hold slack exactly, and
+setup at TT and FF 6.4 and 5.6 ps under sign-off's, on paths from the
+fabric inputs (run record "Release 1.1 layout and its sign-off"). The reasons for each exception are given in ``constraints/``.

@@ -539,9 +539,9 @@ The floor lies beyond that time, so we take tau = 13.3 ps and the floor is
 The layout holds every path through a compare XOR to the floor by a
 maximum-delay bound of the period less 403 ps (``constraints/flow_margins.sdc``),
 so that repair sizes the reduction, and the own compare check tests 403 ps.
-The routed compare slack is 455.5 ps on core 0 and 447.4 ps on core 1 at SS
-with the sign-off extraction (run record "Sign-off with the compare floor"),
-which covers tau up to 14.7 ps. With the old bound of 200 ps the reduction
+The routed compare slack of release 1.1 is 451.8 ps on core 0 and 449.2 ps
+on core 1 at SS with the sign-off extraction (run record "Release 1.1 layout
+and its sign-off"), which covers tau up to 14.8 ps. With the old bound of 200 ps the reduction
 kept its smallest gates and the slack was 319.0 ps (run record "Compare floor
 from the simulated time constant").
 
@@ -757,8 +757,11 @@ Scan
 
 Full scan has 16 chains, with lengths within one flop of each other, on
 ``scan_in[15:0]`` and ``scan_out[15:0]`` at the south edge. Chains are
-stitched by location after global placement. A lock-up latch is inserted
-wherever a chain passes from one clock to the other. In shift both clocks run
+stitched by location after global placement. Within a chain the flops
+behind one clock gate follow each other, because a hop between two gates'
+subtrees sees their skew in hold. A lock-up latch is inserted wherever a
+chain passes from one clock to the other. The spare flops stay off the
+chains. In shift both clocks run
 at 100 MHz, ``scan_en`` is high and ``test_mode`` bypasses the reset
 synchronizers. We expect about 8,000 flops with two cores, so about 500 per
 chain and 5 us per load at 100 MHz (estimate). The SRAMs are not on the
@@ -870,6 +873,90 @@ Only M8 and M9 straps cross it.
 
 The SRAM clock pins hang on the register clock tree behind their clock gates,
 with no separate tree for the macros.
+
+Every signal pin keeps the layer and shape it had in release 1.0. They were
+written once from that layout into the pin file ``flow/pins.csv`` by
+``scripts/pin_file.py``, and the floorplan places each pin from the file, so
+that a rebuilt layout never moves a pin under the chip's routing. The
+floorplan stops on a port that the file lacks, and the floorplan DEF and the
+LEF abstract of ``make views`` are compared with the file pin by pin.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let us fix a logic bug by changing metal and vias alone. We size
+them at about 1% of the placed instances, which at 57,000 instances is 570
+cells. A group holds 16 cells that together can build a small fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+   * - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+   * - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+   * - ``AOI22xp5_ASAP7_75t_R``, ``OAI22xp5_ASAP7_75t_R``
+     - 1 each
+   * - ``XOR2xp5_ASAP7_75t_R``, ``XNOR2xp5_ASAP7_75t_R``
+     - 1 each
+   * - ``SDFHx1_ASAP7_75t_L``, the design's own flop
+     - 1
+   * - ``TIELOx1_ASAP7_75t_R``, tying the inputs
+     - 2
+
+The cells are 5.13 um wide in all, or 1.39 um2, and each group is put down in
+two rows. Every input is tied low by one of the group's two tie cells and
+every output is open. The groups lie on a square lattice with a pitch of
+22.68 um (84 rows). A second lattice, offset by half the pitch, adds a group
+wherever at least half of the flops within half a pitch belong to a core or
+the crossbar, so those areas get twice the density. A point within 4 um of a
+macro, the keep-out or the core edge is dropped, which keeps every group out
+of the keep-out and the macro halos.
+
+Spares are placed after global placement and held dont_touch through repair,
+the clock tree, routing and fill, except the flops, because a dont_touch flop
+stops the clock tree builder. The flops are unread and have a tied clock, so
+no step removes them, and each stage reports that every spare is still there
+with its inputs tied. In release 1.1 the lattice gives 36 groups (12 of them
+on the offset lattice), 540 cells and 49.9 um2, which is 1.0% of the 55,136
+placed instances. They raise the floorplan utilization inside the fixed outline
+from 54.2% to 54.4%.
+
+The spare flops are not on the scan chains. Their clock is tied, so they
+would shift nothing, and giving each a clock would add 36 sinks across the
+die to the tree for flops that hold no state. A fix that uses one connects
+its clock and D and leaves SE and SI tied, so it adds one flop that scan
+does not reach.
+
+Metal fixes
+~~~~~~~~~~~
+
+``make eco-metal`` takes the routed database of the release and a change
+file, and makes the change by reconnecting pins of cells that are already
+placed, the spares and the revision tie cells in the first place. No cell is
+added, removed, moved, resized or changed in threshold voltage, and the
+stage stops if one was. It destroys the wires of every net whose pins
+changed, routes them again incrementally, and writes the database, DEF,
+netlist, SPEF and GDS into ``build/eco_metal``.
+
+The base layers are every layer below M1 and V1: wells, fins, active, gates
+and gate cuts, the implants and threshold-voltage layers, the local
+interconnect (LIG, LISD), V0, and the cell and die outlines. The cells draw
+their own wiring in M1 and reach it through V0, so a change that moves no
+cell leaves every base layer alone. The stage checks that with a KLayout XOR
+of the base layers between the release GDS and the ECO GDS, and it checks the
+XOR itself on a copy of the ECO layout in which one cell was moved by a site,
+where the XOR must fail. The RTL and bench change goes in a patch beside the
+change file. The stage applies it to a copy, synthesizes that copy and proves
+the ECO netlist equal to it, and the ECO layout has a sign-off configuration
+of its own with a ``[frozen]`` table. ``tests/eco/trial`` holds a trial fix
+that is never released.
 
 Power grid and bumps
 --------------------

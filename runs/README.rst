@@ -117,6 +117,33 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 6,978.4
      - `release 1.0 <2026-12-21-release.rst>`_
+   * - worst-path steps on the release 1.0 RTL (three layouts)
+     - GDS
+     - +31.6 to +38.8 (flow extraction)
+     - 0
+     - -5.0 to +5.9 (flow extraction)
+     - 0
+     - 0 router
+     - 12,666 to 12,703 with macros (the router's count)
+     - `worst paths <2026-12-21-worst-paths.rst>`_
+   * - release 1.1 layout (two earlier layouts failed sign-off)
+     - GDS, whole sign-off run twice, own checks, views written and read back
+     - +48.3 (extracted, all modes)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 6,863.9
+     - `release 1.1 layout <2026-12-21-release-1-1-layout.rst>`_
+   * - trial metal-only ECO on the release 1.1 layout
+     - incremental route, GDS, whole sign-off run with ``[frozen]``
+     - +48.3 (extracted, all modes)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 6,863.9 (no cell changed)
+     - `trial ECO <2026-12-21-eco-trial.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

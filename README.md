@@ -14,36 +14,31 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-**Signed off: release 1.0, commit `b255648`.** `make signoff` on a clean
-clone of that commit rebuilt the block from RTL to GDS, gave **SIGNOFF PASS**
-(29 checks, every figure within 2% of [runs/signoff.csv](runs/signoff.csv)),
-passed every own check and the IR report, and wrote and read back every
-hand-off view, with exit status 0 in 36.2 minutes
-([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)). Later commits
-change only documents and run records.
+**Release 1.1 is built and its sign-off run passed on the layout of these
+sources; its clean-checkout `make signoff` is the next step.** Release 1.1
+adds spare cells, a metal-programmable `REVISION` register and fixed pins,
+and a scripted metal-only ECO flow proven on a trial fix, and keeps every
+target of release 1.0. The layout built by `make final` from the sources of
+commit `a573aa3` passed every check of the whole sign-off run in func,
+shift and mbist at SS, TT and FF, every own check and the IR report
+([runs/2026-12-21-release-1-1-layout.rst](runs/2026-12-21-release-1-1-layout.rst)),
+and that run recorded [runs/signoff.csv](runs/signoff.csv). The trial ECO
+(minor revision 1 to 2 and a delayed, gated `irq_out`, built from spares)
+routed with no base layer changed, was proved equal to its patched RTL, and
+gave SIGNOFF PASS in a whole sign-off run of its own
+([runs/2026-12-21-eco-trial.rst](runs/2026-12-21-eco-trial.rst)).
+[signoff/pending](signoff/pending) is empty.
 
-The layout that the figures below come from was built by `make final` from
-the sources of commit `f491583`, which are the release's RTL, constraints and
-flow. The whole sign-off run on it ended in **SIGNOFF PASS** in func, shift
-and mbist at SS, TT and FF and wrote [runs/signoff.csv](runs/signoff.csv),
-and every own check passed on it with that run's extraction
-([runs/2026-12-21-signoff-floor.rst](runs/2026-12-21-signoff-floor.rst)).
-[signoff/pending](signoff/pending) is empty. The canary windows were closed
-by placing each canary, its delay line and its main flop as one block on one
-clock leaf and by a new delay line
-([runs/2026-12-21-canary-closure.rst](runs/2026-12-21-canary-closure.rst)).
-The canary flop's time constant, simulated at SS, is 13.3 ps, which raises
-the compare floor from 200 to 403 ps
-([runs/2026-12-21-canary-tau.rst](runs/2026-12-21-canary-tau.rst)); the
-layout now bounds the compare paths by that floor
-([runs/2026-12-21-compare-floor.rst](runs/2026-12-21-compare-floor.rst)).
+**Signed off before: release 1.0, commit `b255648`**, by `make signoff` on
+a clean clone ([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)).
 
-**RTL freeze: commit `415eb3a`.** Three RTL changes followed, each with its
+**RTL freeze: commit `415eb3a`.** Four RTL changes followed, each with its
 reason: the injection flop and the inverter-pair delay line, which the
-failing window check asked for, and the count of a branch that waits in EX,
-a bug that a surviving mutant showed
-([runs/2026-12-21-mutants.rst](runs/2026-12-21-mutants.rst)). The outline
-stayed at 173.34 x 129.87 um.
+failing window check asked for, the count of a branch that waits in EX, a
+bug that a surviving mutant showed
+([runs/2026-12-21-mutants.rst](runs/2026-12-21-mutants.rst)), and the
+`REVISION` register of release 1.1, because the register map had no
+read-only identification. The outline stayed at 173.34 x 129.87 um.
 
 What is open is listed under "Open items" in
 [doc/integration.rst](doc/integration.rst): the SRAM is the platform's
@@ -53,9 +48,21 @@ share of the drop, electromigration and dynamic drop are not analysed.
 The compare floor rests on a time constant simulated at SS alone, without
 mismatch or variation.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `b255648`. It contains the RTL, testbench,
+Release 1.1 makes the block ready for fixes in metal and vias alone. What
+changed from release 1.0, and why:
+
+| change | why | where |
+|---|---|---|
+| 36 spare-cell groups (540 cells, 49.9 um2) on a 22.68 um lattice, twice as dense over the cores and crossbar, each with inverters, buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and a scan flop, inputs tied and held through every stage | a logic fix needed new base layers | spec "Spare cells", `flow/spares.tcl` |
+| `REVISION` at 0x000C, reading 0x4741_0101 (block 0x4741, revision 1.1), each revision bit on its own TIEHI and TIELO pair placed side by side | software could not tell a die fixed in metal from the original | interface register map, spec "Revision register", `rtl/gable_revision.v` |
+| every pin placed from `flow/pins.csv`, written once from the release 1.0 layout; the floorplan and `make views` fail on a moved pin | a rebuilt layout could move a pin under the chip's routing | `scripts/pin_file.py`, `scripts/check_pins.py` |
+| `make eco-metal`: reconnection of spare and tie cells on the routed release, incremental routing, a cell guard, a base-layer XOR with its own bad-input test, resynthesis of the patched RTL and equivalence; `make eco-metal-signoff` runs the whole sign-off on the ECO layout | a fix had no scripted, checked path | spec "Metal fixes", `flow/eco_metal.mk`, `tests/eco/trial` |
+| the scan chains keep each clock gate's flops together, and the worst capture flops move to a later clock leaf where their hold allows | the two next steps that the release 1.0 record named | [runs/2026-12-21-worst-paths.rst](runs/2026-12-21-worst-paths.rst) |
+| every port's buffer is held through timing repair | repair removed the buffer at `scan_in[9]` in one layout | `flow/cts.tcl` |
+
+Release 1.0 is commit `b255648`. Each release contains the RTL, testbench,
 constraints, layout flow and sign-off configuration from which `make
 signoff` rebuilds the routed, signed-off block, and `make views` builds the
 hand-off views (routed database, GDS with fill, LEF abstract, Liberty at SS,
@@ -70,22 +77,23 @@ has what the chip must provide and what is open.
 ## Targets and results
 
 Figures are from the sign-off run and the own checks on the layout built
-from commit `f491583` ([runs/2026-12-21-signoff-floor.rst](runs/2026-12-21-signoff-floor.rst)),
-which the release run of commit `b255648` reproduced.
+from commit `a573aa3`, with that run's extraction
+([runs/2026-12-21-release-1-1-layout.rst](runs/2026-12-21-release-1-1-layout.rst)).
+Release 1.0's figures are in [runs/2026-12-21-release.rst](runs/2026-12-21-release.rst).
 Every IR percentage is of 0.70 V, the TT supply at which the workload's power
 is taken, not of 0.63 V at SS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | +58.4 ps, extracted parasitics, propagated clocks | sign-off `slack` |
-| setup at SS in shift, 100 MHz | met | +827.1 ps | sign-off `slack` |
-| hold at SS, TT and FF, every mode | met | +5.3 ps at FF, +8.1 ps at TT, +13.3 ps at SS | sign-off `slack` |
-| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | pass, port skew 11.7 ps | sign-off `sdc`, `clocks` |
-| clock slew at TT | at most 60 ps | 37.9 ps | sign-off `clocks` |
-| static IR drop at the workload's power | at most 2.4% per net | VSS 0.57% (3.97 mV), VDD 0.43% (3.03 mV), of 0.70 V | sign-off `ir`, `make ir-report` |
-| static IR drop at 1.25 times the workload's power | at most 3% | VSS 0.71% (4.96 mV), VDD 0.54% (3.79 mV), of 0.70 V; both in the eastern pin channel of the bank array | `make ir-report` |
-| power of the workload at TT | estimate | 19.75 mW: cores 7.55, crossbar 0.99, SRAMs 5.40, clock 3.42, other 1.24, leakage 1.14 | sign-off `power`, `make ir-report` |
-| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | the view gives 2.71 mW for a macro clocked every cycle; 6.43 mW in the workload against 4.12 mW from the estimate | `make ir-report` |
+| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | +48.3 ps, extracted parasitics, propagated clocks (+219.4 at TT, +291.0 at FF) | sign-off `slack` |
+| setup at SS in shift, 100 MHz | met | +838.5 ps | sign-off `slack` |
+| hold at SS, TT and FF, every mode | met | +8.1 ps at FF, +15.0 ps at TT, +27.6 ps at SS | sign-off `slack` |
+| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | pass, port skew 10.5 ps | sign-off `sdc`, `clocks` |
+| clock slew at TT | at most 60 ps | 36.9 ps | sign-off `clocks` |
+| static IR drop at the workload's power | at most 2.4% per net | VSS 0.54% (3.81 mV), VDD 0.42% (2.92 mV), of 0.70 V | sign-off `ir`, `make ir-report` |
+| static IR drop at 1.25 times the workload's power | at most 3% | VSS 0.68% (4.76 mV) at a clock buffer beside bank 2, VDD 0.52% (3.66 mV) beside bank 5, of 0.70 V | `make ir-report` |
+| power of the workload at TT | estimate | 19.36 mW: cores 7.50, crossbar 0.98, SRAMs 5.39, clock 3.08, other 1.29, leakage 1.12 | sign-off `power`, `make ir-report` |
+| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | the view gives 2.71 mW for a macro clocked every cycle; 6.42 mW in the workload against 4.12 mW from the estimate | `make ir-report` |
 | routing, DRC, LVS | no violations | 0 router violations, DRC no class beyond a stock block's, LVS pass | sign-off `routing`, `drc`, `lvs` |
 | signals on M1 to M7, power alone on M8 and M9 | as the limits | pass | sign-off `routing` |
 | `core_ipc_milli`, workload run | at least 800 | 863 | bench `test=workload` |
@@ -97,17 +105,21 @@ is taken, not of 0.63 V at SS.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants` |
 | equivalence, final netlist with synthesis and RTL | proved | pass | sign-off `equiv`, `rtl` |
 | crossings | every one listed with its scheme | pass | sign-off `crossings` |
-| placed instances | about 50,000 | 57,187 cells placed including clock-tree and hold buffers, 8 macros; 47,354 cells after synthesis | sign-off `placement`, `size` |
-| utilization | 54% at the floorplan | 54.2% at the floorplan in the fixed outline, 58.1% routed (cells, taps and macros) | `make floorplan`, sign-off `placement` |
+| placed instances | about 50,000 | 55,136 cells placed including clock-tree and hold buffers and 540 spares, 8 macros; 47,257 cells after synthesis | sign-off `placement`, `size` |
+| utilization | 54% at the floorplan | 54.2% at the floorplan in the fixed outline, 54.4% with the spares, 57.6% routed (cells, taps and macros) | `make floorplan`, sign-off `placement` |
 | outline | 4:3 at 54%, die at most 22,512 um2 | die 173.34 x 129.87 um (22,512 um2), keep-out 34.7 um square | sign-off `placement`, `goals` |
 | floorplan and layers: keep-out empty and blocked on M1 to M7, no supply below M8 over it, pin sides, macro pairs, chains | as the specification | pass on the floorplan DEF | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of instances | 21.6% | `make check-vt` |
-| canary compare to commit hold enables at SS | the resolution floor, 403 ps for the simulated tau of 13.3 ps (200 ps before) | 455.5 ps (core 0), 447.4 ps (core 1) | `make check-compare`, `make tau` |
-| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | SS 51.7 to 200.6 ps, spread at most 32.3 ps; FF 30.0 to 113.7 ps, spread at most 16.7 ps | `make check-window` |
-| canary pairs | beside the main flop, one clock leaf | at most 1.51 um apart, pair skew at most 1.1 ps at SS | layout `canary` report |
-| full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 6 lock-up latches; shift simulated on the final netlist | `make check-scan` |
+| SLVT share | at most 28% of instances | 17.7% | `make check-vt` |
+| canary compare to commit hold enables at SS | the resolution floor, 403 ps for the simulated tau of 13.3 ps (200 ps before) | 451.8 ps (core 0), 449.2 ps (core 1) | `make check-compare`, `make tau` |
+| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | SS 52.2 to 199.6 ps, spread at most 31.8 ps; FF 29.9 to 113.1 ps, spread at most 16.5 ps | `make check-window` |
+| canary pairs | beside the main flop, one clock leaf | at most 1.51 um apart, pair skew at most 1.2 ps at SS | layout `canary` report |
+| full scan | 16 chains within one flop | 16 chains of 495 to 496 flops, 6 lock-up latches, each clock gate's flops together, spare flops off the chains; shift simulated on the final netlist | `make check-scan` |
 | memory BIST on the final netlist | passes | passes, all 2,048 words zero after | `make check-bist` |
 | no control output unknown after reset, four-state | none unknown | none unknown on the final netlist | `make check-reset` |
+| spare cells | about 1% of the instances, spread, denser over cores and crossbar, none in the keep-out or halos | 36 groups, 540 cells (1.0%), 49.9 um2, 22.68 um pitch with 12 groups on the offset lattice; all 540 present with inputs tied at every stage | layout `spares` report |
+| revision register | reads 1.1, each bit metal-programmable | `REVISION` reads 0x4741_0101 on RTL and both netlists; 32 tie cells in 16 abutting pairs (largest gap 0 um) | bench `test=regs`, sign-off `gatesim`, layout `revision` report |
+| fixed pins | every pin as in release 1.0 | all 286 signal pins as in `flow/pins.csv`, none moved | `scripts/check_pins.py` in `make floorplan` and `make views` |
+| metal-only ECO | base layers unchanged, equivalent, signed off | trial fix: base-layer XOR empty on all 18 base layers, equivalent to the patched RTL, SIGNOFF PASS with `frozen` (0 changes in base layers, placement, pins, outline, M8, M9) | `make eco-metal`, `make eco-metal-signoff` |
 
 ## Using it
 
@@ -131,6 +143,8 @@ equivalence and simulation tools, whose versions and roles are in
 | `make ir-report` | the static drop of both nets at 1.0 and 1.25 times the workload's power, with the power by group, from the sign-off run |
 | `make views` | the hand-off views of the routed block in `build/views/`, each read back by the tool that takes it |
 | `make tau` | the canary flop's time constant at SS from the kit's transistor models, and the compare floor it gives (outside CI) |
+| `make eco-metal` | the metal-only ECO of `tests/eco/trial` on the routed release: reconnection, routing, the base-layer XOR and its bad-input test, resynthesis of the patched RTL and equivalence, in `build/eco_metal` |
+| `make eco-metal-signoff` | `make eco-metal`, then the whole sign-off run on the ECO layout (`build/signoff/eco_metal`) and the canary checks with its extraction |
 | `make doc-tables` | the generated tables of the grid plan, pins and integration notes, from the routed DEF and the sign-off run |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
