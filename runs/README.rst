@@ -144,6 +144,15 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 6,863.9 (no cell changed)
      - `trial ECO <2026-12-21-eco-trial.rst>`_
+   * - release 1.1, ``make signoff`` on a clean clone
+     - GDS, whole sign-off run, own checks, views written and read back
+     - +48.3 (extracted, all modes)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 6,863.9
+     - `release 1.1 <2026-12-21-release-1-1.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

@@ -14,18 +14,24 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-**Release 1.1 is built and its sign-off run passed on the layout of these
-sources; its clean-checkout `make signoff` is the next step.** Release 1.1
-adds spare cells, a metal-programmable `REVISION` register and fixed pins,
-and a scripted metal-only ECO flow proven on a trial fix, and keeps every
-target of release 1.0. The layout built by `make final` from the sources of
-commit `a573aa3` passed every check of the whole sign-off run in func,
-shift and mbist at SS, TT and FF, every own check and the IR report
+**Signed off: release 1.1, commit `ed094be`.** `make signoff` on a clean
+clone of that commit rebuilt the block from RTL to GDS, gave **SIGNOFF PASS**
+(29 checks, every figure within 2% of [runs/signoff.csv](runs/signoff.csv)),
+passed every own check and the IR report, and wrote and read back every
+hand-off view, with exit status 0 in 35.6 minutes
+([runs/2026-12-21-release-1-1.rst](runs/2026-12-21-release-1-1.rst)). Later
+commits change only documents and run records.
+
+Release 1.1 adds spare cells, a metal-programmable `REVISION` register and
+fixed pins, and a scripted metal-only ECO flow proven on a trial fix, and
+keeps every target of release 1.0. The figures below come from the layout
+built by `make final` from the sources of commit `a573aa3`, which are the
+release's RTL, constraints and flow
 ([runs/2026-12-21-release-1-1-layout.rst](runs/2026-12-21-release-1-1-layout.rst)),
-and that run recorded [runs/signoff.csv](runs/signoff.csv). The trial ECO
-(minor revision 1 to 2 and a delayed, gated `irq_out`, built from spares)
-routed with no base layer changed, was proved equal to its patched RTL, and
-gave SIGNOFF PASS in a whole sign-off run of its own
+and the release run reproduced them exactly. The trial ECO (minor revision
+1 to 2 and a delayed, gated `irq_out`, built from spares) routed with no
+base layer changed, was proved equal to its patched RTL, and gave SIGNOFF
+PASS in a whole sign-off run of its own
 ([runs/2026-12-21-eco-trial.rst](runs/2026-12-21-eco-trial.rst)).
 [signoff/pending](signoff/pending) is empty.
 
@@ -62,7 +68,8 @@ changed from release 1.0, and why:
 | the scan chains keep each clock gate's flops together, and the worst capture flops move to a later clock leaf where their hold allows | the two next steps that the release 1.0 record named | [runs/2026-12-21-worst-paths.rst](runs/2026-12-21-worst-paths.rst) |
 | every port's buffer is held through timing repair | repair removed the buffer at `scan_in[9]` in one layout | `flow/cts.tcl` |
 
-Release 1.0 is commit `b255648`. Each release contains the RTL, testbench,
+Release 1.1 is commit `ed094be` and release 1.0 is commit `b255648`. Each
+release contains the RTL, testbench,
 constraints, layout flow and sign-off configuration from which `make
 signoff` rebuilds the routed, signed-off block, and `make views` builds the
 hand-off views (routed database, GDS with fill, LEF abstract, Liberty at SS,
