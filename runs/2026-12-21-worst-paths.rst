@@ -85,5 +85,20 @@ within that spread, and we keep both steps. The negative hold of the first
 layout was a scan input port into the first flop of a chain, which the flow
 does not repair after detailed routing, and it did not recur in the others.
 
+In release 1.1
+--------------
+
+The release 1.1 layout has both steps (run record "Release 1.1 layout and
+its sign-off"). Its clock tree stage moved one flop to a later leaf
+(``core[1].u_core.u_fetch.imem_addr[1]``, +35.8 to +58.8 ps at the tree) and
+kept seven others, whose launched paths had less than the buffer's delay
+and the margin to spare. With the sign-off extraction at SS, the paths into
+``u_fetch.imem_repeat``, release 1.0's worst, now have +65.2 ps (core 0)
+and +92.8 ps (core 1), both from ``ex_from_mul1_q``. The worst setup path of
+release 1.1 (+48.3 ps) ends at ``mem_result_q[14]``, a main flop of the load
+canaries, which the step may not move. The worst hold at FF (+8.1 ps) is a
+clk_aon scan hop in the register bridge, and the worst register-file hop has
++27.6 ps at SS.
+
 Not measured: the sign-off slacks of the three trial layouts (only the
 release 1.1 layout, with both steps, had a whole sign-off run).
