@@ -16,6 +16,7 @@ include scripts/checks.mk
 include flow/views.mk
 include char/char.mk
 include flow/eco_metal.mk
+include scripts/power.mk
 
 # Placed layout, unless the layout include names it
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
