@@ -144,13 +144,35 @@ module gable_mcu #(
   generate
     for (index = 0; index < NUM_CORES; index = index + 1) begin : core
       wire run_rst_n;
+      wire core_clk;
+      reg  held_q;
 
       assign run_rst_n = core_rst_n & run[index];
+
+      // Clock gate of a stopped core
+      // A core whose run bit is clear is held in reset. Its clock runs through
+      // the cluster's reset and through the first edge after its run bit
+      // clears, which resets it; then it stops until the run bit is set. The
+      // gate opens in the cycle in which the run bit is set, so the core leaves
+      // reset on the same edge as with a free clock.
+      always @(posedge clk_core) begin
+        if (!core_rst_n)
+          held_q <= 1'b0;
+        else
+          held_q <= ~run[index];
+      end
+
+      gable_icg u_core_gate (
+        .clk         (clk_core),
+        .enable      (run[index] | ~held_q),
+        .test_enable (scan_en),
+        .gated_clk   (core_clk)
+      );
 
       gable_core #(
         .HART_ID (index)
       ) u_core (
-        .clk         (clk_core),
+        .clk         (core_clk),
         .rst_n       (run_rst_n),
         .scan_en     (scan_en),
         .imem_req    (imem_req[index]),
