@@ -39,3 +39,6 @@ STA := sta -no_init -no_splash -exit
 
 # Netlist simulation in four states from a file list: $(call SIM_NETLIST,FILES.f,TOP)
 SIM_NETLIST = $(SIM_RUN) --threads 4 -f $(1) --top $(2)
+
+# Equivalence of a unit's RTL after a power change with its RTL before: folder, top, before, after, files
+UNIT_EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/unit_equiv.sh
