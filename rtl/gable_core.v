@@ -511,8 +511,8 @@ module gable_core #(
     .scan_en (scan_en),
     .advance (ex_advance && ex_mul_q),
     .op      (ex_funct3_q[1:0]),
-    .a       (operand1),
-    .b       (operand2),
+    .a       (operand1 & {32{ex_mul_q}}),
+    .b       (operand2 & {32{ex_mul_q}}),
     .product (mul_product)
   );
 
@@ -768,6 +768,7 @@ module gable_core #(
   gable_core_csr #(.HART_ID(HART_ID)) u_csr (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .irq_ext           (irq_ext),
     .read_index        (ex_csr_index_q),
     .read_data         (csr_read_data),

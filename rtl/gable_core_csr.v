@@ -4,6 +4,7 @@ module gable_core_csr #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        irq_ext,
   input  wire [3:0]  read_index,
   output reg  [31:0] read_data,
@@ -83,17 +84,11 @@ module gable_core_csr #(
       mpie_q <= 1'b0;
       meie_q <= 1'b0;
       meip_q <= 1'b0;
-      mtvec_q <= 30'd0;
-      mscratch_q <= 32'd0;
-      mepc_q <= 31'd0;
-      mcause_q <= 32'd0;
     end else begin
       meip_q <= irq_ext;
       if (take_trap) begin
         mpie_q <= mie_q;
         mie_q <= 1'b0;
-        mepc_q <= trap_pc[31:1];
-        mcause_q <= trap_cause;
       end else if (take_mret) begin
         mie_q <= mpie_q;
         mpie_q <= 1'b1;
@@ -103,6 +98,34 @@ module gable_core_csr #(
       end
       if (write_mie)
         meie_q <= csr_data[11];
+    end
+  end
+
+  // Clock gate of the trap and scratch words
+  // mtvec, mscratch, mepc and mcause load only at a committed trap or CSR
+  // write. The gate opens for any commit of either kind, before the CSR
+  // index and the late hold are known, and in reset; the enables below keep
+  // their own terms, so every load is as with a free clock.
+  wire word_clk;
+
+  gable_icg u_word_gate (
+    .clk         (clk),
+    .enable      ((commit_ready && (trap || csr_write)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    if (!rst_n) begin
+      mtvec_q <= 30'd0;
+      mscratch_q <= 32'd0;
+      mepc_q <= 31'd0;
+      mcause_q <= 32'd0;
+    end else begin
+      if (take_trap) begin
+        mepc_q <= trap_pc[31:1];
+        mcause_q <= trap_cause;
+      end
       if (write_mtvec)
         mtvec_q <= csr_data[31:2];
       if (write_mscratch)
@@ -141,13 +164,39 @@ module gable_core_csr #(
       minstret_committed = minstret_q;
   end
 
+  wire [63:0] mcycle_load = hold ? mcycle_next : mcycle_committed;
+  wire [63:0] minstret_load = hold ? minstret_q : minstret_committed;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      mcycle_q <= 64'd0;
-      minstret_q <= 64'd0;
+      mcycle_q[31:0] <= 32'd0;
+      minstret_q[31:0] <= 32'd0;
     end else begin
-      mcycle_q <= hold ? mcycle_next : mcycle_committed;
-      minstret_q <= hold ? minstret_q : minstret_committed;
+      mcycle_q[31:0] <= mcycle_load[31:0];
+      minstret_q[31:0] <= minstret_load[31:0];
+    end
+  end
+
+  // Clock gate of the counters' upper words
+  // An upper word changes only on a carry out of its lower word or on a CSR
+  // write, so its gate opens when the lower word is all ones, at any committed
+  // CSR write, and in reset.
+  wire upper_clk;
+
+  gable_icg u_upper_gate (
+    .clk         (clk),
+    .enable      ((&mcycle_q[31:0]) || (&minstret_q[31:0]) || (commit_ready && csr_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always @(posedge upper_clk) begin
+    if (!rst_n) begin
+      mcycle_q[63:32] <= 32'd0;
+      minstret_q[63:32] <= 32'd0;
+    end else begin
+      mcycle_q[63:32] <= mcycle_load[63:32];
+      minstret_q[63:32] <= minstret_load[63:32];
     end
   end
 

@@ -67,3 +67,39 @@ check-gating-selftest:
 	grep -E '^(FAIL|  GATECHK)' $(GATE_BAD_DIR)/check.log | head -8
 	echo "PASS gating self-test: the check fails on a gate that closes without a reset edge"
 
+# The core's clock gates of the trap and scratch words and of the counters' upper words, and the
+# multiplier's operand isolation, proved by the equivalence tool on the core unit: its RTL after
+# against release 1.1's text of the changed files (tests/power/before). The self-test proves a core
+# whose word gate misses traps unequal to it.
+UEQ_DIR      := $(BUILD)/unit_equiv
+UEQ_BEFORE   := tests/power/before
+UEQ_FILES    := rtl/gable_core.v rtl/gable_core_alu.v rtl/gable_core_compressed.v rtl/gable_core_csr.v \
+	rtl/gable_core_decode.v rtl/gable_core_divider.v rtl/gable_core_fetch.v rtl/gable_core_multiplier.v \
+	rtl/gable_core_regfile.v rtl/gable_core_store_buffer.v rtl/gable_canary_group.v rtl/gable_delay_line.v \
+	rtl/gable_icg.v
+
+define unit_before
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	cp $(UEQ_FILES) $(1)/rtl/
+	for file in $(UEQ_BEFORE)/*.v; do cp $$file $(1)/rtl/; done
+endef
+
+.PHONY: check-unit-equiv check-unit-equiv-selftest
+check-unit-equiv:
+	$(call unit_before,$(UEQ_DIR)/before)
+	$(UNIT_EQUIV) $(UEQ_DIR)/core gable_core $(UEQ_DIR)/before . $(UEQ_FILES) > $(UEQ_DIR)/core.log 2>&1 \
+	  || { grep -h 'Verdict' $(UEQ_DIR)/core.log $(UEQ_DIR)/core/eqcheck.log; echo "FAIL unit equivalence: gable_core"; exit 1; }
+	grep -h 'Verdict: EQUIVALENT' $(UEQ_DIR)/core/eqcheck.log | head -1
+	echo "PASS unit equivalence: gable_core after the power changes equals release 1.1's"
+
+check-unit-equiv-selftest:
+	$(call unit_before,$(UEQ_DIR)/before)
+	rm -rf $(UEQ_DIR)/bad && mkdir -p $(UEQ_DIR)/bad && cp --parents $(UEQ_FILES) $(UEQ_DIR)/bad/
+	sed -i 's/(commit_ready \&\& (trap || csr_write))/(commit_ready \&\& csr_write)/' $(UEQ_DIR)/bad/rtl/gable_core_csr.v
+	! cmp -s rtl/gable_core_csr.v $(UEQ_DIR)/bad/rtl/gable_core_csr.v
+	if $(UNIT_EQUIV) $(UEQ_DIR)/core_bad gable_core $(UEQ_DIR)/before $(UEQ_DIR)/bad $(UEQ_FILES) \
+	    > $(UEQ_DIR)/core_bad.log 2>&1; then \
+	  echo "FAIL unit equivalence self-test: a word gate that misses traps was proved equal"; exit 1; \
+	fi
+	grep -h 'Verdict' $(UEQ_DIR)/core_bad/eqcheck.log | head -1
+	echo "PASS unit equivalence self-test: a word gate that misses traps is found unequal"
