@@ -46,7 +46,22 @@ set_dont_touch [get_cells -hierarchical *.u_compare]
 set_dont_touch [get_cells -hierarchical *.u_revision.g_bit*]
 set_dont_touch [get_nets -hierarchical *.u_revision.g_bit*]
 
+# The constraints read this to leave out what synthesis cannot use (constraints/interfaces.sdc).
+set ::synthesis_run 1
 read_sdc -read_dir /opt/signoff $sdc
+
+# Clock gates from register enables
+# Registers whose enable is often false get the kit's clock gate in place of the
+# hold multiplexer; the layout connects each inferred gate's test enable to
+# scan_en. The canary groups' main flops and canary flops keep a free clock,
+# since the canary windows count from their shared clock leaf. The pipeline
+# stage registers load on nearly every cycle of the workload: gated, they cost
+# 228 gates and a tree buffer behind each for little saving (1.3 mW of clock
+# network against the release's), so they keep their multiplexers too.
+unset_dont_use [get_lib_cells */ICGx1_ASAP7_75t_L]
+set_clock_gating -cells ICGx1_ASAP7_75t_L \
+    -except {*.u_canary_* *.mem_result_q* *.fetch_pc_q* *.mul_result_q* *.wbreg_value_q*
+             *.u_core.ex_* *.u_core.mem_* *.u_core.wb_* *.u_core.wbreg_* *.u_fetch.id_*}
 
 synthesize -stages $out/stages
 
