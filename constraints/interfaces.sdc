@@ -62,7 +62,18 @@ if {[info exists resets_bypassed] && $resets_bypassed} {
     set core_asynchronous [concat $core_asynchronous $reset_ports]
 }
 set_input_delay -clock clk_core 0 [get_ports {irq_ext* mbist_start}]
-set_max_delay 1000 -ignore_clock_latency -from $core_asynchronous
+# Synthesis times the resets as ordinary inputs of their clocks: it keeps the hold multiplexer of
+# every register whose enable a port with a setup exception reaches, and through the scan bypass
+# of the reset synchronizers the resets reach nearly every enable, so with the bound it would infer
+# no clock gate. Layout and sign-off read the bound. test_mode, held constant in every mode, gets a
+# zero delay for the same reason: synthesis counts an enable that an untimed input reaches as
+# untimed.
+if {[info exists ::synthesis_run] && $::synthesis_run} {
+    set_input_delay -clock clk_core 0 [get_ports test_mode]
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {irq_ext* mbist_start}]
+} else {
+    set_max_delay 1000 -ignore_clock_latency -from $core_asynchronous
+}
 set_false_path -hold -from $core_asynchronous
 
 # Canary paths

@@ -75,6 +75,34 @@ proc scan_replace_flops {} {
     incr count
   }
   puts "scan: $count flops replaced by scan flops"
+
+  # Clock gates that synthesis inferred from register enables come with their
+  # test enable tied low. Each gets scan_en, as the RTL's gates have it, so that
+  # shift clocks every flop behind it; a tie cell left with no load goes.
+  set gates 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [scan_pin_net $inst SE]
+    if {$net eq "NULL" || [$net getName] eq [$scan_enable getName]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+      error "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie to 0"
+    }
+    [$inst findITerm SE] disconnect
+    scan_connect $inst SE $scan_enable
+    if {[llength [$net getITerms]] == 1} { lappend ties $driver }
+    incr gates
+  }
+  foreach tie [lsort -unique $ties] {
+    set net [scan_pin_net $tie L]
+    odb::dbInst_destroy $tie
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  puts "scan: $gates inferred clock gates take scan_en, [llength [lsort -unique $ties]] tie cells removed"
 }
 
 # Clock domain of a flop
