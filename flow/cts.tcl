@@ -89,14 +89,18 @@ if {$first <= 0} {
   # of a cluster one leaf buffer drove ten of them across 85 um, with 75 ps
   # of slew at TT. Clusters are held to 40 um.
   #
+  # The tree's buffers and cluster drivers may be BUFx6f as well as BUFx12f:
+  # with BUFx12f alone, every small branch behind a clock gate got a large
+  # buffer, and the workload's clock network drew 0.3 mW more.
+  #
   # The bounds on skew and slew are options of the router's own, kept with
   # the tools.
   source $repo_dir/tools/hooks/clock_tree.tcl
   estimate_parasitics -placement
   clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
     -sink_clustering_max_diameter 40 \
     {*}$clock_tree_options
   canary_share_clock
