@@ -198,6 +198,7 @@ module gable_core #(
   gable_core_fetch u_fetch (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .imem_req      (imem_req),
     .imem_addr     (imem_addr),
     .imem_repeat   (imem_repeat),

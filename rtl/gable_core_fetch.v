@@ -7,6 +7,7 @@
 module gable_core_fetch (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   output reg         imem_req,
   output reg  [10:0] imem_addr,
   output reg         imem_repeat,
@@ -174,13 +175,33 @@ module gable_core_fetch (
       response_wait_q <= 1'b0;
       response_valid_q <= 1'b0;
       buffer_valid_q <= 3'd0;
-      buffer_word0_q <= 64'd0;
-      buffer_word1_q <= 64'd0;
-      buffer_word2_q <= 64'd0;
     end else begin
       response_wait_q <= response_wait_next;
       response_valid_q <= response_valid_next;
       buffer_valid_q <= redirect ? 3'd0 : valid_next;
+    end
+  end
+
+  // Clock gate of the buffer words
+  // A word loads only with a response or a shift, and a shift needs the head
+  // in the upper half of the first word. The gate opens on those early terms,
+  // before the late consume is known, and in reset; the selects below keep
+  // their own terms, so every load is as with a free clock.
+  wire buffer_clk;
+
+  gable_icg u_buffer_gate (
+    .clk         (clk),
+    .enable      (response_valid_q || head_q[2] || head_q[3] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always @(posedge buffer_clk) begin
+    if (!rst_n) begin
+      buffer_word0_q <= 64'd0;
+      buffer_word1_q <= 64'd0;
+      buffer_word2_q <= 64'd0;
+    end else begin
       buffer_word0_q <= shift ? moved_word0 : held_word0;
       buffer_word1_q <= shift ? moved_word1 : held_word1;
       if (fill2)
