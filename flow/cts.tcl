@@ -136,9 +136,13 @@ repair_timing -setup -setup_margin 5
 set late_leaf_buffer BUFx2_ASAP7_75t_R
 set late_leaf_delay_ps 15.0
 set late_leaf_margin_ps 10.0
+# The database escapes the brackets of a name and the timer does not, so both
+# sides are compared without escapes (before, a main flop could be moved).
 set canary_flops {}
 foreach pair [canary_pairs] {
-  lappend canary_flops [[dict get $pair canary] getName] [[dict get $pair main] getName]
+  foreach role {canary main} {
+    lappend canary_flops [string map {\\ {}} [[dict get $pair $role] getName]]
+  }
 }
 set late_leaf_tried {}
 set late_leaf_count 0
@@ -148,7 +152,7 @@ for {set attempt 0} {$attempt < [env_or LATE_LEAF_MAX 8]} {incr attempt} {
   foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_full_name [get_property $path endpoint]]
     set flop [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    if {[string match */D $pin] && $flop ni $canary_flops && $flop ni $late_leaf_tried
+    if {[string match */D $pin] && [string map {\\ {}} $flop] ni $canary_flops && $flop ni $late_leaf_tried
         && [llength [get_pins -quiet $flop/QN]] == 1} {
       set chosen $flop
       set setup_ps [get_property $path slack]
