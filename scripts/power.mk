@@ -67,8 +67,8 @@ check-gating-selftest:
 	grep -E '^(FAIL|  GATECHK)' $(GATE_BAD_DIR)/check.log | head -8
 	echo "PASS gating self-test: the check fails on a gate that closes without a reset edge"
 
-# The core's clock gates of the trap and scratch words and of the counters' upper words, and the
-# multiplier's operand isolation, proved by the equivalence tool on the core unit: its RTL after
+# The core's clock gates of the trap and scratch words, of the counters' upper words and of the
+# fetch buffer's words, and the multiplier's operand isolation, proved by the equivalence tool on the core unit: its RTL after
 # against release 1.1's text of the changed files (tests/power/before). The self-test proves a core
 # whose word gate misses traps unequal to it.
 UEQ_DIR      := $(BUILD)/unit_equiv
