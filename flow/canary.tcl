@@ -142,10 +142,13 @@ proc canary_place {} {
     # it first, then rows further out, each tried at growing offsets in x
     set spot ""
     # A tight compare bound packs a group's main flops closely, so a second,
-    # wider search reaches 12 rows and about 20 um out before it gives up.
+    # wider search reaches 12 rows and about 20 um out, and a third, for a
+    # main flop that placement left in a crowded corner (core1.load[27] once),
+    # 24 rows and about 40 um out before it gives up.
     set searches {
       {{0 1 -1 2 -2 3 -3 4 -4 6 -6} {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8 -12 12 -16 16 -24 24}}
       {{0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 12 -12} {0 -4 4 -8 8 -16 16 -24 24 -32 32 -40 40 -48 48}}
+      {{0 2 -2 4 -4 6 -6 8 -8 10 -10 12 -12 14 -14 16 -16 18 -18 20 -20 22 -22 24 -24} {0 -8 8 -16 16 -32 32 -48 48 -64 64 -80 80 -96 96}}
     }
     foreach search $searches {
       lassign $search row_offsets steps
