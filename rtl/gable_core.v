@@ -925,7 +925,6 @@ module gable_core #(
       mem_rd_q <= 5'd0;
       mem_rd_write_q <= 1'b0;
       mem_result_q <= 32'd0;
-      mem_aux_q <= 32'd0;
       mem_load_q <= 1'b0;
       mem_store_q <= 1'b0;
       mem_mul_q <= 1'b0;
@@ -945,7 +944,6 @@ module gable_core #(
         mem_pc_q <= ex_pc_q;
         mem_rd_q <= ex_rd_q;
         mem_rd_write_q <= ex_rd_write_q && !access_trap;
-        mem_aux_q <= ex_aux;
         mem_load_q <= ex_load_q && !access_trap;
         mem_store_q <= ex_store_q && !access_trap;
         mem_mul_q <= ex_mul_q;
@@ -967,6 +965,60 @@ module gable_core #(
     end
   end
 
+  // Clock gates of the address and CSR words
+  // The aux word carries a load's or store's address, or a CSR's new value,
+  // and only loads, stores and CSR instructions read it: MEM and WB for a
+  // load's word match and alignment, the store buffer for a store's address
+  // and the CSR file for a write. Each stage's word is clocked only when the
+  // instruction in the stage before is one of those, and in reset; the
+  // advance keeps its own term. make check-gating compares each word with a
+  // free-running copy wherever it is read.
+  wire mem_aux_clk;
+  wire wb_aux_clk;
+  wire wbreg_aux_clk;
+
+  gable_icg u_mem_aux_gate (
+    .clk         (clk),
+    .enable      (ex_load_q || ex_store_q || ex_csr_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mem_aux_clk)
+  );
+
+  gable_icg u_wb_aux_gate (
+    .clk         (clk),
+    .enable      (mem_load_q || mem_store_q || mem_csr_write_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wb_aux_clk)
+  );
+
+  gable_icg u_wbreg_aux_gate (
+    .clk         (clk),
+    .enable      (wb_store_q || wb_csr_write_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wbreg_aux_clk)
+  );
+
+  always @(posedge mem_aux_clk) begin
+    if (!rst_n)
+      mem_aux_q <= 32'd0;
+    else if (ex_advance)
+      mem_aux_q <= ex_aux;
+  end
+
+  always @(posedge wb_aux_clk) begin
+    if (!rst_n)
+      wb_aux_q <= 32'd0;
+    else if (mem_advance)
+      wb_aux_q <= mem_aux_q;
+  end
+
+  always @(posedge wbreg_aux_clk) begin
+    if (!rst_n)
+      wbreg_aux_q <= 32'd0;
+    else if (wb_advance)
+      wbreg_aux_q <= wb_aux_q;
+  end
+
   // MEM/WB register and multiplier result register
 
   always @(posedge clk) begin
@@ -976,7 +1028,6 @@ module gable_core #(
       wb_rd_q <= 5'd0;
       wb_rd_write_q <= 1'b0;
       wb_result_q <= 32'd0;
-      wb_aux_q <= 32'd0;
       wb_load_q <= 1'b0;
       wb_store_q <= 1'b0;
       wb_mul_q <= 1'b0;
@@ -997,7 +1048,6 @@ module gable_core #(
         wb_rd_q <= mem_rd_q;
         wb_rd_write_q <= mem_rd_write_q;
         wb_result_q <= mem_result_q;
-        wb_aux_q <= mem_aux_q;
         wb_load_q <= mem_load_q;
         wb_store_q <= mem_store_q;
         wb_mul_q <= mem_mul_q;
@@ -1024,7 +1074,6 @@ module gable_core #(
       wbreg_rd_q <= 5'd0;
       wbreg_rd_write_q <= 1'b0;
       wbreg_value_q <= 32'd0;
-      wbreg_aux_q <= 32'd0;
       wbreg_store_q <= 1'b0;
       wbreg_size_q <= 2'd0;
       wbreg_csr_write_q <= 1'b0;
@@ -1041,7 +1090,6 @@ module gable_core #(
         wbreg_pc_q <= wb_pc_q;
         wbreg_rd_q <= wb_rd_q;
         wbreg_rd_write_q <= wb_rd_write_q;
-        wbreg_aux_q <= wb_aux_q;
         wbreg_store_q <= wb_store_q;
         wbreg_size_q <= wb_funct3_q[1:0];
         wbreg_csr_write_q <= wb_csr_write_q;

@@ -50,22 +50,28 @@ $(GATE_BENCH): $(GATE_DIR)/inputs.sha256
 check-gating: $(GATE_BENCH)
 	python3 scripts/gating_check.py --bench $(GATE_BENCH) --design $(DESIGN) --period $(PERIOD_NS) --logs $(GATE_DIR)/runs
 
-# The assertions must fail on a bad gate: a copy of the RTL whose stopped-core gate closes
-# without the edge that resets the core. The target passes only when check-gating fails on it.
+# The assertions must fail on bad gates, each in a copy of the RTL: a stopped-core gate that
+# closes without the edge that resets the core, and a write-back aux gate that leaves out CSR
+# writes. The target passes only when check-gating fails on both.
 GATE_BAD_DIR := $(BUILD)/gating_bad
+
+define gating_bad
+	rm -rf $(GATE_BAD_DIR)/$(1) && mkdir -p $(GATE_BAD_DIR)/$(1)
+	cp --parents $(RTL_FILES) $(GATE_BAD_DIR)/$(1)/
+	sed -i '$(3)' $(GATE_BAD_DIR)/$(1)/$(2)
+	! cmp -s $(2) $(GATE_BAD_DIR)/$(1)/$(2)
+	if $(MAKE) --no-print-directory check-gating GATE_DIR=$(GATE_BAD_DIR)/$(1)/build \
+	    GATE_RTL="$(addprefix $(GATE_BAD_DIR)/$(1)/,$(RTL_FILES))" > $(GATE_BAD_DIR)/$(1)/check.log 2>&1; then \
+	  echo "FAIL gating self-test: the check passed on $(1)"; exit 1; \
+	fi
+	grep -h -m2 'GATECHK' $(GATE_BAD_DIR)/$(1)/build/runs/*.log | head -2
+	echo "PASS gating self-test: the check fails on $(1)"
+endef
 
 .PHONY: check-gating-selftest
 check-gating-selftest:
-	rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)
-	cp --parents $(RTL_FILES) $(GATE_BAD_DIR)/
-	sed -i 's/\.enable      (run\[index\] | ~held_q)/.enable      (run[index])/' $(GATE_BAD_DIR)/rtl/gable_mcu.v
-	! cmp -s rtl/gable_mcu.v $(GATE_BAD_DIR)/rtl/gable_mcu.v
-	if $(MAKE) --no-print-directory check-gating GATE_DIR=$(GATE_BAD_DIR)/build \
-	    GATE_RTL="$(addprefix $(GATE_BAD_DIR)/,$(RTL_FILES))" > $(GATE_BAD_DIR)/check.log 2>&1; then \
-	  echo "FAIL gating self-test: the check passed on a gate that closes without a reset edge"; exit 1; \
-	fi
-	grep -E '^(FAIL|  GATECHK)' $(GATE_BAD_DIR)/check.log | head -8
-	echo "PASS gating self-test: the check fails on a gate that closes without a reset edge"
+	$(call gating_bad,core_gate_without_reset_edge,rtl/gable_mcu.v,s/\.enable      (run\[index\] | ~held_q)/.enable      (run[index])/)
+	$(call gating_bad,aux_gate_without_csr_writes,rtl/gable_core.v,s/(wb_store_q || wb_csr_write_q || !rst_n)/(wb_store_q || !rst_n)/)
 
 # The core's clock gates of the trap and scratch words, of the counters' upper words and of the
 # fetch buffer's words, and the multiplier's operand isolation, proved by the equivalence tool on the core unit: its RTL after
@@ -78,10 +84,14 @@ UEQ_FILES    := rtl/gable_core.v rtl/gable_core_alu.v rtl/gable_core_compressed.
 	rtl/gable_core_regfile.v rtl/gable_core_store_buffer.v rtl/gable_canary_group.v rtl/gable_delay_line.v \
 	rtl/gable_icg.v
 
+# The reference carries the gates of the aux words (tests/power/aux_gates.patch): they hold a
+# word that no later stage reads, which no register-by-register proof can show, so the bound
+# assertions of make check-gating prove them instead.
 define unit_before
 	rm -rf $(1) && mkdir -p $(1)/rtl
 	cp $(UEQ_FILES) $(1)/rtl/
 	for file in $(UEQ_BEFORE)/*.v; do cp $$file $(1)/rtl/; done
+	patch -s $(1)/rtl/gable_core.v tests/power/aux_gates.patch
 endef
 
 .PHONY: check-unit-equiv check-unit-equiv-selftest

@@ -63,3 +63,79 @@ module gable_gating_checks;
 endmodule
 
 bind gable_tb gable_gating_checks u_gating_checks ();
+
+// The aux words of MEM, WB and the write-back register are clocked only when
+// the instruction before them is a load, a store or a CSR instruction. Each
+// core gets free-running copies that load on every advance, as release 1.1's
+// words did, and wherever a stage holds an instruction that reads its aux word
+// (a load or store in MEM, a load, store or CSR write in WB, a store or CSR
+// write in the write-back register) the word must equal its copy. At the end
+// each core prints how many reads were compared, so a run that compared none
+// is seen.
+module gable_aux_checks (
+  input wire        clk,
+  input wire        rst_n,
+  input wire [31:0] ex_aux,
+  input wire        ex_advance,
+  input wire        mem_advance,
+  input wire        wb_advance,
+  input wire        mem_valid_q,
+  input wire        mem_load_q,
+  input wire        mem_store_q,
+  input wire        wb_valid_q,
+  input wire        wb_load_q,
+  input wire        wb_store_q,
+  input wire        wb_csr_write_q,
+  input wire        wbreg_valid_q,
+  input wire        wbreg_store_q,
+  input wire        wbreg_csr_write_q,
+  input wire [31:0] mem_aux_q,
+  input wire [31:0] wb_aux_q,
+  input wire [31:0] wbreg_aux_q
+);
+
+  logic [31:0] mem_copy, wb_copy, wbreg_copy;
+  longint unsigned compared = 0;
+  longint unsigned failures = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (mem_valid_q && (mem_load_q || mem_store_q)) begin
+        compared++;
+        if (mem_aux_q !== mem_copy) begin
+          failures++;
+          $error("GATECHK aux %m: MEM reads %h, a free word holds %h, at %t", mem_aux_q, mem_copy, $realtime);
+        end
+      end
+      if (wb_valid_q && (wb_load_q || wb_store_q || wb_csr_write_q)) begin
+        compared++;
+        if (wb_aux_q !== wb_copy) begin
+          failures++;
+          $error("GATECHK aux %m: WB reads %h, a free word holds %h, at %t", wb_aux_q, wb_copy, $realtime);
+        end
+      end
+      if (wbreg_valid_q && (wbreg_store_q || wbreg_csr_write_q)) begin
+        compared++;
+        if (wbreg_aux_q !== wbreg_copy) begin
+          failures++;
+          $error("GATECHK aux %m: the write-back register reads %h, a free word holds %h, at %t",
+                 wbreg_aux_q, wbreg_copy, $realtime);
+        end
+      end
+    end
+    if (!rst_n) begin
+      mem_copy <= 32'd0;
+      wb_copy <= 32'd0;
+      wbreg_copy <= 32'd0;
+    end else begin
+      if (ex_advance) mem_copy <= ex_aux;
+      if (mem_advance) wb_copy <= mem_copy;
+      if (wb_advance) wbreg_copy <= wb_copy;
+    end
+  end
+
+  final $display("GATECHK aux %m: %0d reads compared, %0d differ", compared, failures);
+
+endmodule
+
+bind gable_core gable_aux_checks u_aux_checks (.*);
