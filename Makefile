@@ -200,8 +200,15 @@ signoff: synth equiv final power-sources
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) -k checks ir-report CHECK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef CHECK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  || status=1; \
+	$(MAKE) standby power-window || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# Standby power: the sign-off power check on its standby window, in a folder of its own
+STANDBY_CONFIG := signoff/standby.toml
+.PHONY: standby
+standby: $(BUILD)/final/$(TOP).def
+	signoff run $(STANDBY_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/standby
 
 .PHONY: clean
 clean:
