@@ -10,7 +10,7 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
 FLOORPLAN_SOURCES = scripts/check_pins.py flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/bumps.csv flow/pins.csv flow/check_supply.tcl
-PLACE_SOURCES = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/place.tcl flow/scan.tcl flow/check_supply.tcl
+PLACE_SOURCES = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/spare_groups.csv flow/place.tcl flow/scan.tcl flow/check_supply.tcl
 
 .PHONY: floorplan place check-floorplan layout-picture
 

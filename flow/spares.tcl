@@ -29,6 +29,40 @@ set spare_pitch 22.68
 set spare_clearance 4.0
 set spare_dense_share 0.5
 
+# Release 1.1's groups
+# The offset lattice follows the flops' placement, so a new placement could
+# add or drop groups. Once released, the groups stay where release 1.1 put
+# them: an offset point gets a group only if release 1.1 had one within a
+# quarter pitch of it (flow/spare_groups.csv, written by
+# scripts/spare_groups.py from its routed DEF), and the plain lattice must
+# match release 1.1's too.
+set spare_groups_file [file join [file dirname [info script]] spare_groups.csv]
+set spare_release_groups {}
+if {[file exists $spare_groups_file]} {
+  set handle [open $spare_groups_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\d+),([-0-9.]+),([-0-9.]+)$} $line -> index gx gy]} {
+      lappend spare_release_groups [list $gx $gy]
+    }
+  }
+  close $handle
+  if {[llength $spare_release_groups] == 0} {
+    error "no spare groups in $spare_groups_file"
+  }
+}
+
+proc spare_release_group_near {x y} {
+  global spare_release_groups spare_pitch
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach group $spare_release_groups {
+    lassign $group gx gy
+    if {abs($gx - double($x) / $dbu) <= $spare_pitch / 4 && abs($gy - double($y) / $dbu) <= $spare_pitch / 4} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc spare_group_points {} {
   global spare_pitch spare_clearance spare_dense_share
   set block [ord::get_db_block]
@@ -91,10 +125,36 @@ proc spare_group_points {} {
           }
         }
         set is_dense [expr {$near > 0 && double($dense) / $near >= $spare_dense_share}]
+        if {[llength $::spare_release_groups] > 0} {
+          set is_dense [spare_release_group_near $x $y]
+          if {$offset == 0 && !$is_dense} {
+            error "spares: lattice point ([expr {double($x) / [$block getDbUnitsPerMicron]}], [expr {double($y) / [$block getDbUnitsPerMicron]}]) um has no group of release 1.1"
+          }
+        }
         if {$offset == 0 || $is_dense} {
           lappend points [list $x $y $offset]
         }
       }
+    }
+  }
+  if {[llength $::spare_release_groups] > 0} {
+    # Every release group is matched by exactly one point, and no point is left over.
+    set dbu [$block getDbUnitsPerMicron]
+    foreach group $::spare_release_groups {
+      lassign $group gx gy
+      set matches 0
+      foreach point $points {
+        lassign $point x y
+        if {abs($gx - double($x) / $dbu) <= $spare_pitch / 4 && abs($gy - double($y) / $dbu) <= $spare_pitch / 4} {
+          incr matches
+        }
+      }
+      if {$matches != 1} {
+        error "spares: release 1.1's group at ($gx, $gy) um has $matches lattice points"
+      }
+    }
+    if {[llength $points] != [llength $::spare_release_groups]} {
+      error "spares: [llength $points] groups, release 1.1 had [llength $::spare_release_groups]"
     }
   }
   return $points
