@@ -18,8 +18,28 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ir_report  # noqa: E402
 from ir_report import (BANK_MASTER, GROUPS, InputError, close, clock_network, group_power, need,  # noqa: E402
-                       read_netlist, read_report, units_by_connection)
+                       read_netlist, units_by_connection)
+
+
+def read_report(run):
+    """The run's figures, workload, mode and corner; a run of the power check alone has no IR figure."""
+    path = need(os.path.join(run, "report.json"))
+    with open(path) as handle:
+        report = ir_report.json.load(handle)
+    figures = report.get("figures", {})
+    for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+                "sequential_power_mw", "combinational_power_mw", "macro_power_mw"):
+        if key not in figures:
+            raise InputError("report.json has no figure " + key)
+    total = None
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        if item.get("name") == "total":
+            total = re.search(r"([0-9.]+) mW on the run (\S+), mode (\S+), corner (\S+)", item.get("text", ""))
+    if not total:
+        raise InputError("report.json names no workload run in its power check")
+    return {"figures": figures, "workload": total.group(2), "mode": total.group(3), "corner": total.group(4)}
 
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 VT = (("_ASAP7_75t_SL", "SLVT"), ("_ASAP7_75t_L", "LVT"), ("_ASAP7_75t_R", "RVT"))
