@@ -125,6 +125,57 @@ The equivalence of the ECO netlist with the patched RTL was also run once
 against the release RTL, where it must fail: it ended NOT-EQUIVALENT, with
 ``irq_out`` the first output that differs.
 
+The power recovery adds the checks of the power windows and of the new
+clock gates and isolation, each seen to fail once on a bad input
+(``scripts/power.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where it runs
+     - fails on
+     - seen to fail on
+   * - ``make power-window`` (``scripts/power_window.py``)
+     - by hand, and in the record of every power figure
+     - a ``[power]`` window of ``signoff/gable_mcu.toml`` outside the span in
+       which both cores commit inside the measured call of the workload's
+       multiply kernel while the fabric port accepts a request every cycle,
+       or a window of ``signoff/standby.toml`` outside a span with both run
+       bits clear, no fabric request, both resets released and both clocks
+       running; a monitored run that did not pass, or that ended at another
+       time or cycle than the sign-off run's own bench log; any unread line
+     - a copy of the configuration whose workload window starts at 2,000 ns,
+       in the image load ("not inside a workload span"), and a standby window
+       that ends at 46,000 ns, after the fabric starts at 45,409.8 ns
+   * - ``make check-gating`` (``tests/power/gating_checks.sv``,
+       ``scripts/gating_check.py``)
+     - all twelve bench runs on the RTL with the assertions bound in
+     - a stopped-core clock gate closed while its core is not held in
+       reset, or whose core's last edge was not in reset, or while the core
+       drives a request, a retire, a prediction or a capture; a run that does
+       not pass; a core whose gate never closed in any run; an aux word of
+       MEM, WB or the write-back register that differs from a free-running
+       copy where a stage reads it, or no such read in any run
+     - ``make check-gating-selftest``: a copy of the RTL whose gate closes
+       without the reset edge (every run fails; the first assertion fires at
+       0.5 ns, "the core's last edge was not in reset"), and a copy whose
+       write-back aux gate leaves out CSR writes (the aux copy differs)
+   * - spare groups in ``flow/spares.tcl``
+     - ``make place``
+     - a group of ``flow/spare_groups.csv`` (release 1.1's) matched by no
+       lattice point or by more than one, a plain lattice point without a
+       release group, or another number of groups
+     - a copy of the file with a 37th group at (80, 80) um ("has 0 lattice
+       points"); a copy with a group left out is not caught, since the file
+       is the reference
+   * - ``make check-unit-equiv`` (``tools/unit_equiv.sh``)
+     - the core unit, release 1.1's text of the changed files
+       (``tests/power/before``) against a synthesis of the RTL after
+     - any difference at the core's outputs or registers with scan_en at 0
+     - ``make check-unit-equiv-selftest``: a core whose CSR word gate leaves
+       out traps (NOT-EQUIVALENT)
+
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
 ``CHECK_SPEF`` and ``CHECK_SPEF_FF`` (below), ``CHECK_SDC`` (``constraints/func.sdc``) and
 ``CHECK_SRAM_MODEL`` (``tb/models/fakeram_256x64.v``). The failures above were

@@ -349,6 +349,90 @@ each finding.
        and the chains keep each clock gate's flops together.
      - run record "Worst paths of release 1.0"
 
+Review of release 1.1 for power
+-------------------------------
+
+Release 1.1 was reviewed for the power that the wearable is judged on, from
+its power and IR runs and the breakdown of each. The power-recovery
+candidate closes or records each finding (run record "Power recovery").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The power check averaged the whole ``test=workload`` run, of which
+       reset, the image load and the read-back are half, so its 19.36 mW was
+       not the sustained power that the IR budget names: the sustained span
+       draws 23.23 mW on the same layout, and its drop is higher.
+     - major
+     - The power check takes a fixed window inside the span where both
+       cores run the measured kernel call while the fabric streams
+       (6,100 to 10,300 ns), and standby has a window of its own in
+       ``test=regs`` (2,000 to 44,000 ns). ``make power-window`` fails on a
+       window outside its span.
+     - ``make power-window`` in ``make signoff``; run record "Power
+       recovery"
+   * - P2
+     - A core whose run bit is clear is held in reset with its clock
+       running: in standby the two cores drew 6.65 mW of their flops' clock
+       power and their tree 3.2 mW more, of 13.13 mW.
+     - major
+     - Each core's clock stops behind a gate after the edge that resets it.
+     - ``make check-gating`` over every bench run; sign-off ``power`` on
+       ``signoff/standby.toml``
+   * - P3
+     - Registers that load rarely (CSR words, the counters' upper words,
+       the store buffer, the divider, the error-rate unit, the fabric port,
+       the register bridge) and the multiplier's operand tree toggled on
+       every cycle.
+     - minor
+     - Clock gates in the RTL and inferred by synthesis, and the multiplier
+       operands held at zero outside multiplies.
+     - ``make check-unit-equiv``, ``make check-gating``, sign-off ``equiv``
+       and ``rtl``
+   * - P4
+     - With the sign-off constraints, synthesis inferred no clock gate at
+       all: the bound on the reset ports reaches nearly every enable through
+       the reset synchronizers' scan bypass, and an input without a delay
+       (``test_mode``) leaves enables untimed.
+     - minor
+     - Synthesis reads the reset ports as ordinary inputs and gives
+       ``test_mode`` a zero delay; layout and sign-off keep the bound.
+     - the synthesis log (``SEQ-011``: 105 gates); sign-off ``sdc``,
+       ``crossings``, ``exceptions``
+   * - P5
+     - Every small clock gate got a tree buffer of its own, and with gates
+       on the pipeline stage registers, which load on nearly every cycle,
+       the clock network grew from 2.64 to 4.51 mW in the workload and ate
+       the saving.
+     - major
+     - No inferred gate on the pipeline stage registers, nor on registers
+       whose gate stayed open in every cycle; BUFx6f in the tree and a slew
+       aim of 58 ps at SS.
+     - run record "Power recovery"
+   * - P6
+     - The later-leaf step compared the database's escaped names with the
+       timer's, so it could move a canary group's main flop off the leaf it
+       shares with its canary (seen with a looser slew aim: 24.8 ps of pair
+       skew at TT).
+     - serious
+     - Both names are compared without escapes.
+     - the layout's ``canary pairs`` clock report
+   * - P7
+     - Leakage was thought a lever (1.12 mW of 19.36), but 1.03 mW of it is
+       the SRAM view's and the standard cells leak 0.087 mW at TT, 0.4% of
+       the sustained power.
+     - minor
+     - None: a threshold-voltage swap cannot reach 10% at TT, so none was
+       made.
+     - run record "Power recovery" (breakdown by threshold voltage)
+
 Found by the protocol models
 ----------------------------
 

@@ -271,12 +271,18 @@ put no bump, via or wire of its own on M8 or M9 over the keep-out.
 Sizing
 ------
 
-The workload of the sign-off run (bench run ``test=workload``) draws
-19.75 mW at TT. At 1.25 times that, 24.68 mW at 0.7 V is 35.3 mA on each
-net, on average 7.1 mA for each of the five VSS bumps and 5.9 mA for each of
-the six VDD bumps. Spread over the 20,728 um2 of core outside the keep-out, the
-current density is 1.70 uA/um2. The limit is 3% of 0.7 V, 21.0 mV on each
-net at 1.25 times the workload's power.
+The sustained workload (both cores in the measured kernel call of bench run
+``test=workload`` with the fabric streaming, the sign-off power check's
+window) draws 23.23 mW at TT on release 1.1. This replaces the figure of
+the whole run (19.75 mW on the layout that this plan was first sized on,
+19.36 mW on release 1.1), half of which is reset, image load and read-back.
+At 1.25 times 23.23 mW, 29.04 mW at 0.7 V is 41.5 mA on each net, on
+average 8.3 mA for each of the five VSS bumps and 6.9 mA for each of the
+six VDD bumps. Spread over the 20,728 um2 of core outside the keep-out, the
+current density is 2.00 uA/um2. The limit is 3% of 0.7 V, 21.0 mV on each
+net at 1.25 times the workload's power. The power-recovery candidate
+(commit ``6500ad9``) draws 20.74 mW in the same window, so the sizing
+below covers it.
 
 The lower layers only carry current over short distances between straps of
 the next layer up. A strap of resistance r per um that collects a current i
@@ -300,21 +306,21 @@ none) and the same current density:
    * - M5, 3.86 ohm/um
      - 2.16
      - 4.32 (M6), up to 11.0 over the bank array
-     - 0.03, 0.21
+     - 0.04, 0.25
    * - M6, 1.32 ohm/um
      - 4.32, up to 11.0 over the bank array
      - 11.25 (M7)
-     - 0.15, 0.39
+     - 0.18, 0.46
    * - M7, 1.39 ohm/um
      - 11.25
      - 5.625 (M8)
-     - 0.10
+     - 0.12
    * - vias from the rails to M8, with the run's via resistances
      - 
      - 
-     - about 0.3
+     - about 0.35
 
-The lower levels therefore take about 1 mV, and about 20 mV is left for the
+The lower levels therefore take about 1.2 mV, and about 20 mV is left for the
 M8 and M9 mesh that spreads the current from the bumps. One net's straps of
 width w at pitch p act as a sheet of R p / w, 1.41 ohm per square for 1.6 um at
 5.625 um. A sheet fed at the centre of a disc of radius a through a pad of
@@ -325,14 +331,14 @@ farthest cell from a VSS bump sits at the northeast corner of the keep-out,
 pessimistic estimate of the worst case, because such a disc holds almost
 four bumps' share of the cells and the corner also draws on other bumps:
 
-- for 20 mV at the measured 19.75 mW the straps must be at least 0.79 um
+- for 20 mV at the sustained 23.23 mW the straps must be at least 0.93 um
   wide,
 - for 20 mV at the plan's estimate of 40 mW (71 mA at 1.25 times) they must
   be at least 1.61 um wide,
-- the grid has 1.6 um, for which the estimate gives 9.9 mV at 1.25 times
-  the measured power.
+- the grid has 1.6 um, for which the estimate gives 11.6 mV at 1.25 times
+  the sustained power.
 
-The VDD estimate is lower (66.6 um to the nearest VDD bump, 8.6 mV). On M8 and
+The VDD estimate is lower (66.6 um to the nearest VDD bump, 10.1 mV). On M8 and
 M9 the straps of the two nets cover 3.2 um of every 5.625 um, 57% of each
 layer, which carries no signals.
 
@@ -340,7 +346,8 @@ Measured drop
 -------------
 
 ``make ir-report`` reads the node voltages of the sign-off run's static IR
-analysis. That run takes the workload's power at TT and feeds 0.7 V, the TT
+analysis. That run takes the sustained workload's power at TT (the power
+check's window) and feeds 0.7 V, the TT
 supply (``ir/VDD.tcl`` of the run), not 0.63 V at SS, so every percentage
 here is of 0.7 V. The drop is linear in the cell currents, so the drop at
 1.25 times the power is 1.25 times the drop that the run measured.
@@ -354,16 +361,16 @@ here is of 0.7 V. The drop is linear in the cell currents, so the drop at
      - margin to 21.0 mV
      - where
    * - VDD
-     - 2.92 mV (0.42%)
-     - 3.66 mV (0.52%)
-     - 17.3 mV
+     - 3.75 mV (0.54%)
+     - 4.68 mV (0.67%)
+     - 16.3 mV
      - (40.2, 41.9) um, a delay-line cell of core 1 in the western pin
        channel of the lower bank row, 7.8 um from bank 5, 31.4 um from bump
        B00
    * - VSS
-     - 3.81 mV (0.54%)
-     - 4.76 mV (0.68%)
-     - 16.2 mV
+     - 4.11 mV (0.59%)
+     - 5.14 mV (0.73%)
+     - 15.9 mV
      - (83.2, 91.3) um, a clock leaf buffer in the pin channel between banks
        2 and 3, 1.7 um from bank 2, 26.9 um from bump B21
 
@@ -374,7 +381,7 @@ in the eastern channel, and the closed layout before the compare floor had
 7.66 mV at a clock buffer in the same channel (run record "Sign-off of the
 closed layout").
 
-.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-21-release-1-1-layout.rst; do not edit by hand)
+.. generated: drop map (written by scripts/doc_tables.py from the IR run of release 1.1 in the sustained window, runs/2026-12-21-power-recovery.rst; do not edit by hand)
 
 Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV.
 
@@ -387,32 +394,38 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
      - x 87 to 130
      - x 130 to 173
    * - 97 to 130
-     - 3.19 / 3.79
-     - 3.35 / 3.95
-     - 3.48 / 3.98
-     - 2.76 / 2.61
+     - 3.44 / 4.18
+     - 3.64 / 4.54
+     - 3.84 / 4.43
+     - 2.95 / 2.86
    * - 65 to 97
-     - 3.42 / 3.08
-     - 3.15 / 4.76
-     - 3.65 / 3.56
-     - 3.04 / 3.38
+     - 4.66 / 3.56
+     - 3.74 / 5.14
+     - 4.26 / 4.16
+     - 3.60 / 4.07
    * - 32 to 65
-     - 3.66 / 3.48
-     - 3.31 / 3.53
-     - 3.29 / 3.29
-     - 2.68 / 3.69
+     - 4.68 / 4.42
+     - 4.11 / 4.35
+     - 3.83 / 3.97
+     - 3.44 / 4.70
    * - 0 to 32
-     - 3.12 / 3.36
-     - 3.05 / 4.14
-     - 1.99 / 3.84
-     - 1.55 / 3.44
+     - 3.90 / 4.17
+     - 3.23 / 4.42
+     - 1.90 / 3.82
+     - 1.59 / 3.48
 
 .. end of generated: drop map
 
-The measured worst drop on VSS is 41% of the estimate above. It leaves 16.9 mV
-on VSS and 17.2 mV on VDD at 1.25 times the power, and the limit would be
-reached only at 6.4 times the workload's power on VSS (21.0 / 3.27) and 6.9
-times on VDD (21.0 / 3.03). The SRAM share of the power rests on the
+The table and map are release 1.1's layout in the sustained window (run
+record "Power recovery"); the whole run had given VSS 4.76 mV and VDD 3.66 mV
+at 1.25 times. The measured worst drop on VSS is 44% of the estimate above.
+It leaves 15.9 mV on VSS and 16.3 mV on VDD at 1.25 times the power, and the
+limit would be reached only at 5.1 times the sustained power on VSS
+(21.0 / 4.11) and 5.6 times on VDD (21.0 / 3.75). The power-recovery
+candidate's own run gave VSS 5.52 mV (0.79%) and VDD 5.29 mV (0.76%) at 1.25
+times its 20.74 mW, at clock buffers beside banks 3 and 0: its gated
+subtrees put root buffers there, so its drop is higher although its power is
+lower. The SRAM share of the power rests on the
 typical-only macro view, which charges more than the specification's 2.0 mW
 per macro accessed every cycle ("Gable-MCU integration notes", section "SRAM
 model"), so these figures are estimates that err on the high side for the
@@ -428,14 +441,15 @@ What the chip must provide
   it.
 - A share of the drop for the package, the bumps and any chip wiring above
   M9. The drops add, so the chip's part must stay within 3% less the block's
-  0.58% (VSS) at 1.25 times the power, that is 2.42% of 0.7 V (16.9 mV), if
-  the 3% is to hold from the package to the cells.
+  0.79% (VSS on the power-recovery candidate at 1.25 times its sustained
+  power; 0.73% on release 1.1), that is 2.21% of 0.7 V (15.5 mV), if the 3%
+  is to hold from the package to the cells.
 
 Not checked
 -----------
 
 - Electromigration. The IR run writes element currents (at most 0.49 mA on
-  VDD and 0.64 mA on VSS at the workload's power), but the kit has no
+  VDD and 0.64 mA on VSS at release 1.1's whole-run power), but the kit has no
   current-density rules to hold them to.
 - Dynamic drop, and the drop at SS, 0.63 V, where the power is not taken.
 - The resistance of the bumps, pads and vias to M9, which the IR analysis

@@ -460,8 +460,14 @@ the chip's bump grid must follow the listed sites. Each bump must join every
 M9 strap of its own net under its pad and none of the other net.
 
 The block's static drop was taken from the M9 straps down, at 1.25 times the
-workload's power and against the TT supply of 0.7 V (``make ir-report``,
-``runs/2026-12-21-ir-report.rst``). The package, the bumps and the pads are
+sustained workload's power (the power check's window: both cores in the
+measured kernel call with the fabric streaming) and against the TT supply of
+0.7 V (``make ir-report``, ``runs/2026-12-21-ir-report.rst``). On release 1.1
+that power is 23.23 mW and the drop VSS 0.73% and VDD 0.67%; these replace
+the whole run's 19.36 mW and 0.68%, half of which was reset, image load and
+read-back (run record "Power recovery"). The power-recovery candidate draws
+20.74 mW, with VSS 0.79% and VDD 0.76%, and 2.83 mW in standby against
+release 1.1's 13.13 mW. The package, the bumps and the pads are
 the chip's share. The drops add, so that share must fit in the margin that
 the block leaves, which the plan derives in its section "What the chip must
 provide".
@@ -542,8 +548,9 @@ The eight banks are ``fakeram_256x64`` macros of the platform, 16.72 x
   them are estimates.
 - Power is the view's flat 1.345 pJ on each clock edge and 128.9 uW of
   leakage, 2.71 mW for a macro clocked every cycle at 960 MHz against the
-  specification's estimate of 2.0 mW. In the workload the macros draw
-  0.65 to 1.00 mW each and 6.43 mW together, because each macro's clock is
+  specification's estimate of 2.0 mW. In the whole workload run the macros
+  draw 0.65 to 1.00 mW each and 6.43 mW together, and in its sustained window
+  0.82 to 1.03 mW each and 7.64 mW together, because each macro's clock is
   gated by its chip enable. The power and IR figures are estimates for that
   reason.
 - The platform's simulation model ORs a write into the old word, so every
@@ -604,6 +611,11 @@ Open items
      - Not analysed here: package, bumps and pads above M9.
    * - Electromigration, dynamic drop, drop at SS
      - Not checked. The kit has no current-density rules.
+   * - Power of the candidate
+     - The power-recovery candidate (commit ``6500ad9``) is signed off but
+       not released: ``REVISION`` reads 1.1 until release 1.2. Its sustained
+       saving of 10.7% has 0.17 mW to spare over the 10% aim, and its
+       gated subtrees raised the drop at 1.25 times to 0.79% (VSS).
    * - M8 and M9 resistance
      - The platform gives none, and the IR analysis uses M7's 0.401 ohm per
        square.

@@ -153,6 +153,16 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 6,863.9
      - `release 1.1 <2026-12-21-release-1-1.rst>`_
+   * - power-recovery candidate (commit ``6500ad9``): clock gates, tree
+       settings; 20.74 mW sustained, 2.83 mW standby
+     - GDS, whole sign-off run with ``--record``, own checks, ECO trial
+     - +54.3 (extracted, all modes)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 7,019.6
+     - `power recovery <2026-12-21-power-recovery.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

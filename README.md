@@ -35,6 +35,13 @@ PASS in a whole sign-off run of its own
 ([runs/2026-12-21-eco-trial.rst](runs/2026-12-21-eco-trial.rst)).
 [signoff/pending](signoff/pending) is empty.
 
+**Power-recovery candidate: commit `6500ad9`** (not a release). It lowers
+the sustained workload's power by 10.7% and standby power by 78.5% against
+release 1.1, measured the same way, and holds every target of release 1.1;
+`REVISION` still reads 1.1 (0x4741_0101) until release 1.2, because the
+testbench that checks it is locked for this work. See "Power recovery"
+below.
+
 **Signed off before: release 1.0, commit `b255648`**, by `make signoff` on
 a clean clone ([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)).
 
@@ -81,11 +88,70 @@ plan is [doc/grid.rst](doc/grid.rst), the pins are in
 [doc/pins.rst](doc/pins.rst), and [doc/integration.rst](doc/integration.rst)
 has what the chip must provide and what is open.
 
+## Power recovery
+
+Commit `6500ad9` is a signed-off candidate toward release 1.2 with the same
+function, bench and targets as release 1.1, and less power. `REVISION`
+reads 1.1 until release 1.2, since the bench that expects it is locked for
+this work. The record is
+[runs/2026-12-21-power-recovery.rst](runs/2026-12-21-power-recovery.rst).
+
+The power check now takes fixed windows of bench runs, checked against the
+runs by `make power-window`: the sustained workload (both cores in the
+measured kernel call, fabric streaming: 6,100 to 10,300 ns of
+`test=workload`) and standby (run bits clear, fabric idle, both clocks
+running: 2,000 to 44,000 ns of `test=regs`, `signoff/standby.toml`).
+Release 1.1 was measured again the same way. All figures at TT:
+
+| figure | release 1.1 | candidate |
+|---|---|---|
+| sustained workload power | 23.23 mW | **20.74 mW (-10.7%)** |
+| standby power | 13.13 mW | **2.83 mW (-78.5%)** |
+| whole `test=workload` run, for comparison | 19.36 mW | 15.31 mW |
+| sustained by group: cores, crossbar, SRAMs, clock, other, leakage | 10.11, 1.40, 6.61, 2.64, 1.37, 1.12 | 7.84, 1.37, 6.61, 2.75, 1.03, 1.15 |
+| standby by group | 6.65, 0.21, 0, 4.10, 1.03, 1.14 | 0.00, 0.21, 0, 0.78, 0.67, 1.17 |
+| setup func/mbist SS, TT, FF | +48.3, +219.4, +291.0 ps | +54.3, +197.7, +275.7 ps |
+| setup shift SS, TT, FF | +838.5, +892.4, +921.8 ps | +856.3, +903.0, +929.2 ps |
+| hold, every mode, SS, TT, FF | +27.6, +15.0, +8.1 ps | +26.1, +14.5, +7.9 ps |
+| canary windows SS / FF (spread) | 52.2-199.6 (31.8) / 29.9-113.1 (16.5) ps | 52.0-199.4 (33.2) / 30.0-113.2 (17.2) ps |
+| compare slack (floor 403 ps) | 451.8 / 449.2 ps | 467.3 / 477.0 ps |
+| IR at 1.25 times the sustained power | VDD 0.67%, VSS 0.73% | VDD 0.76%, VSS 0.79% |
+| SLVT share | 17.7% | 23.6% |
+| placed instances | 55,136 | 56,775 |
+
+Spares (540 in release 1.1's groups), pins, die, scan (16 chains), BIST,
+reset and the bench figures are as in release 1.1; coverage is 98.1% of
+lines and 97.3% of branches, and the mutant check caught 29 of 30 and 18 of
+20 (bars 26 and 14); and
+`make eco-metal` runs the trial change on the candidate's layout unchanged
+(base-layer XOR empty, equivalent to the patched RTL).
+
+What changed, and what each gained in the sustained window:
+
+| change | gain | proof |
+|---|---|---|
+| each core's clock stops behind a gate once the core is reset with its run bit clear | standby -9.88 mW; +0.59 mW of clock network in the workload | `make check-gating`: assertions over all twelve bench runs |
+| clock gates on the CSR trap and scratch words, the counters' upper words, the fetch buffer and the aux words of MEM, WB and the write-back register; the multiplier's operands held at zero outside multiplies | with the next row -1.6 mW; the fetch and aux gates, added last, -0.35 mW | `make check-unit-equiv` (core unit against release 1.1's); the aux words by free-running copies in `make check-gating` |
+| synthesis infers clock gates from register enables, except the canary groups, the pipeline stage registers and registers whose gate never closed | see the record | sign-off `equiv` and `rtl` |
+| clock tree: BUFx6f beside BUFx12f, slew aim 58 ps at SS | -0.32 and -0.61 mW | sign-off `clocks` (38.0 ps at TT, limit 60) |
+
+Open: the sustained saving has 0.17 mW to spare over the 10% target; the
+SRAM views (32% of it) and the canary delay lines cannot be gated; the IR
+drop at 1.25 times rose to 0.79%; and two mutants in the new gating logic
+survive the locked bench (one changes power alone, one stops the counters'
+upper words, which no run reaches; the unit equivalence fails on it).
+
 ## Targets and results
 
 Figures are from the sign-off run and the own checks on the layout built
 from commit `a573aa3`, with that run's extraction
 ([runs/2026-12-21-release-1-1-layout.rst](runs/2026-12-21-release-1-1-layout.rst)).
+The power and IR rows are release 1.1's layout measured again in the power
+check's windows (runs on a clone of `ed094be` with the window
+configurations, [runs/2026-12-21-power-recovery.rst](runs/2026-12-21-power-recovery.rst)).
+They replace the figures of the whole `test=workload` run (19.36 mW, IR
+0.68% at 1.25 times), half of which was reset, image load and read-back, and
+which understated the sustained power and its drop.
 Release 1.0's figures are in [runs/2026-12-21-release.rst](runs/2026-12-21-release.rst).
 Every IR percentage is of 0.70 V, the TT supply at which the workload's power
 is taken, not of 0.63 V at SS.
@@ -97,9 +163,10 @@ is taken, not of 0.63 V at SS.
 | hold at SS, TT and FF, every mode | met | +8.1 ps at FF, +15.0 ps at TT, +27.6 ps at SS | sign-off `slack` |
 | port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | pass, port skew 10.5 ps | sign-off `sdc`, `clocks` |
 | clock slew at TT | at most 60 ps | 36.9 ps | sign-off `clocks` |
-| static IR drop at the workload's power | at most 2.4% per net | VSS 0.54% (3.81 mV), VDD 0.42% (2.92 mV), of 0.70 V | sign-off `ir`, `make ir-report` |
-| static IR drop at 1.25 times the workload's power | at most 3% | VSS 0.68% (4.76 mV) at a clock buffer beside bank 2, VDD 0.52% (3.66 mV) beside bank 5, of 0.70 V | `make ir-report` |
-| power of the workload at TT | estimate | 19.36 mW: cores 7.50, crossbar 0.98, SRAMs 5.39, clock 3.08, other 1.29, leakage 1.12 | sign-off `power`, `make ir-report` |
+| static IR drop at the sustained workload's power | at most 2.4% per net | VSS 0.59% (4.11 mV), VDD 0.54% (3.75 mV), of 0.70 V | sign-off `ir` in the sustained window, `make ir-report` |
+| static IR drop at 1.25 times the sustained workload's power | at most 3% | VSS 0.73% (5.14 mV) at a clock buffer beside bank 2, VDD 0.67% (4.68 mV) beside bank 5, of 0.70 V | `make ir-report` |
+| power of the sustained workload at TT (both cores in the measured kernel, fabric streaming) | estimate | 23.23 mW: cores 10.11, crossbar 1.40, SRAMs 6.61, clock 2.64, other 1.37, leakage 1.12 | sign-off `power` in the sustained window, `make ir-report` |
+| standby power at TT (run bits clear, fabric idle, both clocks running) | estimate | 13.13 mW: cores 6.65, crossbar 0.21, clock 4.10, other 1.03, leakage 1.14 | sign-off `power` with `signoff/standby.toml` |
 | SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | the view gives 2.71 mW for a macro clocked every cycle; 6.42 mW in the workload against 4.12 mW from the estimate | `make ir-report` |
 | routing, DRC, LVS | no violations | 0 router violations, DRC no class beyond a stock block's, LVS pass | sign-off `routing`, `drc`, `lvs` |
 | signals on M1 to M7, power alone on M8 and M9 | as the limits | pass | sign-off `routing` |
@@ -146,7 +213,11 @@ equivalence and simulation tools, whose versions and roles are in
 | `make model` | the Murphi models of the bank protocol and of the commit and replay pipeline (outside CI) |
 | `make final` | clock tree, routing, fill and the GDS, DEF and netlist in `build/final` |
 | `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one) |
-| `make signoff` | the whole flow to GDS, the whole sign-off run, the own checks with that run's extraction, the IR report and the hand-off views |
+| `make signoff` | the whole flow to GDS, the whole sign-off run, the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the unit equivalence and the hand-off views |
+| `make standby` | the sign-off power check on the standby window (`signoff/standby.toml`) in `build/signoff/standby` |
+| `make power-window` | the bench runs with the power monitor, and the check that each power window lies in its span |
+| `make check-gating` | all twelve bench runs with the assertions of the stopped-core gates and the aux-word copies (`make check-gating-selftest` shows them failing on two bad gates) |
+| `make check-unit-equiv` | the core unit's RTL against release 1.1's, by the equivalence tool (`make check-unit-equiv-selftest` shows it failing on a bad gate) |
 | `make ir-report` | the static drop of both nets at 1.0 and 1.25 times the workload's power, with the power by group, from the sign-off run |
 | `make views` | the hand-off views of the routed block in `build/views/`, each read back by the tool that takes it |
 | `make tau` | the canary flop's time constant at SS from the kit's transistor models, and the compare floor it gives (outside CI) |
