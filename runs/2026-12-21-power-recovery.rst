@@ -442,7 +442,41 @@ changed, 0 router violations, the base-layer XOR empty on all 18 base
 layers and failing on the moved-cell copy (12 of 18 differ), and the ECO
 netlist EQUIVALENT to the patched RTL.
 
-The clean-checkout sign-off of the candidate is recorded below.
+The whole sign-off from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once on a clean clone of commit ``6500ad9`` (a clone
+beside the locked limits, with ``build/`` a link to an empty cache folder).
+It rebuilt synthesis, the equivalence proof, the layout to GDS and the supply
+sources, ran the whole sign-off run, the own checks and the IR report with
+that run's extraction, the standby power check, the power-window check, the
+gate assertions over every bench run, the core's unit equivalence, and wrote
+and read back every hand-off view. It ended with exit status 0 after 37.7
+minutes, and every figure equalled the recorded one:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 533 s
+   PASS  power        4 of 4 items passed, 794 s
+   PASS  mutants      3 of 3 items passed, 877 s
+   PASS  ir           2 of 2 items passed, 882 s
+   PASS  clocks       24 of 24 items passed, 1058 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=7019.6 wire_length_um=3.8101e+05 power_mw=20.74 period_ns=1.0416 setup_slack_ns=0.054263 hold_slack_ns=0.007893 ...
+   SIGNOFF PASS gable_mcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS ir: VDD and VSS within 3.0% at 1.25 times the workload's power
+   figures: power_mw=2.8271
+   PASS window: [power] 6100.0 to 10300.0 ns (4200.0 ns) lies inside the workload span
+   PASS window: [power] 2000.0 to 44000.0 ns (42000.0 ns) lies inside the standby span
+   PASS gating: 12 runs, gates closed at 146123 and 146473 edges, 109400 aux reads compared, no assertion failed
+   PASS unit equivalence: gable_core after the power changes equals release 1.1's
+   PASS pins: all 286 signal pins of build/views/gable_mcu.lef as in flow/pins.csv
+
+The other checks that apply (lock, placement, size, structure, grid, design,
+lvs, crossings, equiv, macros, routing, parasitics, electrical, corners,
+coverage, rtl, bench, drc, gatesim, constrained, exceptions, sdc, goals)
+passed too, and the own checks (SLVT share, compare, windows, scan, BIST,
+reset) gave the figures above.
 
 5. Open
 -------

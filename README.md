@@ -19,8 +19,10 @@ clone of that commit rebuilt the block from RTL to GDS, gave **SIGNOFF PASS**
 (29 checks, every figure within 2% of [runs/signoff.csv](runs/signoff.csv)),
 passed every own check and the IR report, and wrote and read back every
 hand-off view, with exit status 0 in 35.6 minutes
-([runs/2026-12-21-release-1-1.rst](runs/2026-12-21-release-1-1.rst)). Later
-commits change only documents and run records.
+([runs/2026-12-21-release-1-1.rst](runs/2026-12-21-release-1-1.rst)). The
+commits up to `fac6b6b` change only documents and run records; the
+power-recovery work follows them. `runs/signoff.csv` now holds the
+candidate's figures; release 1.1's are in it at `ed094be`.
 
 Release 1.1 adds spare cells, a metal-programmable `REVISION` register and
 fixed pins, and a scripted metal-only ECO flow proven on a trial fix, and
@@ -40,7 +42,13 @@ the sustained workload's power by 10.7% and standby power by 78.5% against
 release 1.1, measured the same way, and holds every target of release 1.1;
 `REVISION` still reads 1.1 (0x4741_0101) until release 1.2, because the
 testbench that checks it is locked for this work. See "Power recovery"
-below.
+below. `make signoff` on a clean clone of that commit gave **SIGNOFF PASS**
+(29 checks, every figure equal to [runs/signoff.csv](runs/signoff.csv)),
+passed every own check, the IR report, the standby power check, the
+power-window check, the gate assertions and the unit equivalence, and wrote
+and read back every hand-off view, with exit status 0 in 37.7 minutes
+([runs/2026-12-21-power-recovery.rst](runs/2026-12-21-power-recovery.rst)).
+Later commits change only documents and run records.
 
 **Signed off before: release 1.0, commit `b255648`**, by `make signoff` on
 a clean clone ([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)).
@@ -51,7 +59,10 @@ failing window check asked for, the count of a branch that waits in EX, a
 bug that a surviving mutant showed
 ([runs/2026-12-21-mutants.rst](runs/2026-12-21-mutants.rst)), and the
 `REVISION` register of release 1.1, because the register map had no
-read-only identification. The outline stayed at 173.34 x 129.87 um.
+read-only identification. The power-recovery candidate adds clock gates and
+one operand isolation, each proved by the equivalence tool or by bound
+assertions over every bench run, with no change of function. The outline
+stayed at 173.34 x 129.87 um.
 
 What is open is listed under "Open items" in
 [doc/integration.rst](doc/integration.rst): the SRAM is the platform's
