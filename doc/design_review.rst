@@ -404,7 +404,7 @@ candidate closes or records each finding (run record "Power recovery").
      - minor
      - Synthesis reads the reset ports as ordinary inputs and gives
        ``test_mode`` a zero delay; layout and sign-off keep the bound.
-     - the synthesis log (``SEQ-011``: 105 gates); sign-off ``sdc``,
+     - the synthesis log (105 inferred gates); sign-off ``sdc``,
        ``crossings``, ``exceptions``
    * - P5
      - Every small clock gate got a tree buffer of its own, and with gates

@@ -245,7 +245,7 @@ The gates and the isolation, and their proofs:
   its test enable, and ``make check-scan`` shifts all 16 chains.
 
 Two flow faults came up and were fixed. With the sign-off constraints,
-synthesis inferred no gate at all ("no enable can be taken"): the setup
+synthesis inferred no gate at all, and said that no enable could be taken: the setup
 bound on the reset ports reaches nearly every enable through the reset
 synchronizers' scan bypass, and ``test_mode`` had no input delay. Synthesis
 now reads the resets as ordinary inputs and gives ``test_mode`` a zero
