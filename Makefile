@@ -7,8 +7,20 @@ SHELL := /bin/bash
 
 TOP    := gable_mcu
 BUILD  := build
-DESIGN := design.json
-CONFIG := signoff/$(TOP).toml
+
+# Speed grades
+# One layout, built for the faster grade, is signed off under both. GRADE picks the grade that
+# the bench, the sign-off configuration and the own checks take (make signoff runs both);
+# the files of the 960 MHz grade carry no suffix, those of the 1,056 MHz grade _1056.
+GRADES       := 960 1056
+LAYOUT_GRADE ?= 1056
+GRADE        ?= 960
+grade_suffix  = $(if $(filter 960,$(1)),,_$(1))
+GS           := $(call grade_suffix,$(GRADE))
+LAYOUT_GS    := $(call grade_suffix,$(LAYOUT_GRADE))
+
+DESIGN := design$(GS).json
+CONFIG := signoff/$(TOP)$(GS).toml
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -88,10 +100,12 @@ sim: $(SIM_BENCH)
 # during a run cannot part the netlist from its reference.
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC     := constraints/func.sdc
+SYNTH_SDC     := constraints/func$(LAYOUT_GS).sdc
 SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/source/,$(RTL_FILES))
 SYNTH_CMD      = $(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_THREADS) $(TOP) $(SYNTH_SDC) $(SYNTH_SOURCES)
 MODES         := func shift mbist
+# Each mode's file at each grade
+MODE_SDCS     := $(foreach grade,$(GRADES),$(addsuffix $(call grade_suffix,$(grade)),$(MODES)))
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_CMD))
@@ -103,9 +117,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	! grep -E '$(SYNTH_LOG_STOP)' $(SYNTH_DIR)/synth.log
 
-# Constraints of every mode against a netlist: no name that matches nothing, no untimed endpoint
+# Constraints of every mode at both grades against a netlist: no name that matches nothing, no untimed endpoint
 define check_constraints
-	for mode in $(MODES); do \
+	for mode in $(MODE_SDCS); do \
 	  NETLIST=$(1) SDC=constraints/$$mode.sdc $(STA) constraints/check.tcl > $(2).$$mode.log 2>&1 || true; \
 	  if ! grep -q '^checked' $(2).$$mode.log || sed -n '/^constraints:/,$$p' $(2).$$mode.log | grep -E 'Warning|Error'; then \
 	    echo "constraints of mode $$mode fail on $(1) (see $(2).$$mode.log)"; exit 1; \

@@ -45,7 +45,7 @@ set_output_delay {*}$outside -min 0 [get_ports {vreg_req vreg_code*}]
 # Asynchronous inputs
 # Interrupts and the BIST start enter through synchronizers, and so do the resets in operation. Each
 # gets a zero delay on the clock that samples it, only so that the timer starts its paths, then a
-# bound of one clk_core period in place of that clock's budget, and no hold check. The delay has no
+# crossing bound (crossings.sdc) in place of that clock's budget, and no hold check. The delay has no
 # reference pin, which would add the tree's latency to the bound.
 set core_asynchronous [get_ports {irq_ext* mbist_start}]
 set reset_ports [get_ports {rst_core_n rst_aon_n}]
@@ -70,9 +70,9 @@ set_input_delay -clock clk_core 0 [get_ports {irq_ext* mbist_start}]
 # untimed.
 if {[info exists ::synthesis_run] && $::synthesis_run} {
     set_input_delay -clock clk_core 0 [get_ports test_mode]
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {irq_ext* mbist_start}]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {irq_ext* mbist_start}]
 } else {
-    set_max_delay 1000 -ignore_clock_latency -from $core_asynchronous
+    set_max_delay $crossing_bound -ignore_clock_latency -from $core_asynchronous
 }
 set_false_path -hold -from $core_asynchronous
 

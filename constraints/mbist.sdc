@@ -1,14 +1,6 @@
-# Memory BIST mode: the banks are tested at the functional clock
+# Memory BIST mode, 960 MHz grade: clk_core period 1,041.6 ps; crossings bounded by 1,000 ps
+# The grade's numbers; the mode itself is in mode_mbist.sdc, common to both grades.
 
-set constraints [file dirname [info script]]
 set core_period 1041.6
-set aon_period 52083
-source [file join $constraints clocks.sdc]
-
-# The BIST runs with scan and the reset bypass off.
-set_case_analysis 0 [get_ports test_mode]
-# Clock gates pass their functional enable, as the BIST controller and the banks need.
-set_case_analysis 0 [get_ports scan_en]
-
-source [file join $constraints interfaces.sdc]
-source [file join $constraints crossings.sdc]
+set crossing_bound 1000
+source [file join [file dirname [info script]] mode_mbist.sdc]

@@ -1,9 +1,10 @@
 # Floorplan and placement
 
 LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= constraints/func$(LAYOUT_GS).sdc
+LAYOUT_SHIFT_SDC ?= constraints/shift$(LAYOUT_GS).sdc
 LAYOUT_ENV = LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
-	SDC=$(abspath $(LAYOUT_SDC)) BUILD_DIR=$(abspath $(BUILD))
+	SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) BUILD_DIR=$(abspath $(BUILD))
 
 FLOORPLAN_DB   := $(BUILD)/floorplan/floorplan.odb
 PLACED_DEF     := $(BUILD)/place/$(TOP).def
@@ -91,7 +92,7 @@ $(ROUTE_DB): $(CTS_DB) $(BUILD)/route/scripts.sha256
 .PHONY: timing-modes
 timing-modes: $(PLACED_DEF)
 	for mode in func mbist shift; do \
-	  $(LAYOUT_ENV) STAGE_DB=$(abspath $(BUILD)/place/detail.odb) SDC=$(abspath constraints/$$mode.sdc) MODE=$$mode \
+	  $(LAYOUT_ENV) STAGE_DB=$(abspath $(BUILD)/place/detail.odb) SDC=$(abspath constraints/$$mode$(LAYOUT_GS).sdc) MODE=$$mode \
 	    $(LAYOUT_RUN) flow/timing_modes.tcl > $(BUILD)/place/timing_$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/timing_$$mode.log; exit 1; }; \
 	  grep '^mode ' $(BUILD)/place/timing_$$mode.log; \

@@ -7,11 +7,11 @@
 # after the tree sees the shift mode beside the functional one. Shift setup
 # at 100 MHz needs no repair.
 proc add_shift_mode {} {
-  global sdc_file repo_dir layout_corners
+  global sdc_file shift_sdc_file repo_dir layout_corners
   set_mode func
   read_sdc $sdc_file
   source $repo_dir/constraints/flow_margins.sdc
-  read_sdc -mode shift $repo_dir/constraints/shift.sdc
+  read_sdc -mode shift $shift_sdc_file
   foreach corner $layout_corners {
     set tag [string toupper $corner]
     set libraries {}

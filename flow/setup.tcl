@@ -15,6 +15,8 @@ set build_dir [env_or BUILD_DIR $repo_dir/build]
 set design gable_mcu
 set netlist [env_or NETLIST $repo_dir/build/synth/gable_mcu.v]
 set sdc_file [env_or SDC $repo_dir/constraints/func.sdc]
+# The scan shift mode of the same grade as SDC
+set shift_sdc_file [env_or SHIFT_SDC $repo_dir/constraints/shift.sdc]
 
 set_thread_count [env_or LAYOUT_THREADS 4]
 
