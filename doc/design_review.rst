@@ -490,6 +490,53 @@ were reviewed before release 1.2. Release 1.2 closes or records each finding
        is left open.
      - run record "Release 1.2"; ``make check-vt``
 
+Speed plan for 1,056 MHz
+------------------------
+
+The 1,056 MHz grade runs clk_core at 946.9 ps, 94.7 ps less than the 960 MHz
+grade, on the same layout. We first built release 1.2's RTL with the
+1,056 MHz constraints through the unchanged flow (run record "Release 1.2 at
+1,056 MHz"). At sign-off extraction and SS it met setup by 5.3 ps, hold by
+5.0 ps and every canary window, and missed only the compare floor, with
+393.8 ps on core 0 and 406.2 ps on core 1 against 403 ps. The worst compare
+paths end at the 31 word clock gates of the register file. Those gates sit
+about 120 ps up the clock tree from the canary flops and need 50 ps of
+setup, and the commit's hold reaches all of them through a fan-out tree.
+
+The plan makes one RTL change and leaves every other class to the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 35 35
+
+   * - id
+     - class
+     - change
+     - what must stay true
+   * - S1
+     - compare reduction, register-file gate enables
+     - The register file takes each committed write into a write register
+       (valid, index, value) at the end of the commit cycle and writes the
+       word one cycle later. Both read ports take the value from the write
+       register while its index matches and is not x0. The hold then
+       reaches one flop of the write register per core in place of 31 gate
+       enables, and the word gates' enables come from flops.
+     - A read in any cycle returns the last committed value, as with the
+       write-through file: the core's ports are unchanged, and the core's
+       own bypass from the write-back register still serves the commit
+       cycle. The committed state at an instruction boundary is the array
+       with the pending write applied, so a replay restarts from it
+       exactly. The canary pairs and their end registers do not move.
+   * - S2
+     - multiplier, ALU result (divider), branch target, fetch
+     - None. At the baseline they met by 5.3 to 14.9 ps at SS.
+     - The flow repairs them against the shorter period. A candidate that
+       misses one of them gets an RTL change for that class.
+   * - S3
+     - crossbar return, counters, fabric port
+     - None. At the baseline they met by 33.9 ps or more at SS.
+     - Load-to-use stays 3 cycles and the sustained IPC unchanged.
+
 Found by the protocol models
 ----------------------------
 

@@ -138,3 +138,19 @@ $(FINAL_DIR)/layout.png: $(FINAL_DEF) flow/picture.tcl
 # The documents' picture is taken from a final run on request.
 doc/layout.png: $(FINAL_DIR)/layout.png
 	cp $< $@
+
+# Setup endpoints of a saved stage by class, at SS, with the layout's constraints
+# PATH_SPEF names an extraction (the sign-off run's SS.spef for the final layout); without it
+# the placement estimate is used.
+PATH_DB    ?= $(BUILD)/final/$(TOP).odb
+PATH_SPEF  ?=
+PATH_SLACK ?= 0
+PATH_TSV   ?= $(dir $(PATH_DB))paths.tsv
+
+.PHONY: path-classes
+path-classes:
+	STAGE_DB=$(abspath $(PATH_DB)) SPEF=$(if $(PATH_SPEF),$(abspath $(PATH_SPEF))) CLOCK_TREE_BUILT=1 \
+	  SLACK_MAX_PS=$(PATH_SLACK) PATH_TSV=$(abspath $(PATH_TSV)) $(LAYOUT_ENV) $(LAYOUT_RUN) \
+	  scripts/path_report.tcl > $(PATH_TSV:.tsv=.log) 2>&1 || { tail -20 $(PATH_TSV:.tsv=.log); exit 1; }
+	grep '^paths:' $(PATH_TSV:.tsv=.log)
+	python3 scripts/path_classes.py $(PATH_TSV)
