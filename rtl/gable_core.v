@@ -284,7 +284,7 @@ module gable_core #(
     .illegal   (id_decode_illegal)
   );
 
-  // Register file, written through from the write-back register
+  // Register file, written from the write-back register one cycle after the commit
   wire        regfile_write = commit && wbreg_rd_write_q;
   wire [31:0] regfile_data1;
   wire [31:0] regfile_data2;
@@ -297,6 +297,7 @@ module gable_core #(
     .read_address2 (id_rs2),
     .read_data1    (regfile_data1),
     .read_data2    (regfile_data2),
+    .write_ready   (commit_ready && wbreg_rd_write_q),
     .write_enable  (regfile_write),
     .write_address (wbreg_rd_q),
     .write_data    (wbreg_value_q)

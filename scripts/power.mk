@@ -108,6 +108,7 @@ check-gate-rules-selftest:
 	$(call mutant_test,mem_aux_gate_open,rtl/gable_core.v,s/(ex_load_q || ex_store_q || ex_csr_q || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,mem_aux_gate_rule)
 	$(call mutant_test,wb_aux_gate_open,rtl/gable_core.v,s/(mem_load_q || mem_store_q || mem_csr_write_q || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,wb_aux_gate_rule)
 	$(call mutant_test,wbreg_aux_gate_open,rtl/gable_core.v,s/(wb_store_q || wb_csr_write_q || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,wbreg_aux_gate_rule)
+	$(call mutant_test,pending_gate_open,rtl/gable_core_regfile.v,s/(write_ready || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,pending_gate_rule)
 
 # The core's clock gates of the trap and scratch words, of the counters' upper words and of the
 # fetch buffer's words, and the multiplier's operand isolation, proved by the equivalence tool on the core unit: its RTL after
@@ -123,11 +124,16 @@ UEQ_FILES    := rtl/gable_core.v rtl/gable_core_alu.v rtl/gable_core_compressed.
 # The reference carries the gates of the aux words (tests/power/aux_gates.patch): they hold a
 # word that no later stage reads, which no register-by-register proof can show, so the bound
 # assertions of make check-gating prove them instead.
+# It also connects the register file's write_ready port (tests/power/regfile_port.patch). The
+# register file itself is the current one on both sides: its write register, added for the
+# 1,056 MHz grade, changes when a word is written and is left to the bench and the
+# pending_write program.
 define unit_before
 	rm -rf $(1) && mkdir -p $(1)/rtl
 	cp $(UEQ_FILES) $(1)/rtl/
 	for file in $(UEQ_BEFORE)/*.v; do cp $$file $(1)/rtl/; done
 	patch -s $(1)/rtl/gable_core.v tests/power/aux_gates.patch
+	patch -s $(1)/rtl/gable_core.v tests/power/regfile_port.patch
 endef
 
 .PHONY: check-unit-equiv check-unit-equiv-selftest
