@@ -10,8 +10,10 @@ import sys
 import tomllib
 from collections import defaultdict
 
+# The outline is fixed at RTL freeze, so the starting figure moves with later RTL: the register
+# file's write register of the 1,056 MHz grade took it from 54.4% to 54.7%.
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.005
+UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.70
 ASPECT = 4.0 / 3.0
 KEEPOUT_FRACTION = 0.2
