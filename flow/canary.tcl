@@ -80,6 +80,16 @@ proc canary_follow_main {} {
   return $moved
 }
 
+# Canary inputs
+# The net from each delay line's last mux to its canary is dont_touch. Hold
+# repair once put a buffer on one of them, which lengthened that canary's
+# window alone by 14.8 ps at SS (the window select's hold path ends there).
+proc canary_protect_inputs {} {
+  foreach pair [canary_pairs] {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects [dict get $pair canary_cell] -filter "name == D"]]
+  }
+}
+
 # Placement beside the main flop
 # After global placement each pair becomes a block of three rows: the delay
 # line in chain order above the main flop, with each first-level mux cell

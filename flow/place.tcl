@@ -45,6 +45,7 @@ if {$first <= 0} {
 # enable buffers are placed among the rest.
 if {$first <= 1} {
   canary_place
+  canary_protect_inputs
   scan_stitch_chains
   scan_build_enable_tree
   set_dont_touch [get_cells scan_lockup_*]
