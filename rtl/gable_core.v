@@ -477,6 +477,8 @@ module gable_core #(
   end
 
   // Divider
+  // Its operands are held at zero outside a divide, as the multiplier's are,
+  // so that its sign and magnitude logic does not follow every operand.
   wire        div_busy;
   wire        div_done;
   wire        div_step;
@@ -496,8 +498,8 @@ module gable_core #(
     .clear       (flush_q),
     .step_enable (slow_ok && !flush_q),
     .op          (ex_funct3_q[1:0]),
-    .dividend    (operand1),
-    .divisor     (operand2),
+    .dividend    (operand1 & {32{ex_div_q}}),
+    .divisor     (operand2 & {32{ex_div_q}}),
     .busy        (div_busy),
     .done        (div_done),
     .step        (div_step),
