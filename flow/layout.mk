@@ -109,13 +109,26 @@ $(ECO_DB): $(ROUTE_DB) $(BUILD)/eco/scripts.sha256
 	  || { tail -40 $(@D)/eco.log; exit 1; }
 	grep -E '^eco:' $(@D)/eco.log
 
+# Threshold-voltage recovery on the routed database
+RECOVERY_DB := $(BUILD)/recovery/recovery.odb
+STAGE_SCRIPTS_recovery = flow/vt_recovery.tcl
+
+.PHONY: recovery
+recovery: $(RECOVERY_DB)
+
+$(RECOVERY_DB): $(ROUTE_DB) $(BUILD)/recovery/scripts.sha256
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/vt_recovery.tcl > $(@D)/recovery.log 2>&1 \
+	  || { grep -E '^recovery:' $(@D)/recovery.log; tail -20 $(@D)/recovery.log; exit 1; }
+	grep -E '^recovery:' $(@D)/recovery.log
+
 # Final views
-# They are made from the ECO's database once an ECO has been run.
+# They are made from the ECO's database once an ECO has been run, else from the recovery.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FINAL_DIR  := $(BUILD)/final
 FINAL_DEF  := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS  := $(FINAL_DIR)/$(TOP).gds
-FINAL_FROM := $(if $(wildcard $(ECO_DB)),$(ECO_DB),$(ROUTE_DB))
+FINAL_FROM := $(if $(wildcard $(ECO_DB)),$(ECO_DB),$(RECOVERY_DB))
 
 final: $(FINAL_GDS) $(FINAL_DIR)/layout.png
 
