@@ -528,14 +528,98 @@ The plan makes one RTL change and leaves every other class to the flow.
        with the pending write applied, so a replay restarts from it
        exactly. The canary pairs and their end registers do not move.
    * - S2
-     - multiplier, ALU result (divider), branch target, fetch
-     - None. At the baseline they met by 5.3 to 14.9 ps at SS.
+     - multiplier second and first cycle, ALU result (divider), branch
+       target, fabric port in
+     - None. At the baseline they met by 2.8, 9.6, 9.6, 14.8 and 16.3 ps
+       in the flow's timer on the sign-off extraction (sign-off's own
+       timer: +5.3 ps for the worst).
      - The flow repairs them against the shorter period. A candidate that
-       misses one of them gets an RTL change for that class.
+       misses one of them gets an RTL change for that class. The fabric
+       port's 470 ps input budget is fixed.
    * - S3
-     - crossbar return, counters, fabric port
-     - None. At the baseline they met by 33.9 ps or more at SS.
-     - Load-to-use stays 3 cycles and the sustained IPC unchanged.
+     - counters, divider, register read in ID, crossbar request and
+       return, bypass and issue, fabric port out
+     - None. At the baseline they met by 33.9 ps or more.
+     - Load-to-use stays 3 cycles and the sustained IPC unchanged. S1 adds
+       a mux level to the register read in ID (+46.3 ps at the baseline).
+
+Found in reading the speed plan
+-------------------------------
+
+The plan was read once for faults between the parts before S1 was made:
+replay and flush with the later write, the hold enables and the compare,
+and scan and gating at the mode changes. No fault was found in the write
+timing itself. A mismatch in the cycle after a commit leaves the committed
+write to reach its word, back-to-back writes to one register reach it in
+order with the younger value bypassed, the write register is never valid in
+a flush cycle, and a stopped core's reset clears the write register with
+every word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S4
+     - With the register file's ports unchanged, the write register's
+       index and value can only be gated by ``write_enable``, which carries
+       the hold, and the compare then ends at a gate enable again.
+     - major
+     - A port ``write_ready`` (a register write ready to commit, without
+       the hold) opens the write register's gate. The unit equivalence's
+       reference connects the same port by a patch.
+     - ``make check-unit-equiv``; ``make path-classes`` (no register-file
+       gate among the compare endpoints)
+   * - S5
+     - The plan gave no figure for S1. With the word gates gone, core 0's
+       next compare endpoints are ``mcause_q`` (floor +8.4 ps at the
+       baseline), the register block's retired counters (+13.5) and
+       ``mcycle_q`` (+13.9), so about 411 ps is to be expected. The hold
+       still reaches the CSR enables and counters, ``retire``, the store
+       buffer's push, the write-back register's valid, the flush and
+       compare-off flops and the write register's valid.
+     - minor
+     - Recorded here. A candidate under 403 ps needs a change to those
+       endpoints.
+     - ``make check-compare`` on the candidate
+   * - S6
+     - Rows S2 and S3 did not match the baseline's class table: the fabric
+       port's inputs meet by 16.3 ps, not 33.9, and the register read in
+       ID by 46.3 ps.
+     - minor
+     - The rows now quote the table of the run record "Release 1.2 at
+       1,056 MHz".
+     - ``make path-classes``
+   * - S7
+     - S1 puts the write register's select after the 32:1 read mux and
+       before the core's own bypass from the write-back register, about
+       20 to 30 ps more on the register read in ID.
+     - minor
+     - Watched on the candidate. If it misses, the select joins the last
+       mux level as a one-hot AND-OR.
+     - ``make path-classes`` (fetch and repeat class)
+   * - S8
+     - The write register's gate has no row in the clock-gating table and
+       no held-open case in the gate-rule self-test, and the bypass table
+       has no source for distance 5.
+     - minor
+     - Table rows in the specification, and a ``pending_gate_open`` case
+       in ``make check-gate-rules-selftest``.
+     - ``make check-gate-rules-selftest``; ``test=program,
+       case=pending_write``
+   * - S9
+     - Found while writing S1: a check that keeps x0 out of the write
+       register can never act, because decode never asks for a write to
+       x0, so its mutants could only survive.
+     - minor
+     - The check was left out, and the register file's comment states
+       the rule it relies on.
+     - ``test=program, case=isa``; ``case=pending_write`` (writes to x0
+       read back at distance 1 and 5)
 
 Found by the protocol models
 ----------------------------
