@@ -54,11 +54,15 @@ module gable_core #(
   reg        replay_q;
   reg        replay_issued_q;
   reg        moved_q;
-  reg [31:0] restart_pc_q;
+  reg [13:0] restart_pc_low_q;
+  reg [31:14] restart_pc_high_q;
+  wire [31:0] restart_pc_q = {restart_pc_high_q, restart_pc_low_q};
 
   // ID/EX
   reg        ex_valid_q;
-  reg [31:0] ex_pc_q;
+  reg [13:0] ex_pc_low_q;
+  reg [31:14] ex_pc_high_q;
+  wire [31:0] ex_pc_q = {ex_pc_high_q, ex_pc_low_q};
   reg        ex_wide_q;
   reg [4:0]  ex_rs1_q;
   reg [4:0]  ex_rs2_q;
@@ -106,7 +110,9 @@ module gable_core #(
 
   // EX/MEM
   reg        mem_valid_q;
-  reg [31:0] mem_pc_q;
+  reg [13:0] mem_pc_low_q;
+  reg [31:14] mem_pc_high_q;
+  wire [31:0] mem_pc_q = {mem_pc_high_q, mem_pc_low_q};
   reg [4:0]  mem_rd_q;
   reg        mem_rd_write_q;
   reg [31:0] mem_result_q;
@@ -126,7 +132,9 @@ module gable_core #(
 
   // MEM/WB and the multiplier result register
   reg        wb_valid_q;
-  reg [31:0] wb_pc_q;
+  reg [13:0] wb_pc_low_q;
+  reg [31:14] wb_pc_high_q;
+  wire [31:0] wb_pc_q = {wb_pc_high_q, wb_pc_low_q};
   reg [4:0]  wb_rd_q;
   reg        wb_rd_write_q;
   reg [31:0] wb_result_q;
@@ -146,7 +154,9 @@ module gable_core #(
 
   // Write-back register
   reg        wbreg_valid_q;
-  reg [31:0] wbreg_pc_q;
+  reg [13:0] wbreg_pc_low_q;
+  reg [31:14] wbreg_pc_high_q;
+  wire [31:0] wbreg_pc_q = {wbreg_pc_high_q, wbreg_pc_low_q};
   reg [4:0]  wbreg_rd_q;
   reg        wbreg_rd_write_q;
   reg [31:0] wbreg_value_q;
@@ -809,7 +819,7 @@ module gable_core #(
       replay_q <= 1'b0;
       replay_issued_q <= 1'b0;
       moved_q <= 1'b0;
-      restart_pc_q <= 32'd0;
+      restart_pc_low_q <= 14'd0;
     end else begin
       flush_q <= mismatch;
       compare_off_q <= mismatch | replay_next;
@@ -817,7 +827,7 @@ module gable_core #(
       replay_issued_q <= replay_issued_next;
       moved_q <= replay_next && !flush_q && moved;
       if (!flush_q)
-        restart_pc_q <= oldest_pc;
+        restart_pc_low_q <= oldest_pc[13:0];
     end
   end
 
@@ -826,7 +836,7 @@ module gable_core #(
   always @(posedge clk) begin
     if (!rst_n) begin
       ex_valid_q <= 1'b0;
-      ex_pc_q <= 32'd0;
+      ex_pc_low_q <= 14'd0;
       ex_wide_q <= 1'b0;
       ex_rs1_q <= 5'd0;
       ex_rs2_q <= 5'd0;
@@ -859,7 +869,7 @@ module gable_core #(
       ex_serial_q <= 1'b0;
     end else if (issue) begin
       ex_valid_q <= !redirect_ex;
-      ex_pc_q <= id_pc;
+      ex_pc_low_q <= id_pc[13:0];
       ex_wide_q <= !id_compressed;
       ex_rs1_q <= id_rs1;
       ex_rs2_q <= id_rs2;
@@ -924,7 +934,7 @@ module gable_core #(
   always @(posedge clk) begin
     if (!rst_n) begin
       mem_valid_q <= 1'b0;
-      mem_pc_q <= 32'd0;
+      mem_pc_low_q <= 14'd0;
       mem_rd_q <= 5'd0;
       mem_rd_write_q <= 1'b0;
       mem_result_q <= 32'd0;
@@ -944,7 +954,7 @@ module gable_core #(
       mem_result_q <= mem_result_next;
       if (ex_advance) begin
         mem_valid_q <= 1'b1;
-        mem_pc_q <= ex_pc_q;
+        mem_pc_low_q <= ex_pc_q[13:0];
         mem_rd_q <= ex_rd_q;
         mem_rd_write_q <= ex_rd_write_q && !access_trap;
         mem_load_q <= ex_load_q && !access_trap;
@@ -1032,12 +1042,117 @@ module gable_core #(
   always @(posedge wbreg_aux_clk)
     wbreg_aux_gate_rule: assert (!rst_n || scan_en || wb_store_q || wb_csr_write_q);
 
+  // Clock gates of the PCs' upper bits
+  // Code and data lie below 16 KB, so bits 31 to 14 of a PC are zero except on
+  // the way to a fetch fault. The upper bits of each PC register are clocked
+  // only while they or the PC they load from have a one there, and in reset;
+  // each load keeps its own enable, so every load is as with a free clock.
+  wire id_pc_high = |id_pc[31:14];
+  wire ex_pc_high = |ex_pc_high_q;
+  wire mem_pc_high = |mem_pc_high_q;
+  wire wb_pc_high = |wb_pc_high_q;
+  wire wbreg_pc_high = |wbreg_pc_high_q;
+  wire restart_pc_high = |restart_pc_high_q;
+  wire oldest_pc_high = |oldest_pc[31:14];
+
+  wire ex_pc_high_clk;
+  wire mem_pc_high_clk;
+  wire wb_pc_high_clk;
+  wire wbreg_pc_high_clk;
+  wire restart_pc_high_clk;
+
+  gable_icg u_ex_pc_gate (
+    .clk         (clk),
+    .enable      (id_pc_high || ex_pc_high || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ex_pc_high_clk)
+  );
+
+  gable_icg u_mem_pc_gate (
+    .clk         (clk),
+    .enable      (ex_pc_high || mem_pc_high || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mem_pc_high_clk)
+  );
+
+  gable_icg u_wb_pc_gate (
+    .clk         (clk),
+    .enable      (mem_pc_high || wb_pc_high || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wb_pc_high_clk)
+  );
+
+  gable_icg u_wbreg_pc_gate (
+    .clk         (clk),
+    .enable      (wb_pc_high || wbreg_pc_high || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wbreg_pc_high_clk)
+  );
+
+  gable_icg u_restart_pc_gate (
+    .clk         (clk),
+    .enable      (oldest_pc_high || restart_pc_high || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (restart_pc_high_clk)
+  );
+
+  always @(posedge ex_pc_high_clk) begin
+    if (!rst_n)
+      ex_pc_high_q <= 18'd0;
+    else if (issue)
+      ex_pc_high_q <= id_pc[31:14];
+  end
+
+  always @(posedge mem_pc_high_clk) begin
+    if (!rst_n)
+      mem_pc_high_q <= 18'd0;
+    else if (ex_advance)
+      mem_pc_high_q <= ex_pc_high_q;
+  end
+
+  always @(posedge wb_pc_high_clk) begin
+    if (!rst_n)
+      wb_pc_high_q <= 18'd0;
+    else if (mem_advance)
+      wb_pc_high_q <= mem_pc_high_q;
+  end
+
+  always @(posedge wbreg_pc_high_clk) begin
+    if (!rst_n)
+      wbreg_pc_high_q <= 18'd0;
+    else if (wb_advance)
+      wbreg_pc_high_q <= wb_pc_high_q;
+  end
+
+  always @(posedge restart_pc_high_clk) begin
+    if (!rst_n)
+      restart_pc_high_q <= 18'd0;
+    else if (!flush_q)
+      restart_pc_high_q <= oldest_pc[31:14];
+  end
+
+  // Gate rules: a one in the upper bits of the register or of its source
+  always @(posedge ex_pc_high_clk)
+    ex_pc_gate_rule: assert (!rst_n || scan_en || id_pc_high || ex_pc_high);
+
+  always @(posedge mem_pc_high_clk)
+    mem_pc_gate_rule: assert (!rst_n || scan_en || ex_pc_high || mem_pc_high);
+
+  always @(posedge wb_pc_high_clk)
+    wb_pc_gate_rule: assert (!rst_n || scan_en || mem_pc_high || wb_pc_high);
+
+  always @(posedge wbreg_pc_high_clk)
+    wbreg_pc_gate_rule: assert (!rst_n || scan_en || wb_pc_high || wbreg_pc_high);
+
+  always @(posedge restart_pc_high_clk)
+    restart_pc_gate_rule: assert (!rst_n || scan_en || oldest_pc_high || restart_pc_high);
+
   // MEM/WB register and multiplier result register
 
   always @(posedge clk) begin
     if (!rst_n) begin
       wb_valid_q <= 1'b0;
-      wb_pc_q <= 32'd0;
+      wb_pc_low_q <= 14'd0;
       wb_rd_q <= 5'd0;
       wb_rd_write_q <= 1'b0;
       wb_result_q <= 32'd0;
@@ -1057,7 +1172,7 @@ module gable_core #(
       mul_result_q <= mul_result_next;
       if (mem_advance) begin
         wb_valid_q <= 1'b1;
-        wb_pc_q <= mem_pc_q;
+        wb_pc_low_q <= mem_pc_q[13:0];
         wb_rd_q <= mem_rd_q;
         wb_rd_write_q <= mem_rd_write_q;
         wb_result_q <= mem_result_q;
@@ -1083,7 +1198,7 @@ module gable_core #(
   always @(posedge clk) begin
     if (!rst_n) begin
       wbreg_valid_q <= 1'b0;
-      wbreg_pc_q <= 32'd0;
+      wbreg_pc_low_q <= 14'd0;
       wbreg_rd_q <= 5'd0;
       wbreg_rd_write_q <= 1'b0;
       wbreg_value_q <= 32'd0;
@@ -1100,7 +1215,7 @@ module gable_core #(
       wbreg_value_q <= wbreg_value_next;
       if (wb_advance) begin
         wbreg_valid_q <= 1'b1;
-        wbreg_pc_q <= wb_pc_q;
+        wbreg_pc_low_q <= wb_pc_q[13:0];
         wbreg_rd_q <= wb_rd_q;
         wbreg_rd_write_q <= wb_rd_write_q;
         wbreg_store_q <= wb_store_q;
