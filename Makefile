@@ -48,6 +48,25 @@ BENCH_FILES  := $(call design_field,["bench"]["files"])
 BENCH_INCS   := $(call design_field,["bench"]["inc"])
 PERIOD_NS    := $(call design_field,["clocks"][0]["period_ns"])
 
+# Design file of each faster grade
+# design_GRADE.json is design.json with clk_core at the period of the grade's locked limits. It is
+# committed, since the grade's sign-off configuration names it, and this check regenerates it.
+GRADE_DESIGN_SOURCE ?= design.json
+GRADE_DESIGN_DIR    := $(BUILD)/grade_design
+
+.PHONY: check-grade-design
+check-grade-design:
+	mkdir -p $(GRADE_DESIGN_DIR)
+	for grade in $(filter-out 960,$(GRADES)); do \
+	  python3 scripts/grade_design.py --design $(GRADE_DESIGN_SOURCE) --limits signoff/$(TOP)_$$grade.limits.toml \
+	    --output $(GRADE_DESIGN_DIR)/design_$$grade.json; \
+	  if ! cmp -s design_$$grade.json $(GRADE_DESIGN_DIR)/design_$$grade.json; then \
+	    diff design_$$grade.json $(GRADE_DESIGN_DIR)/design_$$grade.json | head -20 || true; \
+	    echo "FAIL grade design: design_$$grade.json differs from the one made from $(GRADE_DESIGN_SOURCE)"; exit 1; \
+	  fi; \
+	  echo "PASS grade design: design_$$grade.json is made from $(GRADE_DESIGN_SOURCE)"; \
+	done
+
 # Content stamps
 # A stamp holds the sums of a stage's inputs and its command line. Its date moves only when they
 # change, so a stage is redone for new content and never for a new date alone.
