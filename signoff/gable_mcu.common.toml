@@ -1,7 +1,9 @@
 # Gable-MCU, flat: implementation settings that every sign-off run of the layout shares.
 # signoff/gable_mcu.toml (the sustained workload) and signoff/standby.toml (standby power)
-# include it and add the power check's run and window.
-design = "design.json"
+# include it and add the power check's run and window, and so do their 1,056 MHz copies.
+# Each of them sets grade_suffix, which picks the grade's design file and constraints: empty
+# at 960 MHz, "_1056" at 1,056 MHz.
+design = "design$grade_suffix.json"
 patience = 3
 
 [vars]
@@ -15,15 +17,15 @@ gds = "$layout/gable_mcu.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func$grade_suffix.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift$grade_suffix.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/mbist$grade_suffix.sdc"]
 
 # Port budgets that the locked limits leave to the implementation
 # Scan ports take 40% and the status outputs half of the mode's clk_core period.

@@ -4,6 +4,9 @@
 include = ["signoff/gable_mcu.limits.toml", "signoff/power_sources.toml", "signoff/gable_mcu.common.toml"]
 name = "gable_mcu-standby"
 
+[vars]
+grade_suffix = ""
+
 # Standby: both run bits clear, the fabric idle, both clocks running. test=regs holds that state
 # from 304.8 to 45409.8 ns, while it checks the registers over the register port;
 # make power-window checks the window against the run.

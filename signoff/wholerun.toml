@@ -5,5 +5,8 @@
 include = ["signoff/gable_mcu.limits.toml", "signoff/power_sources.toml", "signoff/gable_mcu.common.toml"]
 name = "gable_mcu-wholerun"
 
+[vars]
+grade_suffix = ""
+
 [power]
 workload = "test=workload"

@@ -1,0 +1,15 @@
+# Gable-MCU, flat, 1,056 MHz grade: standby power, as signoff/standby.toml at 0.9469 ns
+# Run only its power and ir checks, with their own folder:
+#   signoff run signoff/standby_1056.toml --only power,ir --out build/signoff/standby_1056
+include = ["signoff/gable_mcu_1056.limits.toml", "signoff/power_sources.toml", "signoff/gable_mcu.common.toml"]
+name = "gable_mcu_1056-standby"
+
+[vars]
+grade_suffix = "_1056"
+
+# The clk_core edges of the 960 MHz standby window (2000 to 44000 ns), derived as in
+# signoff/gable_mcu_1056.toml; make power-window GRADE=1056 checks it against the run.
+[power]
+workload = "test=regs"
+from_ns = 1815.6
+to_ns = 39946.0
