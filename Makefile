@@ -238,10 +238,10 @@ signoff: synth equiv final power-sources
 	exit $$status
 
 # Standby power: the sign-off power check on its standby window, in a folder of its own
-STANDBY_CONFIG := signoff/standby.toml
+STANDBY_CONFIG := signoff/standby$(GS).toml
 .PHONY: standby
 standby: $(BUILD)/final/$(TOP).def
-	signoff run $(STANDBY_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/standby
+	signoff run $(STANDBY_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/standby$(GS)
 
 .PHONY: clean
 clean:

@@ -4,11 +4,13 @@ include = ["signoff/gable_mcu_1056.limits.toml", "signoff/power_sources.toml", "
 [vars]
 grade_suffix = "_1056"
 
-# The sustained window holds the clk_core edges of the 960 MHz window (6100 to 10300 ns), as
-# 'scripts/power_window.py derive' gives it from the bench's edges at each period. Scaling the
-# times by the nominal periods would put it some eight cycles later, because the bench rounds the
-# half period to 1 ps. make power-window GRADE=1056 checks it against the run.
+# The sustained window covers the cycles of the measured kernel call that the 960 MHz window
+# (6100 to 10300 ns) covers: it starts 146 clk_core edges after both cores enter the kernel and
+# holds 8,061 edges. Both cores enter it 85 cycles later than at 960 MHz, since the resets and the
+# register port run on clk_aon, so the window is placed from the kernel and not from cycle 0.
+# 'scripts/power_window.py derive' gives it from both grades' monitored runs, and
+# make power-window GRADE=1056 checks it (the kernel call spans 5549.7 to 9473.7 ns here).
 [power]
 workload = "test=workload"
-from_ns = 5538.1
-to_ns = 9351.0
+from_ns = 5618.5
+to_ns = 9431.4

@@ -7,9 +7,10 @@ name = "gable_mcu_1056-standby"
 [vars]
 grade_suffix = "_1056"
 
-# The clk_core edges of the 960 MHz standby window (2000 to 44000 ns), derived as in
-# signoff/gable_mcu_1056.toml; make power-window GRADE=1056 checks it against the run.
+# The cycles of standby that the 960 MHz window (2000 to 44000 ns) covers, counted from the
+# release of both resets as in signoff/gable_mcu_1056.toml. test=regs holds standby from 304.1
+# to 45357.4 ns here; make power-window GRADE=1056 checks the window against the run.
 [power]
 workload = "test=regs"
-from_ns = 1815.6
-to_ns = 39946.0
+from_ns = 1843.0
+to_ns = 39973.5
