@@ -200,8 +200,8 @@ power-sources: $(BUILD)/final/$(TOP).def flow/bumps.csv
 
 # Static drop of both supplies at 1.25 times the workload's power, with that power by group, from the sign-off run
 # It passes only with exit status 0, its PASS line and no FAIL line.
-IR_RUN    ?= $(BUILD)/signoff/$(TOP)
-IR_REPORT ?= $(BUILD)/checks/ir_report.txt
+IR_RUN    ?= $(BUILD)/signoff/$(TOP)$(GS)
+IR_REPORT ?= $(BUILD)/checks$(GS)/ir_report.txt
 
 .PHONY: ir-report
 ir-report:

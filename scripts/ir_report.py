@@ -17,7 +17,11 @@ from bump_sources import read_bumps
 NETS = ("VDD", "VSS")
 SCALE = 1.25
 LIMIT_PCT = 3.0
+# The SRAM estimate is an energy per access: 2.0 mW for a macro accessed every cycle at 960 MHz.
+# At another grade it draws that energy at the grade's clock.
 SRAM_ESTIMATE_MW = 2.0
+SRAM_ESTIMATE_PERIOD_NS = 1.0416
+CLOCK_TOLERANCE = 0.01
 BANK_MASTER = "fakeram_256x64"
 CLOCK_PORTS = ("clk_core", "clk_aon")
 CORNER_SUPPLY = {"TT": 0.7, "SS": 0.63}
@@ -93,9 +97,13 @@ def read_workload_log(run):
     return plusargs, figures, traffic
 
 
-def bench_runs(design_file):
+def read_design(design_file):
     with open(need(design_file)) as handle:
-        return json.load(handle)["bench"]["plusargs"]
+        design = json.load(handle)
+    clock = design["clocks"][0]
+    if clock["port"] != "clk_core":
+        raise InputError("the first clock of %s is %s, not clk_core" % (design_file, clock["port"]))
+    return design["bench"]["plusargs"], float(clock["period_ns"])
 
 
 def read_supply(run, net):
@@ -402,7 +410,9 @@ def report(arguments):
     signoff = read_report(run)
     figures = signoff["figures"]
     plusargs, bench_figures, traffic = read_workload_log(run)
-    runs = bench_runs(arguments.design)
+    runs, period_ns = read_design(arguments.design)
+    energy_pj = SRAM_ESTIMATE_MW * SRAM_ESTIMATE_PERIOD_NS
+    estimate_mw = energy_pj / period_ns
     try:
         _, bumps = read_bumps(need(arguments.bumps))
     except SystemExit as error:
@@ -465,10 +475,16 @@ def report(arguments):
     activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
     view = read_macro_view(run)
     cycle_rate = activity["clk_core"] / 2
+    if abs(cycle_rate * period_ns * 1e-9 - 1) > CLOCK_TOLERANCE:
+        raise InputError("the run clocks clk_core at %.1f MHz, %s at %.1f MHz"
+                         % (cycle_rate / 1e6, arguments.design, 1e3 / period_ns))
+    print("ir: SRAM estimate %.4f pJ per access (%.1f mW at %.4f ns), so %.2f mW per macro accessed every cycle "
+          "at the %.4f ns of %s" % (energy_pj, SRAM_ESTIMATE_MW, SRAM_ESTIMATE_PERIOD_NS, estimate_mw, period_ns,
+                                    arguments.design))
     every_cycle_mw = (view["rise_pj"] + view["fall_pj"]) * cycle_rate * 1e-9 + view["leakage_mw"]
     print("ir: SRAM view charges %.3f pJ at each clock edge and %.3f mW leakage, so a macro clocked every cycle "
           "at %.0f MHz draws %.2f mW against the estimate of %.1f mW"
-          % (view["rise_pj"], view["leakage_mw"], cycle_rate / 1e6, every_cycle_mw, SRAM_ESTIMATE_MW))
+          % (view["rise_pj"], view["leakage_mw"], cycle_rate / 1e6, every_cycle_mw, estimate_mw))
     estimate_total = 0.0
     for bank in sorted(macros, key=str):
         name, total, _ = macros[bank]
@@ -476,12 +492,12 @@ def report(arguments):
         if rate is None:
             raise InputError("activity.tcl gives no clock activity for " + name)
         share = rate / activity["clk_core"]
-        estimate = SRAM_ESTIMATE_MW * share
+        estimate = estimate_mw * share
         estimate_total += estimate
         print("ir:   bank %s clocked in %4.1f%% of cycles: view %.3f mW, estimate %.3f mW" % (bank, 100 * share, 1e3 * total, estimate))
     sram_mw = 1e3 * sum(macro[1] for macro in macros.values())
     print("ir: SRAMs %.2f mW from the view against %.2f mW from %.1f mW per macro accessed every cycle"
-          % (sram_mw, estimate_total, SRAM_ESTIMATE_MW))
+          % (sram_mw, estimate_total, estimate_mw))
     if sram_mw < estimate_total:
         failures.append("the SRAM view gives %.2f mW, below the estimate's %.2f mW, so the drop is understated"
                         % (sram_mw, estimate_total))
