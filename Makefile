@@ -79,7 +79,7 @@ endef
 FORCE:
 
 # Simulation
-SIM_DIR   := $(BUILD)/sim
+SIM_DIR   := $(BUILD)/sim$(GS)
 SIM_BENCH := $(SIM_DIR)/$(BENCH_TOP)
 SIM_BUILD_CMD = $(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) \
 	--Mdir $(SIM_DIR)/obj -o $(abspath $(SIM_BENCH)) \

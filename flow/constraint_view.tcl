@@ -13,11 +13,11 @@ foreach corner $view_corners {
 
 # Propagated clocks, and port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc $repo_dir/constraints/$mode.sdc
+read_sdc $::env(VIEW_MODE_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
-set sdc_view ${view_base}_$mode.sdc
+set sdc_view ${grade_base}_$mode.sdc
 write_sdc -no_timestamp $sdc_view
 
 # The writer ties each driving cell to the first corner's library, which a
@@ -29,4 +29,4 @@ regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } te
 set handle [open $sdc_view w]
 puts -nonewline $handle $text
 close $handle
-puts "constraint view: [file tail $sdc_view] in $mode mode"
+puts "constraint view: [file tail $sdc_view] in $mode mode from [file tail $::env(VIEW_MODE_SDC)]"

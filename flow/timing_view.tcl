@@ -17,5 +17,5 @@ read_sdc $::env(VIEW_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -corner $corner -library_name gable_mcu_$tag -cell_name $design ${view_base}_$tag.lib
-puts "timing view: [file tail ${view_base}_$tag.lib] at $tag, func mode, [file size ${view_base}_$tag.lib] bytes"
+write_timing_model -corner $corner -library_name gable_mcu_$tag -cell_name $design ${grade_base}_$tag.lib
+puts "timing view: [file tail ${grade_base}_$tag.lib] at $tag, func mode from [file tail $::env(VIEW_SDC)], [file size ${grade_base}_$tag.lib] bytes"

@@ -21,5 +21,10 @@ foreach corner $view_corners {
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
 }
 
-# Every view is named after the block, in one folder.
+# Every view is named after the block. The Liberty and SDC views of a grade
+# other than 960 MHz are in a folder of their own.
 set view_base $::env(VIEWS_DIR)/$design
+set grade_base $view_base
+if {[info exists ::env(VIEWS_GRADE_DIR)] && $::env(VIEWS_GRADE_DIR) ne ""} {
+  set grade_base $::env(VIEWS_GRADE_DIR)/$design
+}

@@ -16,11 +16,11 @@ puts "view timing: kit libraries read"
 read_verilog $view_base.v
 link_design $design
 read_spef ${view_base}_$tag.spef
-read_sdc ${view_base}_$mode.sdc
+read_sdc ${grade_base}_$mode.sdc
 
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} {
-    fail "clock [get_name $clock] is not propagated in [file tail ${view_base}_$mode.sdc]"
+    fail "clock [get_name $clock] is not propagated in [file tail ${grade_base}_$mode.sdc]"
   }
 }
 # The spare flops' clocks are tied low until a metal fix uses one, so they
@@ -40,7 +40,7 @@ foreach line [split $unclocked_report "\n"] {
 }
 if {[string trim $setup_problems] ne ""} {
   puts $setup_problems
-  fail "check_setup finds faults with [file tail ${view_base}_$mode.sdc]"
+  fail "check_setup finds faults with [file tail ${grade_base}_$mode.sdc]"
 }
 with_output_to_variable late {report_worst_slack -max -digits 2}
 with_output_to_variable early {report_worst_slack -min -digits 2}
@@ -49,7 +49,7 @@ if {![regexp {worst slack (?:max )?([-0-9.]+)} $late -> setup_slack]
   fail "no worst slack in '$late' and '$early'"
 }
 puts [format "read %s with %s at %s: %d clocks propagated, check_setup clean but %d spare flop clocks, worst setup slack %s ps, hold %s ps" \
-        [file tail ${view_base}_$mode.sdc] [file tail $view_base.v] $tag [llength [all_clocks]] $spare_clocks $setup_slack $hold_slack]
+        [file tail ${grade_base}_$mode.sdc] [file tail $view_base.v] $tag [llength [all_clocks]] $spare_clocks $setup_slack $hold_slack]
 
 # The netlist and the timing model are read once, in the func session of
 # each corner, the mode in which the model is written.
@@ -71,7 +71,7 @@ if {$mode eq "func"} {
 
   # Liberty: one cell with the netlist's ports, directions and timing arcs
   set library gable_mcu_$tag
-  read_liberty ${view_base}_$tag.lib
+  read_liberty ${grade_base}_$tag.lib
   set model [get_lib_cells -quiet $library/$design]
   if {[llength $model] != 1} {
     fail "no cell $design in library $library"
@@ -119,6 +119,6 @@ if {$mode eq "func"} {
     }
   }
   puts [format "read %s: cell %s, %d ports as in the netlist, arcs %s, ports without arcs: %s" \
-          [file tail ${view_base}_$tag.lib] $design [llength $ports] \
+          [file tail ${grade_base}_$tag.lib] $design [llength $ports] \
           [join [lmap {role count} $roles {format "%d %s" $count $role}] {, }] [join [lsort $untimed] { }]]
 }

@@ -1,10 +1,15 @@
 # Hand-off views of the routed block
 
 VIEWS_DIR    := $(BUILD)/views
-VIEWS_WORK   := $(BUILD)/views_work
+VIEWS_WORK   := $(BUILD)/views_work$(GS)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift mbist
 VIEW         := $(VIEWS_DIR)/$(TOP)
+
+# Both grades hand off one layout, so the database, GDS, LEF, netlists and SPEF are shared, while
+# the Liberty and SDC views of the 1,056 MHz grade go to a folder of their own.
+VIEWS_GRADE_DIR := $(BUILD)/views$(GS)
+VIEW_GRADE      := $(VIEWS_GRADE_DIR)/$(TOP)
 
 # The routed database, its GDS and the sign-off parasitics are taken as they
 # stand. They are named by absolute path, which make does not match to the
@@ -14,17 +19,18 @@ VIEW_SOURCE_GDS        := $(abspath $(FINAL_DIR)/$(TOP).gds)
 VIEW_SOURCE_PARASITICS := $(abspath $(BUILD)/signoff/$(TOP)/parasitics)
 
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef)
-VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib)
-VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
+VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_GRADE)_$(corner).lib)
+VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEW_GRADE)_$(mode).sdc)
 VIEW_FILES := $(VIEW).odb $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v \
 	$(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
 VIEW_SETUP = flow/view_setup.tcl
-VIEW_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK))
+VIEW_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
+	VIEWS_GRADE_DIR=$(abspath $(VIEWS_GRADE_DIR))
 
 # A view script in the router: log name, script, variables
 define view_layout_run
-	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_GRADE_DIR) $(VIEWS_WORK)
 	$(VIEW_ENV) $(3) $(LAYOUT_RUN) $(2) > $(VIEWS_WORK)/$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/$(1).log; exit 1; }
 endef
@@ -50,7 +56,7 @@ $(VIEW).lef $(VIEW).v $(VIEW)_physical.v &: $(VIEW).odb flow/abstract.tcl flow/b
 # Timing models
 # They are written from a copy of the constraints without set_driving_cell,
 # because the model would count the clock port's driver into every arc.
-VIEW_MODEL_SDC := $(VIEWS_WORK)/constraints/func.sdc
+VIEW_MODEL_SDC := $(VIEWS_WORK)/constraints/func$(GS).sdc
 
 $(VIEW_MODEL_SDC): $(wildcard constraints/*.sdc)
 	rm -rf $(@D)
@@ -59,13 +65,13 @@ $(VIEW_MODEL_SDC): $(wildcard constraints/*.sdc)
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*.sdc
 	! grep -n set_driving_cell $(@D)/*.sdc
 
-$(VIEW)_%.lib: $(VIEW).odb $(VIEW)_%.spef $(VIEW_MODEL_SDC) flow/timing_view.tcl $(VIEW_SETUP)
+$(VIEW_GRADE)_%.lib: $(VIEW).odb $(VIEW)_%.spef $(VIEW_MODEL_SDC) flow/timing_view.tcl $(VIEW_SETUP)
 	$(call view_layout_run,timing_$*,flow/timing_view.tcl,VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEW_MODEL_SDC)))
 	grep -E '^timing view:|^worst slack' $(VIEWS_WORK)/timing_$*.log
 
 # Constraints of each mode, with the port budgets counted from the built tree
-$(VIEW)_%.sdc: $(VIEW).odb $(VIEW_SPEFS) $(wildcard constraints/*.sdc) flow/constraint_view.tcl $(VIEW_SETUP)
-	$(call view_layout_run,constraints_$*,flow/constraint_view.tcl,VIEW_MODE=$*)
+$(VIEW_GRADE)_%.sdc: $(VIEW).odb $(VIEW_SPEFS) $(wildcard constraints/*.sdc) flow/constraint_view.tcl $(VIEW_SETUP)
+	$(call view_layout_run,constraints_$*,flow/constraint_view.tcl,VIEW_MODE=$* VIEW_MODE_SDC=$(abspath constraints/$*$(GS).sdc))
 	grep '^constraint view:' $(VIEWS_WORK)/constraints_$*.log
 
 # Read-back

@@ -6,9 +6,9 @@ CHECK_DEF        ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CHECK_NETLIST    ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
 CHECK_SPEF       ?= $(if $(filter final route,$(CHECK_STAGE)),$(BUILD)/$(CHECK_STAGE)/$(TOP).spef)
 CHECK_SPEF_FF    ?=
-CHECK_SDC        ?= constraints/func.sdc
+CHECK_SDC        ?= constraints/func$(GS).sdc
 CHECK_SRAM_MODEL ?= tb/models/fakeram_256x64.v
-CHECK_DIR        ?= $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_DIR        ?= $(BUILD)/checks$(GS)/$(CHECK_STAGE)
 CHECK_TIMEOUT_S  ?= 1800
 
 CHECK_LIBERTY = $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
@@ -88,9 +88,9 @@ check-scan:
 # Memory BIST from the start pin, then every word read back
 check-bist:
 	$(call check_simulation,bist,,tests/netlist/gable_bist_tb.v)
-	$(call check_run,bist,gable_bist_tb,)
+	$(call check_run,bist,gable_bist_tb,+period_ns=$(PERIOD_NS))
 
 # Control outputs known after reset from an unknown start
 check-reset:
 	$(call check_simulation,reset,,tests/netlist/gable_reset_tb.v)
-	$(call check_run,reset,gable_reset_tb,)
+	$(call check_run,reset,gable_reset_tb,+period_ns=$(PERIOD_NS))

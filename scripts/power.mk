@@ -40,7 +40,7 @@ power-window: $(PWR_DIR)/workload.log $(PWR_DIR)/regs.log
 	  $(if $(wildcard $(PWR_STANDBY_ACTIVITY)),--activity-log $(PWR_STANDBY_ACTIVITY))
 
 # Assertions of the stopped-core clock gates over every bench run
-GATE_DIR     := $(BUILD)/gating
+GATE_DIR     := $(BUILD)/gating$(GS)
 GATE_BENCH    = $(GATE_DIR)/$(BENCH_TOP)
 GATE_CHECKS  := tests/power/gating_checks.sv
 GATE_RTL     ?= $(RTL_FILES)
@@ -62,7 +62,7 @@ check-gating: $(GATE_BENCH)
 # The assertions must fail on bad gates, each in a copy of the RTL: a stopped-core gate that
 # closes without the edge that resets the core, and a write-back aux gate that leaves out CSR
 # writes. The target passes only when check-gating fails on both.
-GATE_BAD_DIR := $(BUILD)/gating_bad
+GATE_BAD_DIR := $(BUILD)/gating_bad$(GS)
 
 define gating_bad
 	rm -rf $(GATE_BAD_DIR)/$(1) && mkdir -p $(GATE_BAD_DIR)/$(1)
@@ -87,7 +87,7 @@ check-gating-selftest:
 # RTL stop, and the gate of the counters' upper words shut outside reset, which the counter
 # program fails. The target passes only when the named run fails on each with the expected line.
 comma   := ,
-MUT_DIR := $(BUILD)/mutant_tests
+MUT_DIR := $(BUILD)/mutant_tests$(GS)
 
 define mutant_test
 	@rm -rf $(MUT_DIR)/$(1) && mkdir -p $(MUT_DIR)/$(1)

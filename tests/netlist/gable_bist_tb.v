@@ -28,7 +28,16 @@ module gable_bist_tb;
   integer nonzero = 0;
   integer failures = 0;
 
-  always #0.5208 clk_core = ~clk_core;
+  // clk_core at the grade's period (+period_ns), 960 MHz by default
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0416;
+    $display("bist: clk_core period %0.4f ns", core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
   always #26.0415 clk_aon = ~clk_aon;
 
   gable_mcu dut (

@@ -21,7 +21,16 @@ module gable_reset_tb;
   wire        mbist_fail;
   wire [15:0] scan_out;
 
-  always #0.5208 clk_core = ~clk_core;
+  // clk_core at the grade's period (+period_ns), 960 MHz by default
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0416;
+    $display("reset: clk_core period %0.4f ns", core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
   always #26.0415 clk_aon = ~clk_aon;
 
   gable_mcu dut (
