@@ -21,6 +21,7 @@ LAYOUT_GS    := $(call grade_suffix,$(LAYOUT_GRADE))
 
 DESIGN := design$(GS).json
 CONFIG := signoff/$(TOP)$(GS).toml
+grade_config = signoff/$(TOP)$(call grade_suffix,$(1)).toml
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -224,18 +225,36 @@ doc-tables:
 	  --grid doc/grid.rst --integration doc/integration.rst --pins doc/pins.rst
 
 # Full sign-off from a clean checkout
+# The layout is built once and both grades' sign-off runs go side by side, each into
+# build/signoff/CONFIG. Each grade's own checks, IR report, standby power, power windows, gate
+# assertions, mutant tests and views run even when a sign-off run fails, and any failure fails
+# the target. The timer checks read their grade's sign-off extraction.
+#
+# Each run takes -j 4. A whole run with -j 4 peaked at 13.1 GB over its process tree (5.7 GB of
+# it the sign-off driver, the rest at most two tools at once), and a layout run peaks at 3.9 GB in
+# detailed routing. Two runs and a layout run then need some 30 GB of the machine's 47 GB and 12
+# of its 15 cores. A whole run took 31 minutes with -j 4, against 15 minutes with -j 8.
+SIGNOFF_PAIR_JOBS ?= 4
+grade_parasitics = $(BUILD)/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics
+
+# The runs stand on lines of their own, apart from the recursive makes, so that make -n lists
+# them without starting them. A failing step leaves a mark, and the last line fails on it.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+
 .PHONY: signoff
-# The own checks and the hand-off views run even when the sign-off run fails, and any failure
-# fails the target. The timer checks and the views read the sign-off run's own extraction.
-SIGNOFF_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
 signoff: synth equiv final power-sources
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
-	$(MAKE) -k checks ir-report CHECK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef CHECK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
-	  || status=1; \
-	$(MAKE) -k standby power-window check-gating check-unit-equiv check-mutant-tests || status=1; \
-	$(MAKE) views || status=1; \
-	exit $$status
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -j $(SIGNOFF_PAIR_JOBS) \
+	  > $(BUILD)/signoff/run_$(grade).log 2>&1 & run_$(grade)=$$!;) \
+	$(foreach grade,$(GRADES),wait $$run_$(grade) || touch $(SIGNOFF_FAILED); cat $(BUILD)/signoff/run_$(grade).log;)
+	$(foreach grade,$(GRADES),\
+	  $(MAKE) -k checks ir-report GRADE=$(grade) CHECK_SPEF=$(call grade_parasitics,$(grade))/SS.spef \
+	    CHECK_SPEF_FF=$(call grade_parasitics,$(grade))/FF.spef || touch $(SIGNOFF_FAILED); \
+	  $(MAKE) -k standby power-window check-gating check-mutant-tests GRADE=$(grade) || touch $(SIGNOFF_FAILED); \
+	  $(MAKE) views GRADE=$(grade) || touch $(SIGNOFF_FAILED);)
+	$(MAKE) check-unit-equiv || touch $(SIGNOFF_FAILED)
+	if [ -e $(SIGNOFF_FAILED) ]; then echo "FAIL signoff: a step failed at one grade or both (see above)"; exit 1; fi
 
 # Standby power: the sign-off power check on its standby window, in a folder of its own
 STANDBY_CONFIG := signoff/standby$(GS).toml
