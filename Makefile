@@ -188,10 +188,14 @@ model:
 ci: place timing-modes equiv-placed early check-floorplan
 
 # The test command: function checks of the RTL and bench, then the flow through placement
+# The faster grade adds only what moves with the period, its design file and the bench at its
+# clock (about a minute); coverage and mutants do not depend on the period.
 SIGNOFF_JOBS ?= 8
 .PHONY: test
-test:
+test: check-grade-design
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(foreach grade,$(filter-out 960,$(GRADES)),signoff run $(call grade_config,$(grade)) --only lock,design,bench \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$(grade);)
 	$(MAKE) ci
 
 # Supply sources of the sign-off run: the bumps' own straps in the routed DEF
