@@ -12,6 +12,15 @@ input fails the check, so an older stage is never read in its place. Each check
 copies its input into ``build/checks/STAGE/`` first, because the layout can be
 rebuilt while a check runs, and writes its logs there.
 
+The one layout is signed off at two speed grades, clk_core at 960 MHz
+(1.0416 ns) and at 1,056 MHz (0.9469 ns). The checks take the 960 MHz grade
+unless ``GRADE=1056`` is given, as in ``make checks GRADE=1056``. The faster
+grade reads ``design_1056.json``, the constraints ending in ``_1056`` and the
+sign-off folders ``build/signoff/gable_mcu_1056`` and
+``build/signoff/standby_1056``, and writes to folders whose names end in
+``_1056`` (``build/checks_1056/STAGE/``, ``build/power_window_1056`` and so on).
+``make signoff`` runs every check below at both grades.
+
 A check passes only when it exits with 0 and prints its ``PASS`` line with no
 ``FAIL`` line, so a crash, a time-out (30 minutes) or an unread report fails it.
 
@@ -70,17 +79,23 @@ Two more checks live outside ``scripts/checks.mk``. The supply check
 stops them when a supply pin is off its net or either grid is broken; it was
 seen to fail on a placed database with one cell's VDD pin disconnected. The
 IR report (``make ir-report``, ``scripts/ir_report.py``) reads the sign-off
-run's folder (``IR_RUN``, by default ``build/signoff/gable_mcu``) and
-``flow/bumps.csv``. It names the workload run and the supply that the IR run
-fed, splits the workload's power by group from the run's own per-instance
-table, sets the SRAM power against 2.0 mW per macro accessed every cycle, and
-gives the worst drop of each net at the workload's power and at 1.25 times
-it, where that node lies, and a map of the worst drop by region. It fails
-above 3% at 1.25 times, when the SRAM view gives less than the estimate, and
-on any input that is missing, unreadable or at odds with the run's
-``report.json`` (totals, the worst drop, the layout's checksum). It was seen
-to fail on copies of the run folder without ``power/instances.tsv``, with one
-VDD node voltage unreadable, with one VSS node at 17.5 mV and the report's
+run's folder (``IR_RUN``, by default ``build/signoff/gable_mcu``, or
+``build/signoff/gable_mcu_1056`` at 1,056 MHz) and ``flow/bumps.csv``. It
+names the workload run and the supply that the IR run fed, splits the
+workload's power by group from the run's own per-instance table, sets the
+SRAM power against the estimate, and gives the worst drop of each net at the
+workload's power and at 1.25 times it, where that node lies, and a map of
+the worst drop by region. The estimate is an energy per access, 2.0 mW for a
+macro accessed every cycle at 1.0416 ns (2.083 pJ), drawn at the period of
+the grade's design file, so it is 2.2 mW per macro at 1,056 MHz. The report
+fails above 3% at 1.25 times, when the SRAM view gives less than the
+estimate, when the run's clk_core is more than 1% from the design file's
+period, and on any input that is missing, unreadable or at odds with the
+run's ``report.json`` (totals, the worst drop, the layout's checksum). It was
+seen to fail on the 1,056 MHz report pointed at the 960 MHz run ("the run
+clocks clk_core at 959.6 MHz, design_1056.json at 1056.1 MHz"). It was also
+seen to fail on copies of the run folder without ``power/instances.tsv``, with
+one VDD node voltage unreadable, with one VSS node at 17.5 mV and the report's
 worst drop raised to match (21.88 mV at 1.25 times, 3.12%), and with every
 macro clock's activity tripled (``runs/2026-12-21-ir-report.rst``).
 
@@ -143,7 +158,8 @@ clock gates and isolation, each seen to fail once on a bad input
        multiply kernel while the fabric port accepts a request every cycle,
        or a window of ``signoff/standby.toml`` outside a span with both run
        bits clear, no fabric request, both resets released and both clocks
-       running; a monitored run that did not pass, or that ended at another
+       running; a monitored run that did not pass, that ran at another
+       clk_core period than the design file's, or that ended at another
        time or cycle than the sign-off run's own bench log; any unread line
      - a copy of the configuration whose workload window starts at 2,000 ns,
        in the image load ("not inside a workload span"), and a standby window
@@ -194,8 +210,47 @@ clock gates and isolation, each seen to fail once on a bad input
      - ``make check-unit-equiv-selftest``: a core whose CSR word gate leaves
        out traps (NOT-EQUIVALENT)
 
+The speed grades add these checks, each seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where it runs
+     - fails on
+     - seen to fail on
+   * - ``make check-grade-design`` (``scripts/grade_design.py``)
+     - ``make test``
+     - a committed ``design_1056.json`` that differs from ``design.json``
+       with clk_core's ``period_ns`` and ``target_ns`` set to the period of
+       ``signoff/gable_mcu_1056.limits.toml``
+     - a copy of ``design.json`` without the ``test=loop`` run
+       (``GRADE_DESIGN_SOURCE``), and a copy written on one line
+   * - ``make power-window GRADE=1056``
+     - ``make signoff``
+     - as at 960 MHz, with the 1,056 MHz configurations and runs, and a
+       window that does not cover the cycles of its span that the 960 MHz
+       window covers of its own (the same number of clk_core edges, starting
+       the same number of edges after the span starts)
+     - a copy of ``signoff/gable_mcu_1056.toml`` whose window starts one edge
+       late (147 edges after the kernel span starts, against 146), and the
+       window of the 960 MHz cycle numbers (5,538.1 to 9,351.0 ns), which
+       starts before both cores enter the kernel ("not inside a workload
+       span"); the 1,056 MHz run checked against ``design.json`` ("the run's
+       clk_core period is 0.9469 ns, design.json gives 1.0416 ns")
+
+The cycle numbers do not carry over between the grades. The resets and the
+register port run on clk_aon, whose period is the same at both grades, so at
+1,056 MHz both cores enter the measured kernel 85 cycles later than at
+960 MHz. The bench also rounds each half period to its 1 ps precision, so
+clk_core edges fall every 0.521 ns at 960 MHz and every 0.473 ns at
+1,056 MHz. The 1,056 MHz windows are therefore placed from the start of
+their span, as ``scripts/power_window.py derive`` gives them from both
+grades' monitored runs.
+
 The inputs are make variables: ``CHECK_DEF``, ``CHECK_NETLIST``,
-``CHECK_SPEF`` and ``CHECK_SPEF_FF`` (below), ``CHECK_SDC`` (``constraints/func.sdc``) and
+``CHECK_SPEF`` and ``CHECK_SPEF_FF`` (below), ``CHECK_SDC``
+(``constraints/func.sdc``, or ``constraints/func_1056.sdc`` at 1,056 MHz) and
 ``CHECK_SRAM_MODEL`` (``tb/models/fakeram_256x64.v``). The failures above were
 made by pointing these at copies under ``build/checks/``.
 
@@ -257,8 +312,10 @@ SI). The expected lengths follow the stitching rule in ``flow/scan.tcl``: the
 scan flops are counted in the netlist and dealt out by x in 16 stripes of
 N/16, so the expectation does not depend on the connections under test.
 
-The BIST testbench resets both domains, leaves the run bits clear so the cores
-are held, raises ``mbist_start`` for eight cycles and waits for ``mbist_done``.
+The BIST and reset testbenches run clk_core at the grade's period
+(``+period_ns``, 1.0416 ns unless given) and clk_aon at 52.083 ns. The BIST
+testbench resets both domains, leaves the run bits clear so the cores are
+held, raises ``mbist_start`` for eight cycles and waits for ``mbist_done``.
 It then streams reads of all 2,048 words on the fabric port and checks every
 response.
 
