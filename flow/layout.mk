@@ -92,7 +92,7 @@ $(ROUTE_DB): $(CTS_DB) $(BUILD)/route/scripts.sha256
 .PHONY: timing-modes
 timing-modes: $(PLACED_DEF)
 	for mode in func mbist shift; do \
-	  $(LAYOUT_ENV) STAGE_DB=$(abspath $(BUILD)/place/detail.odb) SDC=$(abspath constraints/$$mode$(LAYOUT_GS).sdc) MODE=$$mode \
+	  $(LAYOUT_ENV) STAGE_DB=$(abspath $(BUILD)/place/detail.odb) SDC=$(abspath constraints/$${mode}$(LAYOUT_GS).sdc) MODE=$$mode \
 	    $(LAYOUT_RUN) flow/timing_modes.tcl > $(BUILD)/place/timing_$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/timing_$$mode.log; exit 1; }; \
 	  grep '^mode ' $(BUILD)/place/timing_$$mode.log; \
