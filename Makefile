@@ -21,6 +21,7 @@ LAYOUT_GS    := $(call grade_suffix,$(LAYOUT_GRADE))
 
 DESIGN := design$(GS).json
 CONFIG := signoff/$(TOP)$(GS).toml
+grade_config = signoff/$(TOP)$(call grade_suffix,$(1)).toml
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -48,6 +49,25 @@ BENCH_FILES  := $(call design_field,["bench"]["files"])
 BENCH_INCS   := $(call design_field,["bench"]["inc"])
 PERIOD_NS    := $(call design_field,["clocks"][0]["period_ns"])
 
+# Design file of each faster grade
+# design_GRADE.json is design.json with clk_core at the period of the grade's locked limits. It is
+# committed, since the grade's sign-off configuration names it, and this check regenerates it.
+GRADE_DESIGN_SOURCE ?= design.json
+GRADE_DESIGN_DIR    := $(BUILD)/grade_design
+
+.PHONY: check-grade-design
+check-grade-design:
+	mkdir -p $(GRADE_DESIGN_DIR)
+	for grade in $(filter-out 960,$(GRADES)); do \
+	  python3 scripts/grade_design.py --design $(GRADE_DESIGN_SOURCE) --limits signoff/$(TOP)_$$grade.limits.toml \
+	    --output $(GRADE_DESIGN_DIR)/design_$$grade.json; \
+	  if ! cmp -s design_$$grade.json $(GRADE_DESIGN_DIR)/design_$$grade.json; then \
+	    diff design_$$grade.json $(GRADE_DESIGN_DIR)/design_$$grade.json | head -20 || true; \
+	    echo "FAIL grade design: design_$$grade.json differs from the one made from $(GRADE_DESIGN_SOURCE)"; exit 1; \
+	  fi; \
+	  echo "PASS grade design: design_$$grade.json is made from $(GRADE_DESIGN_SOURCE)"; \
+	done
+
 # Content stamps
 # A stamp holds the sums of a stage's inputs and its command line. Its date moves only when they
 # change, so a stage is redone for new content and never for a new date alone.
@@ -60,7 +80,7 @@ endef
 FORCE:
 
 # Simulation
-SIM_DIR   := $(BUILD)/sim
+SIM_DIR   := $(BUILD)/sim$(GS)
 SIM_BENCH := $(SIM_DIR)/$(BENCH_TOP)
 SIM_BUILD_CMD = $(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) \
 	--Mdir $(SIM_DIR)/obj -o $(abspath $(SIM_BENCH)) \
@@ -168,10 +188,14 @@ model:
 ci: place timing-modes equiv-placed early check-floorplan
 
 # The test command: function checks of the RTL and bench, then the flow through placement
+# The faster grade adds only what moves with the period, its design file and the bench at its
+# clock (about a minute); coverage and mutants do not depend on the period.
 SIGNOFF_JOBS ?= 8
 .PHONY: test
-test:
+test: check-grade-design
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(foreach grade,$(filter-out 960,$(GRADES)),signoff run $(call grade_config,$(grade)) --only lock,design,bench \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_$(grade);)
 	$(MAKE) ci
 
 # Supply sources of the sign-off run: the bumps' own straps in the routed DEF
@@ -181,8 +205,8 @@ power-sources: $(BUILD)/final/$(TOP).def flow/bumps.csv
 
 # Static drop of both supplies at 1.25 times the workload's power, with that power by group, from the sign-off run
 # It passes only with exit status 0, its PASS line and no FAIL line.
-IR_RUN    ?= $(BUILD)/signoff/$(TOP)
-IR_REPORT ?= $(BUILD)/checks/ir_report.txt
+IR_RUN    ?= $(BUILD)/signoff/$(TOP)$(GS)
+IR_REPORT ?= $(BUILD)/checks$(GS)/ir_report.txt
 
 .PHONY: ir-report
 ir-report:
@@ -205,24 +229,42 @@ doc-tables:
 	  --grid doc/grid.rst --integration doc/integration.rst --pins doc/pins.rst
 
 # Full sign-off from a clean checkout
+# The layout is built once and both grades' sign-off runs go side by side, each into
+# build/signoff/CONFIG. Each grade's own checks, IR report, standby power, power windows, gate
+# assertions, mutant tests and views run even when a sign-off run fails, and any failure fails
+# the target. The timer checks read their grade's sign-off extraction.
+#
+# Each run takes -j 4. A whole run with -j 4 peaked at 13.1 GB over its process tree (5.7 GB of
+# it the sign-off driver, the rest at most two tools at once), and a layout run peaks at 3.9 GB in
+# detailed routing. Two runs and a layout run then need some 30 GB of the machine's 47 GB and 12
+# of its 15 cores. A whole run took 31 minutes with -j 4, against 15 minutes with -j 8.
+SIGNOFF_PAIR_JOBS ?= 4
+grade_parasitics = $(BUILD)/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics
+
+# The runs stand on lines of their own, apart from the recursive makes, so that make -n lists
+# them without starting them. A failing step leaves a mark, and the last line fails on it.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+
 .PHONY: signoff
-# The own checks and the hand-off views run even when the sign-off run fails, and any failure
-# fails the target. The timer checks and the views read the sign-off run's own extraction.
-SIGNOFF_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
 signoff: synth equiv final power-sources
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
-	$(MAKE) -k checks ir-report CHECK_SPEF=$(SIGNOFF_PARASITICS)/SS.spef CHECK_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
-	  || status=1; \
-	$(MAKE) -k standby power-window check-gating check-unit-equiv check-mutant-tests || status=1; \
-	$(MAKE) views || status=1; \
-	exit $$status
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -j $(SIGNOFF_PAIR_JOBS) \
+	  > $(BUILD)/signoff/run_$(grade).log 2>&1 & run_$(grade)=$$!;) \
+	$(foreach grade,$(GRADES),wait $$run_$(grade) || touch $(SIGNOFF_FAILED); cat $(BUILD)/signoff/run_$(grade).log;)
+	$(foreach grade,$(GRADES),\
+	  $(MAKE) -k checks ir-report GRADE=$(grade) CHECK_SPEF=$(call grade_parasitics,$(grade))/SS.spef \
+	    CHECK_SPEF_FF=$(call grade_parasitics,$(grade))/FF.spef || touch $(SIGNOFF_FAILED); \
+	  $(MAKE) -k standby power-window check-gating check-mutant-tests GRADE=$(grade) || touch $(SIGNOFF_FAILED); \
+	  $(MAKE) views GRADE=$(grade) || touch $(SIGNOFF_FAILED);)
+	$(MAKE) check-unit-equiv || touch $(SIGNOFF_FAILED)
+	if [ -e $(SIGNOFF_FAILED) ]; then echo "FAIL signoff: a step failed at one grade or both (see above)"; exit 1; fi
 
 # Standby power: the sign-off power check on its standby window, in a folder of its own
-STANDBY_CONFIG := signoff/standby.toml
+STANDBY_CONFIG := signoff/standby$(GS).toml
 .PHONY: standby
 standby: $(BUILD)/final/$(TOP).def
-	signoff run $(STANDBY_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/standby
+	signoff run $(STANDBY_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/standby$(GS)
 
 .PHONY: clean
 clean:
