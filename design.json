@@ -92,7 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1056.sdc"
     ]
   },
   "goal": {

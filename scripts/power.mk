@@ -118,6 +118,11 @@ check-gate-rules-selftest:
 	$(call mutant_test,wb_aux_gate_open,rtl/gable_core.v,s/(mem_load_q || mem_store_q || mem_csr_write_q || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,wb_aux_gate_rule)
 	$(call mutant_test,wbreg_aux_gate_open,rtl/gable_core.v,s/(wb_store_q || wb_csr_write_q || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,wbreg_aux_gate_rule)
 	$(call mutant_test,pending_gate_open,rtl/gable_core_regfile.v,s/(write_ready || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,pending_gate_rule)
+	$(call mutant_test,ex_pc_gate_open,rtl/gable_core.v,s/(id_pc_high || ex_pc_high || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,ex_pc_gate_rule)
+	$(call mutant_test,mem_pc_gate_open,rtl/gable_core.v,s/(ex_pc_high || mem_pc_high || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,mem_pc_gate_rule)
+	$(call mutant_test,wb_pc_gate_open,rtl/gable_core.v,s/(mem_pc_high || wb_pc_high || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,wb_pc_gate_rule)
+	$(call mutant_test,wbreg_pc_gate_open,rtl/gable_core.v,s/(wb_pc_high || wbreg_pc_high || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,wbreg_pc_gate_rule)
+	$(call mutant_test,restart_pc_gate_open,rtl/gable_core.v,s/(oldest_pc_high || restart_pc_high || !rst_n)/(rst_n | !rst_n)/,test=program$(comma)case=isa,restart_pc_gate_rule)
 
 # The core's clock gates of the trap and scratch words, of the counters' upper words and of the
 # fetch buffer's words, and the multiplier's operand isolation, proved by the equivalence tool on the core unit: its RTL after
