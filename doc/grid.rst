@@ -424,9 +424,11 @@ and the power-recovery candidate VSS 5.52 mV (0.79%) and VDD 5.29 mV (0.76%)
 at 1.25 times its 20.74 mW (run record "Power recovery"). The worst nodes
 move with the cells that each build puts beside the banks. The SRAM share of the power rests on the
 typical-only macro view, which charges more than the specification's 2.0 mW
-per macro accessed every cycle ("Gable-MCU integration notes", section "SRAM
+per macro accessed every cycle at 960 MHz, or 2.2 mW at 1,056 MHz with the
+same energy per access ("Gable-MCU integration notes", section "SRAM
 model"), so these figures are estimates that err on the high side for the
-macros.
+macros. The IR report takes the estimate at the period of the grade that it
+reads.
 
 What the chip must provide
 --------------------------

@@ -260,7 +260,7 @@ Clocks
      - scan shift
      - mean arrival at the registers, SS / TT / FF
    * - ``clk_core``
-     - 960 MHz (1041.6 ps)
+     - 960 MHz (1041.6 ps), or 1,056 MHz (946.9 ps) in the faster grade
      - 100 MHz
      - 234.6 / 177.2 / 145.6 ps
    * - ``clk_aon``
@@ -414,7 +414,9 @@ Regulator loop
 
 The controller steps an 8-bit voltage code to the chip's regulator and the
 window setting of every canary, from the prediction counts of each 48 kHz
-frame (``FRAME``, 20,000 clk_core cycles at reset). The code resets to 0x80,
+frame (``FRAME``, 20,000 clk_core cycles at reset, which is one frame at
+960 MHz). In the 1,056 MHz grade software must write 22,000 to ``FRAME`` for
+one 48 kHz frame. The code resets to 0x80,
 and its lower limit in ``VCODE`` resets to the same 0x80, so the loop can
 raise the code but can take no downward step until software programs a lower
 limit. The block is signed off at SS, 0.63 V, and the crossbar paths have no
@@ -426,6 +428,7 @@ prediction. Before software sets ``LOOP`` it must:
    highest code the regulator takes,
 2. set ``THRESHOLD``, ``FRAME`` and the ``WINDOW`` limits if the reset values
    do not suit (low 20 and high 200 predictions per frame, window 0 to 7),
+   and ``FRAME`` to 22,000 in the 1,056 MHz grade,
 3. then write 1 to ``LOOP``.
 
 While ``LOOP`` is set the code and window fields ignore writes, and only the
@@ -547,7 +550,8 @@ The eight banks are ``fakeram_256x64`` macros of the platform, 16.72 x
   them are estimates.
 - Power is the view's flat 1.345 pJ on each clock edge and 128.9 uW of
   leakage, 2.71 mW for a macro clocked every cycle at 960 MHz against the
-  specification's estimate of 2.0 mW. In the workload's sustained window the
+  specification's estimate of 2.0 mW. At 1,056 MHz the estimate is 2.2 mW,
+  the same energy per access at the faster clock. In the workload's sustained window the
   macros of release 1.2 draw 0.82 to 1.03 mW each and 7.65 mW together,
   because each macro's clock is gated by its chip enable. The power and IR figures are estimates for that
   reason.

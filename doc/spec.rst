@@ -7,7 +7,8 @@ its own timing errors with canary flops on its deepest paths. A predicted error
 flushes the pipeline and replays the instruction, so the supply and the
 prediction window can be trimmed in the field by a small control loop while
 its sign-off corner stays SS, 0.63 V, 100 C. The block is hardened flat
-in ASAP7 at 960 MHz as ``gable_mcu``.
+in ASAP7 as ``gable_mcu``, and one layout is signed off in two speed grades,
+960 MHz and 1,056 MHz.
 
 What the block shows at its ports and registers is fixed in "Gable-MCU
 interface". This page describes how it works inside, how it is laid out and
@@ -121,7 +122,12 @@ Bypasses
 
 Operands are bypassed into EX from four registers, youngest first. The
 register file writes through, so a read in ID sees a value written at the end
-of the same cycle.
+of the same cycle. A committed write reaches its word one cycle after the
+commit, from a write register in the register file (index, value and a valid
+bit that the commit's hold clears). Both read ports take the value from that
+register while its index matches, so a read in the cycle after the commit
+still returns it. The commit's hold thus stops at the valid bit and not at the
+31 word gates, which keeps those gates off the canary compare path.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +150,9 @@ of the same cycle.
    * - register file write-through
      - the value committed at the end of the cycle
      - 4
+   * - register file write register
+     - the value committed at the end of the cycle before
+     - 5
 
 ID stalls an instruction while a load that writes one of its sources is in EX
 or MEM, and while a multiply that writes one of its sources is in EX.
@@ -521,7 +530,8 @@ the floor is
 
    t_{floor} = \tau \, \ln(N \, T)
 
-We take N = 48,000 per second (one per 48 kHz frame) and T = ten years
+We take N = 48,000 per second (one per 48 kHz frame, in either grade, so the
+floor does not move with the clock) and T = ten years
 (3.16e8 s). Then N T = 1.5e13 and ln(N T) = 30.3, so the floor is about 30
 time constants. Each factor of ten in N adds 2.3 time constants.
 
@@ -539,6 +549,9 @@ The floor lies beyond that time, so we take tau = 13.3 ps and the floor is
 The layout holds every path through a compare XOR to the floor by a
 maximum-delay bound of the period less 403 ps (``constraints/flow_margins.sdc``),
 so that repair sizes the reduction, and the own compare check tests 403 ps.
+The timer takes the 30 ps setup uncertainty off that bound as well, so the
+compare path may take the period less the floor less the uncertainty, 513.9 ps
+at 1,056 MHz and 608.6 ps at 960 MHz.
 The routed compare slack of release 1.2 is 455.4 ps on core 0 and 450.4 ps
 on core 1 at SS with the sign-off extraction (run record "Release 1.2"),
 which covers tau up to 14.8 ps. With the old bound of 200 ps the reduction
@@ -636,7 +649,8 @@ circuit and raises the supply on a high prediction rate or when the window
 is about to overflow. We have no detection circuit, so the prediction count
 alone drives both, and we leave out its table of window settings per voltage.
 
-The frame timer counts ``FRAME`` cycles (20,000 at reset, one 48 kHz frame)
+The frame timer counts ``FRAME`` cycles (20,000 at reset, one 48 kHz frame at
+960 MHz; software writes 22,000 for one frame at 1,056 MHz)
 and each core's counter counts that core's predictions. Both run whether or
 not the loop is enabled. A high event is a core's count reaching the high
 threshold before the timer expires; it sets ``IRQ_STATUS`` bit 0 and starts a
@@ -684,7 +698,7 @@ Clocks, resets and modes
      - clk_aon
      - use
    * - ``func``
-     - 960 MHz (1041.6 ps)
+     - 960 MHz (1041.6 ps), or 1,056 MHz (946.9 ps) in the faster grade
      - 19.2 MHz (52.083 ns)
      - operation
    * - ``shift``
@@ -692,14 +706,20 @@ Clocks, resets and modes
      - 100 MHz
      - scan shift, ``test_mode`` and ``scan_en`` high
    * - ``mbist``
-     - 960 MHz
+     - as in ``func``
      - 19.2 MHz
      - memory BIST at speed
 
 The two clocks are asynchronous. Every crossing is a ``gable_sync2`` or a
 four-phase level handshake whose data is held while the request level is
-high, constrained to one clk_core period with clock latency ignored, and
-false-pathed for hold.
+high, constrained with clock latency ignored to 1,000 ps in the 960 MHz grade
+and to one 946.9 ps period in the 1,056 MHz grade, and false-pathed for hold.
+
+The two grades are one part, binned at test. 1,056 MHz is 22,000 times the
+48 kHz frame rate, as 960 MHz is 20,000 times. Each grade has its own
+constraint file per mode (``constraints/func.sdc`` and
+``constraints/func_1056.sdc``, and so on), which differ only in the period
+and the crossing bound. Synthesis and layout take the 1,056 MHz files.
 
 Each reset is asserted asynchronously and leaves its ``gable_reset_sync`` on
 the second edge of its clock. Every other flop has a synchronous reset,
@@ -780,6 +800,16 @@ only where its rule allows:
      - the aux word of MEM, WB and the write-back register
      - the stage before holds a load, a store or a CSR instruction (for the
        write-back register, a store or a CSR write)
+   * - ``u_regfile.u_pending_gate``
+     - index and value of the register file's write register
+     - a register write is ready to commit (the write-back register holds
+       one and may commit, hold or not)
+   * - ``u_ex_pc_gate``, ``u_mem_pc_gate``, ``u_wb_pc_gate``,
+       ``u_wbreg_pc_gate``, ``u_restart_pc_gate``
+     - bits 31 to 14 of the ID/EX, EX/MEM, MEM/WB, write-back and restart
+       PCs
+     - the register or the PC that it loads from has a one in bits 31 to 14
+       (on the way to a fetch fault)
 
 Each rule is an assertion in the RTL next to its gate, checked at every edge
 of the gated clock in every bench run, so a gate that stays open where its
@@ -1039,7 +1069,9 @@ figure the sign-off configuration holds.
 We estimate 20 to 30 mW of logic at TT. The macros are the other part. The
 specification's estimate is 2.0 mW for a macro accessed every cycle. The kit
 view charges about 1.35 pJ on each clock edge, 2.7 pJ a cycle, or 2.6 mW for a
-macro clocked every cycle at 960 MHz. Because the view's figure is above the
+macro clocked every cycle at 960 MHz. At 1,056 MHz the estimate scales with
+the clock at the same energy per access, to 2.2 mW per macro accessed every
+cycle. Because the view's figure is above the
 estimate, we let the view's figure stand. With the macro clocks gated by their
 chip enables, the workload clocks about 2.5 to 3 macros a cycle (the fabric
 stream, fetches and data accesses), about 7 mW. The total is about 30 to
