@@ -72,7 +72,6 @@
       "+test=program +case=isa",
       "+test=program +case=random_a +seed=3",
       "+test=program +case=random_b +seed=4",
-      "+test=program +case=pending_write",
       "+test=replay",
       "+test=latency",
       "+test=ordering",

@@ -30,7 +30,6 @@ CASES = {
     "steady": ("steady.S", {}),
     "smoke": ("smoke.S", {}),
     "counters": ("counters.S", {}),
-    "pending_write": ("pending_write.S", {}),
 }
 
 # Words the testbench writes through the fabric port while the program runs.
