@@ -183,6 +183,42 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 7,004.2
      - `release 1.2 <2026-12-22-release-1-2.rst>`_
+   * - release 1.2's RTL at 1,056 MHz (trial route past the gate)
+     - GDS, timing sign-off and canary checks
+     - +5.3 (extracted, func); compare 393.8 (floor 403)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router
+     - not measured
+     - `release 1.2 at 1,056 MHz <2026-12-22-release-1-2-at-1056.rst>`_
+   * - first 1,056 MHz layout (register-file write register)
+     - GDS, timing sign-off, canary checks, 960 MHz power
+     - +26.3 (extracted, func); compare 429.7; window spread 46.3 (limit 40)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router
+     - not measured
+     - `1,056 MHz candidate <2026-12-22-speed-grade-candidate.rst>`_
+   * - the same RTL synthesized at 960 MHz, laid out at 1,056 MHz
+     - GDS, 960 MHz power
+     - +20.48 (flow, routed)
+     - 0
+     - +7.94 (flow)
+     - 0
+     - 0 router
+     - not measured
+     - `1,056 MHz candidate <2026-12-22-speed-grade-candidate.rst>`_
+   * - 1,056 MHz candidate, ``make signoff`` on a clean clone of ``a071435``
+     - GDS, both whole sign-off runs, own checks and views at both grades
+     - +32.2 at 1,056 MHz, +97.6 at 960 MHz (extracted, all modes)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router, 0 DRC beyond the stock markers
+     - 7,180.7
+     - `1,056 MHz candidate <2026-12-22-speed-grade-candidate.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

@@ -5,7 +5,8 @@ RV32IMC cores with timing-error prediction on their deep paths, sharing 16 KB
 of SRAM in eight banks behind a crossbar, with a 64-bit fabric port, a
 register port and a regulator port on an always-on clock. It is hardened flat
 in ASAP7 at 960 MHz with eight `fakeram_256x64` macros, on a power grid fed
-from the package bumps.
+from the package bumps, and a 1,056 MHz grade of the same layout is a
+candidate.
 
 <img src="doc/layout.png" width="420" alt="routed layout">
 
@@ -14,14 +15,34 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
-**Signed off: release 1.2, commit `34cccd8`.** `make signoff` on a clean
+**Candidate for the 1,056 MHz grade: commit `a071435`**, one layout signed
+off under both configurations: `signoff/gable_mcu.toml` at 960 MHz and
+`signoff/gable_mcu_1056.toml` at 1,056 MHz (clk_core at 946.9 ps, 22,000
+times the 48 kHz frame rate). Both whole runs with `--record` on that
+layout gave **SIGNOFF PASS** (28 checks each), and the sustained power at
+960 MHz is 20.72 mW, 10.8% below release 1.1. `make signoff` on a clean
+clone of that commit rebuilt the same routed DEF, gave SIGNOFF PASS under
+both configurations with every figure as recorded, passed every own check,
+IR report, standby check, power window, gate assertion run, mutant test and
+view read-back at both grades and the unit equivalence, with exit status 0
+in 97 minutes. It is not a release: its
+revision still reads 1.2. See "1,056 MHz candidate" below and
+[runs/2026-12-22-speed-grade-candidate.rst](runs/2026-12-22-speed-grade-candidate.rst).
+Open for the candidate: its release with a new revision; the metal-only ECO
+trial, not rerun on it; the synthesis script's list of registers without an
+inferred clock gate, which still names the restart PC by its old name; the
+fetch gate and bank mutants that survive the sign-off mutant check; standby
+measured with register-port traffic; and the open items of the integration
+notes, which hold for both grades.
+
+**Signed off: release 1.2, commit `34cccd8`**, which stays the signed-off
+release. `make signoff` on a clean
 clone of that commit rebuilt the block from RTL to GDS, gave **SIGNOFF PASS**
-(29 checks, every figure equal to [runs/signoff.csv](runs/signoff.csv)),
+(29 checks, every figure equal to that commit's `runs/signoff.csv`),
 passed every own check, the IR report, the standby power check, the power
 windows, the gate assertions, the unit equivalence and the two mutant tests,
 and wrote and read back every hand-off view, with exit status 0 in 43
 minutes ([runs/2026-12-22-release-1-2.rst](runs/2026-12-22-release-1-2.rst)).
-Later commits change only documents and run records.
 
 Release 1.2 is the power-recovery candidate released: 11.0% less sustained
 workload power (20.68 mW) and 78.9% less standby power (2.78 mW) than
@@ -61,6 +82,63 @@ between flavors on paths that already meet; a recovery step after routing
 was measured but not built. The fetch buffer gate's mutant still survives
 the sign-off mutant check, which simulates the RTL without its assertions,
 while the sign-off bench fails it.
+
+## 1,056 MHz candidate
+
+<img src="doc/layout-speed-grade.png" width="420" alt="routed layout of the 1,056 MHz candidate">
+
+The faster grade is the same part binned at test, so one layout carries both.
+Synthesis and layout take the 1,056 MHz constraints, and each grade has its
+own mode files (`constraints/*_1056.sdc`), design file (`design_1056.json`),
+limits, sign-off, standby and whole-run configurations, power windows and
+own checks. `make signoff` builds the layout once and runs both grades'
+sign-off side by side, then every own check, the IR report, standby, the
+power windows, the gate assertions, the mutant tests and the views at each
+grade.
+
+Release 1.2's RTL laid out at 1,056 MHz met setup (+5.3 ps at SS) and the
+windows but missed the compare floor on core 0 (393.8 ps against 403) at the
+register-file word gates, whose enables took the commit's hold
+([runs/2026-12-22-release-1-2-at-1056.rst](runs/2026-12-22-release-1-2-at-1056.rst)).
+The changes, with the speed plan and its review in rows S1 to S9 of
+[doc/design_review.rst](doc/design_review.rst):
+
+| change | why | gain |
+|---|---|---|
+| the register file writes one cycle after the commit from a write register, read through a bypass | the hold reached 62 word-gate enables that sit 120 ps up the tree | compare 393.8 / 406.2 to 430.8 / 426.2 ps |
+| the net from each delay line to its canary is dont_touch | a hold buffer there widened one branch window by 14.8 ps | window spread at SS 46.3 to 31.8 ps |
+| threshold-voltage recovery after routing (`flow/vt_recovery.tcl`) | repair leaves SLVT on paths with slack to spare | 0.18 mW at 960 MHz; SLVT 26.9% to 16.4% |
+| clock gates on bits 31 to 14 of five PC registers, divider operand isolation | 180 flops held constant data; the divider followed every operand | with the recovery, 21.21 to 20.72 mW at 960 MHz |
+| the counter program writes and reads back every register | a mutant holding one word gate shut survived | caught by `test=program,case=isa` |
+| the floorplan check allows 1 point around 54% | the fixed outline now holds 55.0% | |
+
+Figures of commit `a071435`'s layout, each grade from its own whole sign-off
+run in the clean-checkout `make signoff` (both SIGNOFF PASS, 28 checks, every
+figure equal to [runs/signoff.csv](runs/signoff.csv)) and from that make's own
+checks, IR reports and standby runs with each run's extraction. The
+whole-run powers come from `signoff/wholerun.toml` and
+`signoff/wholerun_1056.toml` on a build with the same routed DEF.
+
+| figure (TT unless named; ps and mW) | 960 MHz | 1,056 MHz |
+|---|---|---|
+| setup in func and mbist, SS / TT / FF | +97.6 / +245.8 / +313.3 | +32.2 / +161.5 / +232.2 |
+| setup in shift, SS / TT / FF | +908.9 / +938.3 / +952.8 | +855.8 / +885.2 / +899.7 |
+| hold in every mode, SS / TT / FF | +22.8 / +12.5 / +6.8 | +22.8 / +12.5 / +6.8 |
+| windows at SS, range (largest spread) | 51.9 to 198.3 (31.8) | 51.9 to 198.3 (31.8) |
+| windows at FF, range (largest spread) | 30.0 to 112.0 (15.9) | 30.0 to 112.0 (15.9) |
+| compare slack at SS, core 0 / core 1 (floor 403) | 525.5 / 520.9 | 430.8 / 426.2 |
+| sustained power (release 1.1 at 960 MHz: 23.234) | 20.718 (-10.8%) | 22.686 |
+| whole-run power | 15.282 | 16.685 |
+| standby power (release 1.1: 13.133) | 2.882 (-78.1%) | 3.057 |
+| IR at 1.25 times the grade's sustained power, VDD / VSS | 0.59% / 0.86% | 0.65% / 0.95% |
+| IPC, fabric beats per kcycle, load-to-use, peak IPC | 863 / 1000 / 3 / 1000 | 862 / 999 / 3 / 1000 |
+
+Both grades share the layout: SLVT 16.4% of the cells, utilization 55.0%
+at the floorplan, 60.4% placed with scan, taps and repair and 59.0% routed,
+59,265 placed cells and 49,679 cells after synthesis, 16
+scan chains of 500 to 501 flops with 4 lock-up latches, coverage
+98.7% of lines and 97.8% of branches, and 29 of 30 mutants caught
+(19 of 20 in control logic).
 
 ## Release 1.2
 
@@ -228,16 +306,18 @@ equivalence and simulation tools, whose versions and roles are in
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff run signoff/gable_mcu.toml --only lock,design,bench,coverage,mutants`, then `make ci` |
+| `make test` | the test command that CI runs: the check of `design_1056.json`, `signoff run signoff/gable_mcu.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/gable_mcu_1056.toml --only lock,design,bench`, then `make ci` |
 | `make ci` | synthesis, floorplan, placement, setup and hold of every mode, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan check |
 | `make sim` | every testbench run in Verilator (`RUN=test=regs` for one) |
 | `make synth` | synthesis at SS, with the constraint check of every mode |
 | `make place` | floorplan, power grid, scan insertion and placement |
 | `make model` | the Murphi models of the bank protocol and of the commit and replay pipeline (outside CI) |
 | `make final` | clock tree, routing, fill and the GDS, DEF and netlist in `build/final` |
-| `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one) |
-| `make signoff` | the whole flow to GDS, the whole sign-off run, the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the unit equivalence, the two mutant tests and the hand-off views |
-| `make standby` | the sign-off power check on the standby window (`signoff/standby.toml`) in `build/signoff/standby` |
+| `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one; `GRADE=1056` for the faster grade, as for every own check) |
+| `make recovery` | the threshold-voltage recovery on the routed database, from which `make final` builds the views |
+| `make path-classes` | setup endpoints of a saved stage sorted into the speed plan's classes (`PATH_DB`, `PATH_SPEF`, `PATH_SLACK`) |
+| `make signoff` | the whole flow to GDS, the whole sign-off runs of both grades side by side, and at each grade the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the two mutant tests and the hand-off views, then the unit equivalence |
+| `make standby` | the sign-off power check on the standby window (`signoff/standby.toml`, or `standby_1056.toml` with `GRADE=1056`) in `build/signoff/standby` |
 | `make power-window` | the bench runs with the power monitor, and the check that each power window lies in its span |
 | `make check-gating` | all twelve bench runs with the assertions of the stopped-core gates and the aux-word copies (`make check-gating-selftest` shows them failing on two bad gates) |
 | `make check-mutant-tests` | the two gating mutants that the candidate's bench let through, each in a copy of the RTL, must fail `test=program,case=isa` (`make check-gate-rules-selftest` holds each other gate open in turn) |
