@@ -185,7 +185,7 @@ model:
 
 # What CI runs after the bench
 .PHONY: ci
-ci: place timing-modes equiv-placed early check-floorplan
+ci: place timing-modes equiv-placed early check-floorplan check-canary-taps check-canary-taps-selftest
 
 # The test command: function checks of the RTL and bench, then the flow through placement
 # The faster grade adds only what moves with the period, its design file and the bench at its

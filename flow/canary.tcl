@@ -245,11 +245,10 @@ proc canary_by_name {a b} {
 # next stronger cell of its own family until the slew is within the limit.
 proc canary_drive_taps {slew_limit_ps buffer_slack_ps} {
   set swapped 0
-  set left_over 0
   set weak {}
   foreach pair [canary_pairs] {
     set pin [get_pins -of_objects [dict get $pair main_cell] -filter "name == D"]
-    if {[get_property $pin slew_max] <= $slew_limit_ps} {
+    if {[canary_slew_ps $pin] <= $slew_limit_ps} {
       continue
     }
     set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -271,7 +270,7 @@ proc canary_drive_taps {slew_limit_ps buffer_slack_ps} {
     set fixed 0
     foreach candidate [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
       replace_cell $driver [lindex $candidate 2]
-      if {[get_property $pin slew_max] <= $slew_limit_ps} {
+      if {[canary_slew_ps $pin] <= $slew_limit_ps} {
         set fixed 1
         break
       }
@@ -285,18 +284,44 @@ proc canary_drive_taps {slew_limit_ps buffer_slack_ps} {
 
   # A driver without a stronger cell gets a buffer in front of the D net, if
   # the main flop's setup slack at SS can pay for it.
-  set buffered 0
-  foreach pin $weak {
-    set slack [expr {1e12 * [get_property $pin slack_max]}]
+  lassign [canary_buffer_taps $weak $buffer_slack_ps] buffered left_over
+  puts "canary: $swapped tap drivers upsized, [llength $buffered] buffered, [llength $left_over] taps still over $slew_limit_ps ps of slew"
+  foreach pin $left_over {
+    puts [format "canary: tap left over %s slew %.1f ps slack %.1f ps driver %s" [get_full_name $pin] \
+            [canary_slew_ps $pin] [canary_slack_ps $pin] \
+            [get_property [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] ref_name]]
+  }
+}
+
+# Setup slack and slew of a pin in ps, whatever time unit the timer reports in
+proc canary_slack_ps {pin} {
+  return [expr {1e12 * [sta::time_ui_sta [get_property $pin slack_max]]}]
+}
+
+proc canary_slew_ps {pin} {
+  return [expr {1e12 * [sta::time_ui_sta [get_property $pin slew_max]]}]
+}
+
+# A buffer in front of each main flop's D net whose setup slack is at least
+# buffer_slack_ps; the slacks are all read before the first buffer goes in.
+# Returns the buffered pins and those left over.
+proc canary_buffer_taps {pins buffer_slack_ps} {
+  set buffered {}
+  set left_over {}
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [canary_slack_ps $pin]
+  }
+  foreach pin $pins slack $slacks {
     if {$slack < $buffer_slack_ps} {
-      incr left_over
+      lappend left_over $pin
       continue
     }
     insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell BUFx4_ASAP7_75t_SL \
       -buffer_name canary_tap_buffer -net_name canary_tap_net
-    incr buffered
+    lappend buffered $pin
   }
-  puts "canary: $swapped tap drivers upsized, $buffered buffered, $left_over taps still over $slew_limit_ps ps of slew"
+  return [list $buffered $left_over]
 }
 
 proc canary_drive_strength {drive} {

@@ -36,6 +36,28 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(PLACE_SOURCES)
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --stage place $(PLACED_DEF)
 
+# Tap buffering's slack rule on the placed layout, and the same check seen to fail on a copy of
+# the canary script whose slack is read in the wrong unit (the defect it was written for)
+CANARY_TAP_DIR := $(BUILD)/place/canary_taps
+
+.PHONY: check-canary-taps check-canary-taps-selftest
+check-canary-taps: $(PLACED_DEF)
+	mkdir -p $(CANARY_TAP_DIR)
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/canary_tap_check.tcl > $(CANARY_TAP_DIR)/check.log 2>&1 || true
+	grep '^canary taps\|^PASS\|^FAIL' $(CANARY_TAP_DIR)/check.log
+	grep -q '^PASS canary taps' $(CANARY_TAP_DIR)/check.log && ! grep -q '^FAIL' $(CANARY_TAP_DIR)/check.log
+
+check-canary-taps-selftest: $(PLACED_DEF)
+	mkdir -p $(CANARY_TAP_DIR)
+	sed 's/\[sta::time_ui_sta \[get_property $$pin slack_max\]\]/[get_property $$pin slack_max]/' flow/canary.tcl \
+	  > $(CANARY_TAP_DIR)/canary_ps_times_1e12.tcl
+	! cmp -s flow/canary.tcl $(CANARY_TAP_DIR)/canary_ps_times_1e12.tcl
+	CANARY_TCL=$(abspath $(CANARY_TAP_DIR)/canary_ps_times_1e12.tcl) $(LAYOUT_ENV) $(LAYOUT_RUN) flow/canary_tap_check.tcl \
+	  > $(CANARY_TAP_DIR)/selftest.log 2>&1 || true
+	grep '^canary taps\|^PASS\|^FAIL' $(CANARY_TAP_DIR)/selftest.log
+	grep -q '^FAIL canary taps: buffering disagrees' $(CANARY_TAP_DIR)/selftest.log \
+	  && ! grep -q '^PASS' $(CANARY_TAP_DIR)/selftest.log && echo "PASS canary taps selftest: the defective copy fails"
+
 layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=$(BUILD)/place/layout.png WIDTH=700 \
 	  openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
