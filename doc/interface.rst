@@ -296,8 +296,8 @@ not listed read 0.
      - clk_aon
      - 7:0 minor, 15:8 major, 31:16 block
      - RO
-     - 0x4741_0102
-     - revision of the layout (1.2 in release 1.2) under the block identifier 0x4741
+     - 0x4741_0103
+     - revision of the layout (1.3 in release 1.3) under the block identifier 0x4741
    * - 0x0100
      - ``RUN``
      - clk_core

@@ -1531,14 +1531,15 @@ Revision register
 ``REVISION`` lets software tell a die that was fixed in metal from the
 original. Bits 31:16 hold the block identifier 0x4741, which is ordinary
 constant logic in the clk_aon read mux. Bits 15:8 (major) and 7:0 (minor)
-come from ``gable_revision``, and release 1.2 reads 0x4741_0102.
+come from ``gable_revision``, and release 1.3 reads 0x4741_0103.
 
 Every revision bit has its own pair of kit tie cells placed side by side, a
 ``TIEHIx1_ASAP7_75t_R`` (output H) and a ``TIELOx1_ASAP7_75t_R`` (output L).
 The bit net is connected to H for a 1 and to L for a 0, and the other output
 is left open. A bit is flipped by moving its net to the other cell of its
-pair, which changes only metal and vias. For example, going from 1.2 to 1.3
-moves bit 0 from L to H, and going from 1.1 to 1.2 moved bit 0 from H to L
+pair, which changes only metal and vias. For example, going from 1.3 to 1.4
+moves bits 0 and 1 from H to L and bit 2 from L to H; going from 1.2 to 1.3
+moved bit 0 from L to H, and going from 1.1 to 1.2 moved bit 0 from H to L
 and bit 1 from L to H.
 
 This only works while both cells of every pair are still there and the read
