@@ -57,15 +57,19 @@ $(ECO_MOVED_DIR)/base_xor.log: $(ECO_DB) flow/eco_moved.tcl flow/gds.py flow/bas
 	mv $@.new $@
 	echo "PASS base xor self-test: the moved cell gave: $$(tail -1 $@)"
 
-# Patched copy of the RTL, bench and design file
-$(ECO_SOURCE)/design.json: $(ECO_METAL)/rtl.patch $(RTL_FILES) $(BENCH_FILES) $(DESIGN)
+# Patched copy of the RTL, bench and design files
+# Both grades' design files are written, each naming the patched copy, so that each grade's
+# ECO sign-off reads the same patched RTL.
+$(ECO_SOURCE)/design.json: $(ECO_METAL)/rtl.patch $(RTL_FILES) $(BENCH_FILES) $(foreach grade,$(GRADES),design$(call grade_suffix,$(grade)).json)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) < $(ECO_METAL)/rtl.patch
-	python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); prefix = "$(ECO_SOURCE)/"; \
-	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+	for design in $(foreach grade,$(GRADES),design$(call grade_suffix,$(grade)).json); do \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = "$(ECO_SOURCE)/"; \
+	    d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $$design $(ECO_SOURCE)/$$design; \
+	done
 
 # Synthesis of the patched RTL, the reference of the sign-off's equivalence
 ECO_SYNTH_DIR := $(ECO_METAL_DIR)/synth
@@ -87,13 +91,13 @@ eco-metal: $(ECO_METAL_DIR)/base_xor.log $(ECO_MOVED_DIR)/base_xor.log $(ECO_MET
 	tail -1 $(ECO_METAL_DIR)/base_xor.log
 	echo "equivalence of $(ECO_NETLIST) with the patched RTL: pass"
 
-# Sign-off of the ECO layout, and the canary checks with its extraction
-ECO_SIGNOFF := $(BUILD)/signoff/eco_metal
+# Sign-off of the ECO layout at GRADE, and the canary checks with its extraction
+ECO_SIGNOFF = $(BUILD)/signoff/eco_metal$(GS)
 
 eco-metal-signoff: eco-metal
 	status=0; \
-	signoff run $(ECO_METAL)/gable_mcu.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=$$?; \
-	$(MAKE) -k check-window check-compare CHECK_DEF=$(ECO_DEF) CHECK_NETLIST=$(ECO_NETLIST) \
+	signoff run $(ECO_METAL)/gable_mcu$(GS).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=$$?; \
+	$(MAKE) -k check-window check-compare GRADE=$(GRADE) CHECK_DEF=$(ECO_DEF) CHECK_NETLIST=$(ECO_NETLIST) \
 	  CHECK_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef \
-	  CHECK_DIR=$(BUILD)/checks/eco_metal || status=1; \
+	  CHECK_DIR=$(BUILD)/checks/eco_metal$(GS) || status=1; \
 	exit $$status

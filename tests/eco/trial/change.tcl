@@ -1,10 +1,15 @@
-# Trial metal-only change, never released: minor revision 2 to 3, and
+# Trial metal-only change, never released: minor revision 3 to 4, and
 # irq_out one clk_core cycle later and held low while the memory BIST is busy
 
-# Minor revision bit 0 from 0 to 1
-set bit0 [eco_net_of {u_reg_bridge_aon.u_revision.g_bit[0].u_low} L]
-eco_disconnect {u_reg_bridge_aon.u_revision.g_bit[0].u_low} L
-eco_connect {u_reg_bridge_aon.u_revision.g_bit[0].u_high} H $bit0
+# Minor revision 3 to 4: bits 0 and 1 from 1 to 0, bit 2 from 0 to 1
+foreach bit {0 1} {
+  set net [eco_net_of "u_reg_bridge_aon.u_revision.g_bit\[$bit\].u_high" H]
+  eco_disconnect "u_reg_bridge_aon.u_revision.g_bit\[$bit\].u_high" H
+  eco_connect "u_reg_bridge_aon.u_revision.g_bit\[$bit\].u_low" L $net
+}
+set bit2 [eco_net_of {u_reg_bridge_aon.u_revision.g_bit[2].u_low} L]
+eco_disconnect {u_reg_bridge_aon.u_revision.g_bit[2].u_low} L
+eco_connect {u_reg_bridge_aon.u_revision.g_bit[2].u_high} H $bit2
 
 # irq_out: a spare flop after the register, then NOR2 with the BIST's busy
 # (running or compare), which a spare NAND2 builds from the two flops' QN

@@ -61,8 +61,8 @@ Trial metal-only ECO of gable_mcu, a test of the ECO flow that is not part of an
  // Revision number of the block on metal-programmable tie cells
  module gable_revision #(
    parameter [7:0] MAJOR = 8'd1,
--  parameter [7:0] MINOR = 8'd2
-+  parameter [7:0] MINOR = 8'd3
+-  parameter [7:0] MINOR = 8'd3
++  parameter [7:0] MINOR = 8'd4
  ) (
    output wire [15:0] revision
  );
@@ -72,10 +72,10 @@ Trial metal-only ECO of gable_mcu, a test of the ECO flow that is not part of an
    localparam logic [15:0] ADDR_FRAME_COUNT = 16'h0220;
    localparam logic [15:0] ADDR_INJECT = 16'h0230;
  
--  // block identifier and revision 1.2
--  localparam logic [31:0] REVISION = 32'h4741_0102;
-+  // block identifier and revision 1.3
-+  localparam logic [31:0] REVISION = 32'h4741_0103;
+-  // block identifier and revision 1.3
+-  localparam logic [31:0] REVISION = 32'h4741_0103;
++  // block identifier and revision 1.4
++  localparam logic [31:0] REVISION = 32'h4741_0104;
  
    // clocks and resets
    real core_period = 1.0416;
