@@ -7,8 +7,12 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Warnings that stop the synthesis step: an SDC line that failed or matched nothing,
-# flops that no clock reaches, and ports without a delay
-SYNTH_LOG_STOP := \[SDC-002\]|\[SDC-003\]|\[SDC-006\]
+# flops that no clock reaches, ports without a delay, and a clock-gating exception that names
+# no register
+SYNTH_LOG_STOP := \[SDC-002\]|\[SDC-003\]|\[SDC-006\]|\[SEQ-012\]
+
+# Each pattern of the synthesis script's clock-gating exceptions against a netlist
+SYNTH_EXCEPT_CHECK = python3 tools/check_gating_except.py $(SYNTH_SCRIPT)
 
 # Equivalence
 EQUIV         := eqcheck
