@@ -136,6 +136,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	cp --parents $(RTL_FILES) $(SYNTH_DIR)/source/
 	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	! grep -E '$(SYNTH_LOG_STOP)' $(SYNTH_DIR)/synth.log
+	$(SYNTH_EXCEPT_CHECK) $@ | tee $(SYNTH_DIR)/gating_except.txt
 
 # Constraints of every mode at both grades against a netlist: no name that matches nothing, no untimed endpoint
 define check_constraints
