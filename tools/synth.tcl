@@ -58,13 +58,15 @@ read_sdc -read_dir /opt/signoff $sdc
 # stage registers load on nearly every cycle of the workload: gated, they cost
 # 228 gates and a tree buffer behind each for little saving (1.3 mW of clock
 # network against the release's), so they keep their multiplexers too, as do
-# the restart PC and the fabric port's head word, whose gates stayed open in
-# every cycle of the workload.
+# the restart PC's lower 14 bits and the fabric port's head word, whose gates
+# stayed open in every cycle of the workload. The restart PC's upper bits have
+# the RTL's own gate. Each pattern must name registers: the step stops on
+# SEQ-012, and tools/check_gating_except.py checks the netlist.
 unset_dont_use [get_lib_cells */ICGx1_ASAP7_75t_L]
 set_clock_gating -cells ICGx1_ASAP7_75t_L \
     -except {*.u_canary_* *.mem_result_q* *.fetch_pc_q* *.mul_result_q* *.wbreg_value_q*
              *.u_core.ex_* *.u_core.mem_* *.u_core.wb_* *.u_core.wbreg_* *.u_fetch.id_*
-             *.u_core.restart_pc_q* u_fabric_port.head_*}
+             *.u_core.restart_pc_low_q* u_fabric_port.head_*}
 
 synthesize -stages $out/stages
 
