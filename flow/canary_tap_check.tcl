@@ -17,7 +17,6 @@ set start_db $build_dir/place/detail.odb
 source $flow_dir/setup.tcl
 set canary_script [expr {[info exists ::env(CANARY_TCL)] ? $::env(CANARY_TCL) : "$flow_dir/canary.tcl"}]
 source $canary_script
-read_sdc $sdc_file
 estimate_parasitics -placement
 
 proc check_fail {text} {
@@ -26,11 +25,23 @@ proc check_fail {text} {
 }
 
 # The timer's time unit must be the ps that this check reads.
-if {[sta::unit_scale time] != 1e-12} {
+if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
   check_fail "the timer's time unit is [sta::unit_scale time] s, not 1 ps"
 }
 
-set margin 40.0
+# The margin that every stage of the flow gives canary_drive_taps
+set margin ""
+foreach stage {place cts route} {
+  set text [read [open $flow_dir/$stage.tcl]]
+  if {![regexp {\n\s*canary_drive_taps\s+\S+\s+(\S+)} $text -> stage_margin]} {
+    check_fail "no canary_drive_taps call in flow/$stage.tcl"
+  }
+  if {$margin ne "" && $stage_margin != $margin} {
+    check_fail "flow/$stage.tcl buffers at $stage_margin ps, another stage at $margin ps"
+  }
+  set margin $stage_margin
+}
+set margin [expr {double($margin)}]
 set sample 6
 
 # Main-flop D pins by setup slack at SS

@@ -1,6 +1,7 @@
 # Metal-only ECO on the routed release
 # ECO_METAL names a folder with change.tcl (the reconnections), rtl.patch (the
-# same change in the RTL and bench) and gable_mcu.toml (its sign-off run).
+# same change in the RTL and bench) and gable_mcu.toml and gable_mcu_1056.toml
+# (its sign-off run at each grade).
 
 ECO_METAL     ?= tests/eco/trial
 ECO_METAL_DIR ?= $(BUILD)/eco_metal
@@ -60,7 +61,9 @@ $(ECO_MOVED_DIR)/base_xor.log: $(ECO_DB) flow/eco_moved.tcl flow/gds.py flow/bas
 # Patched copy of the RTL, bench and design files
 # Both grades' design files are written, each naming the patched copy, so that each grade's
 # ECO sign-off reads the same patched RTL.
-$(ECO_SOURCE)/design.json: $(ECO_METAL)/rtl.patch $(RTL_FILES) $(BENCH_FILES) $(foreach grade,$(GRADES),design$(call grade_suffix,$(grade)).json)
+ECO_DESIGNS := $(foreach grade,$(GRADES),$(ECO_SOURCE)/design$(call grade_suffix,$(grade)).json)
+
+$(ECO_DESIGNS) &: $(ECO_METAL)/rtl.patch $(RTL_FILES) $(BENCH_FILES) $(foreach grade,$(GRADES),design$(call grade_suffix,$(grade)).json)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(ECO_SOURCE)/
@@ -75,7 +78,7 @@ $(ECO_SOURCE)/design.json: $(ECO_METAL)/rtl.patch $(RTL_FILES) $(BENCH_FILES) $(
 ECO_SYNTH_DIR := $(ECO_METAL_DIR)/synth
 ECO_SOURCES    = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SOURCE)/design.json
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGNS)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTH_RUN) $(ECO_SYNTH_DIR) $(SYNTH_THREADS) $(TOP) $(SYNTH_SDC) $(ECO_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \

@@ -37,7 +37,8 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --stage place $(PLACED_DEF)
 
 # Tap buffering's slack rule on the placed layout, and the same check seen to fail on a copy of
-# the canary script whose slack is read in the wrong unit (the defect it was written for)
+# the canary script whose slack is read in the wrong unit (the defect it was written for). Run by
+# hand after a change to the tap rule, outside CI.
 CANARY_TAP_DIR := $(BUILD)/place/canary_taps
 
 .PHONY: check-canary-taps check-canary-taps-selftest

@@ -137,14 +137,14 @@ max = 4
 figure = "bench_peak_ipc_milli"
 min = 950
 
-# The ECO may change metal and vias only
-# Power over the release's sustained window, as signoff/gable_mcu.toml takes it, so that the
-# figure compares with the recorded one
+# Power over the release's sustained window at this grade, as the release's own configuration takes
+# it, so that the figure compares with the recorded one
 [power]
 workload = "test=workload"
 from_ns = 6100
 to_ns = 10300
 
+# The ECO may change metal and vias only
 [frozen]
 start = "build/final/gable_mcu.def"
 keep = ["base_layers", "placement", "pins", "outline"]

@@ -138,15 +138,14 @@ max = 4
 figure = "bench_peak_ipc_milli"
 min = 950
 
-# The ECO may change metal and vias only
-# Power over the release's sustained window at this grade, as signoff/gable_mcu_1056.toml takes
-# it, so that the
-# figure compares with the recorded one
+# Power over the release's sustained window at this grade, as the release's own configuration takes
+# it, so that the figure compares with the recorded one
 [power]
 workload = "test=workload"
 from_ns = 5618.5
 to_ns = 9431.4
 
+# The ECO may change metal and vias only
 [frozen]
 start = "build/final/gable_mcu.def"
 keep = ["base_layers", "placement", "pins", "outline"]
