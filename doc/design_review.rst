@@ -621,6 +621,72 @@ every word.
      - ``test=program, case=isa``; ``case=pending_write`` (writes to x0
        read back at distance 1 and 5)
 
+Release 1.3 fixes
+-----------------
+
+One review pass read the tap-buffering fix, the gating exception check,
+``REVISION`` 1.3, the rebased ECO trial and the make changes. Rows R1 to R6
+are its findings; R7 is the routing miss of the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Synthesis now stops on a gating exception that names no register,
+       while the script still named ``restart_pc_q``, so every synthesis
+       would stop.
+     - serious
+     - The list names ``restart_pc_low_q``, chosen by measurement (run
+       record "Release 1.3 layout").
+     - ``make synth``, ``build/synth/gating_except.txt``
+   * - R2
+     - The tap check compared the time unit with exact equality and read
+       the constraints a second time; its 40 ps margin was typed apart from
+       the flow's.
+     - minor
+     - A tolerance on the unit, no second read, and the margin read from
+       the three ``canary_drive_taps`` calls, which must agree.
+     - ``make check-canary-taps``, ``check-canary-taps-selftest``
+   * - R3
+     - The tap check and its self-test are tests of a flow script, which
+       CI need not run.
+     - minor
+     - They run by hand after a change to the tap rule.
+     - run record "Release 1.3 layout"
+   * - R4
+     - The ECO's ``design_1056.json`` was a side output of the
+       ``design.json`` rule, so an old copy left it missing.
+     - minor
+     - Both design files are one grouped target.
+     - ``make eco-metal-signoff GRADE=1056``
+   * - R5
+     - Recording both grades from runs side by side would let both write
+       ``runs/signoff.csv`` at once.
+     - minor
+     - The record runs go one after the other; ``make signoff`` takes no
+       ``--record``.
+     - run record "Release 1.3 layout"
+   * - R6
+     - The README, the design review and the trial's notes named revisions
+       1.2 and 1.3 inconsistently after the rebase.
+     - minor
+     - The README status says that the RTL reads 1.3 and that release 1.3
+       is not signed off.
+     - README status
+   * - R7
+     - The release layout left six end-of-line markers on M2 at (70.52,
+       12.03) um, and rerouting the three nets named there left them all.
+     - serious
+     - Open: reroute the neighbouring cells' nets or move one cell by a
+       site, then sign off again.
+     - sign-off ``routing``
+
 Found by the protocol models
 ----------------------------
 

@@ -572,7 +572,7 @@ Spare cells and metal fixes
 The block holds 36 spare-cell groups (540 cells), each with inverters,
 buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and one scan flop, with
 inputs tied low and outputs open. ``REVISION`` (0x000C) reads the block
-identifier and the revision, release 1.3 reading 0x4741_0103, and each
+identifier and the revision, the RTL of release 1.3 reading 0x4741_0103 (release 1.2 read 0x4741_0102), and each
 revision bit sits on its own TIEHI and TIELO pair. A fix in metal and vias
 alone uses these with ``make eco-metal``, which reconnects them on the
 routed database, routes the changed nets and proves that no base layer

@@ -219,6 +219,15 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router, 0 DRC beyond the stock markers
      - 7,180.7
      - `1,056 MHz candidate <2026-12-22-speed-grade-candidate.rst>`_
+   * - release 1.3 layout, commit ``ab87358``, whole runs at both grades
+     - GDS, both whole sign-off runs (FAIL on routing alone), own checks
+     - +39.4 at 1,056 MHz, +101.7 at 960 MHz (extracted, all modes)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 6 router markers on M2 (sign-off routing fails)
+     - 7,112.6
+     - `Release 1.3 layout <2026-12-22-release-1-3-layout.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

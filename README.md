@@ -15,6 +15,20 @@ centre, the cores to the east, and the empty keep-out in the southeast corner.
 
 ## Status
 
+**Release 1.3 is not signed off yet.** The RTL on `main` reads `REVISION`
+0x4741_0103, the tap buffering reads its slack in ps, and synthesis keeps the
+restart PC's lower bits on their multiplexer (measured: the inferred gates
+never closed, 61.7 against 40.8 uW). The layout built from commit `ab87358`
+passed every sign-off check at both grades but `routing`, where the router
+left six end-of-line markers on M2; setup was +101.7 ps (960 MHz) and
++39.4 ps (1,056 MHz), compare slack 436.3 / 430.5 ps at 1,056 MHz, and
+sustained power 20.61 mW at 960 MHz
+([runs/2026-12-22-release-1-3-layout.rst](runs/2026-12-22-release-1-3-layout.rst)).
+`runs/signoff.csv` keeps the candidate's rows below. Open for release 1.3:
+the routing markers, the ECO trial's sign-off (rebased to 1.3 to 1.4), the
+1,056 MHz standby figure, the taps left over the slew limit, the clean-checkout
+`make signoff`, and the items listed below for the candidate.
+
 **Candidate for the 1,056 MHz grade: commit `a071435`**, one layout signed
 off under both configurations: `signoff/gable_mcu.toml` at 960 MHz and
 `signoff/gable_mcu_1056.toml` at 1,056 MHz (clk_core at 946.9 ps, 22,000
@@ -26,7 +40,7 @@ both configurations with every figure as recorded, passed every own check,
 IR report, standby check, power window, gate assertion run, mutant test and
 view read-back at both grades and the unit equivalence, with exit status 0
 in 97 minutes. It is not a release: its
-revision still reads 1.2. See "1,056 MHz candidate" below and
+revision read 1.2. See "1,056 MHz candidate" below and
 [runs/2026-12-22-speed-grade-candidate.rst](runs/2026-12-22-speed-grade-candidate.rst).
 Open for the candidate: its release with a new revision; the metal-only ECO
 trial, not rerun on it; the synthesis script's list of registers without an
