@@ -75,7 +75,7 @@ $(BUILD)/%/scripts.sha256: FORCE
 	$(call stamp,$(LAYOUT_COMMON) $(STAGE_SCRIPTS_$*),$(LAYOUT_RUN) $(DETAIL_ROUTE_THREADS))
 
 STAGE_SCRIPTS_cts   = flow/cts.tcl flow/clock_report.tcl tools/hooks/clock_tree.tcl
-STAGE_SCRIPTS_route = flow/route.tcl flow/clock_report.tcl
+STAGE_SCRIPTS_route = flow/route.tcl flow/route_repair.tcl flow/clock_report.tcl
 STAGE_SCRIPTS_eco   = flow/eco.tcl
 STAGE_SCRIPTS_final = flow/finish.tcl
 

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 file mkdir $route_dir
 source $flow_dir/modes.tcl
+source $flow_dir/route_repair.tcl
 add_shift_mode
 
 set block [ord::get_db_block]
@@ -156,14 +157,14 @@ if {$overflow > $overflow_limit || $setup_slack < $setup_floor} {
 file delete -force $route_dir/drc.rpt
 set_thread_count [env_or DETAIL_ROUTE_THREADS 4]
 detailed_route -output_drc $route_dir/drc.rpt -verbose 1
-set_thread_count [env_or LAYOUT_THREADS 4]
-set violations 0
-if {[file exists $route_dir/drc.rpt]} {
-  set report [open $route_dir/drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
+set violations [llength [route_violations $route_dir/drc.rpt]]
 puts "route: $violations violations left by the router"
+if {$violations > 0} {
+  file copy -force $route_dir/drc.rpt $route_dir/drc_router.rpt
+  set violations [route_repair $route_dir/drc.rpt 2]
+  puts "route: $violations violations left after the repair"
+}
+set_thread_count [env_or LAYOUT_THREADS 4]
 spare_report routed
 
 write_db $route_dir/route.odb
