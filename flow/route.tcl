@@ -161,7 +161,7 @@ set violations [llength [route_violations $route_dir/drc.rpt]]
 puts "route: $violations violations left by the router"
 if {$violations > 0} {
   file copy -force $route_dir/drc.rpt $route_dir/drc_router.rpt
-  set violations [route_repair $route_dir/drc.rpt 2]
+  set violations [route_repair $route_dir/drc.rpt 2 50]
   puts "route: $violations violations left after the repair"
 }
 set_thread_count [env_or LAYOUT_THREADS 4]
