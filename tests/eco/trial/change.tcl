@@ -11,23 +11,37 @@ set bit2 [eco_net_of {u_reg_bridge_aon.u_revision.g_bit[2].u_low} L]
 eco_disconnect {u_reg_bridge_aon.u_revision.g_bit[2].u_low} L
 eco_connect {u_reg_bridge_aon.u_revision.g_bit[2].u_high} H $bit2
 
-# irq_out: a spare flop after the register, then NOR2 with the BIST's busy
-# (running or compare), which a spare NAND2 builds from the two flops' QN
+# irq_out: a spare flop after the register, whose D is the register's value
+# gated by the BIST's busy (running or compare), so that irq_out still comes
+# straight from a flop. A spare NAND2 beside the BIST flops builds busy from
+# leaf buffers of their fan-out trees (the flops' own QN pins lie on paths of
+# the core and take no load), and a spare buffer carries it some 135 um to
+# the NOR2 beside the spare flop.
 set irq_flop {u_regs.irq_out$_SDFF_PP0_}
 set port_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets irq_out] -filter "direction == output"]]]
 set irq_value [eco_net_of $port_buffer A]
+set running_n [eco_net_of rebuffer9836 Y]
+set compare_n [eco_net_of rebuffer600 Y]
 set flop [eco_spare flop $irq_flop]
-set group [string range $flop 0 end-5]
-set nand ${group}_nand2_0
-set nor ${group}_nor2_0
+set nand [eco_spare nand2_* rebuffer600]
+set buffer [eco_spare buf_* $nand]
+set nor [eco_spare nor2_* $flop]
+set value_inverter [eco_spare inv_* $flop]
 
-eco_connect $flop CLK [eco_net_of $irq_flop CLK]
-eco_connect $flop D $irq_value
-eco_connect $flop QN eco_irq_late_n
-eco_connect $nand A [eco_net_of {u_mbist.running$_DFFE_PP_} QN]
-eco_connect $nand B [eco_net_of {u_mbist.compare$_SDFF_PP0_} QN]
+eco_connect $nand A $running_n
+eco_connect $nand B $compare_n
 eco_connect $nand Y eco_mbist_busy
-eco_connect $nor A eco_irq_late_n
-eco_connect $nor B eco_mbist_busy
-eco_connect $nor Y eco_irq_out
+eco_connect $buffer A eco_mbist_busy
+eco_connect $buffer Y eco_mbist_busy_east
+eco_connect $value_inverter A $irq_value
+eco_connect $value_inverter Y eco_irq_value_n
+set output_inverter [eco_spare inv_* $flop]
+eco_connect $nor A eco_irq_value_n
+eco_connect $nor B eco_mbist_busy_east
+eco_connect $nor Y eco_irq_late_d
+eco_connect $flop CLK [eco_net_of $irq_flop CLK]
+eco_connect $flop D eco_irq_late_d
+eco_connect $flop QN eco_irq_late_n
+eco_connect $output_inverter A eco_irq_late_n
+eco_connect $output_inverter Y eco_irq_out
 eco_connect $port_buffer A eco_irq_out

@@ -38,19 +38,20 @@ Trial metal-only ECO of gable_mcu, a test of the ECO flow that is not part of an
        for (index = 0; index < NUM_CORES; index = index + 1) begin
          if (select && bus_addr[7:2] == 6'h08 + index) begin
            irq_mask[index] <= bus_wdata[7:0];
-@@ -116,6 +118,16 @@
+@@ -116,6 +118,17 @@
      end
    end
  
 +  // Late interrupt output
-+  // One more stage without a reset, and held low while the BIST runs. The stage
-+  // takes the reset value of irq_level one clock later, so irq_out is low from
-+  // the second clock of a reset on.
++  // One more stage without a reset, which also holds the output low while the
++  // BIST is busy, so that irq_out still comes straight from a register. The
++  // stage takes the reset value of irq_level one clock later, so irq_out is
++  // low from the second clock of a reset on.
 +  always @(posedge clk) begin
-+    irq_late <= irq_level;
++    irq_late <= irq_level & ~mbist_busy;
 +  end
 +
-+  assign irq_out = irq_late & ~mbist_busy;
++  assign irq_out = irq_late;
 +
    // Counters
    always @(posedge clk) begin
