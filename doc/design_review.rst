@@ -626,7 +626,9 @@ Release 1.3 fixes
 
 One review pass read the tap-buffering fix, the gating exception check,
 ``REVISION`` 1.3, the rebased ECO trial and the make changes. Rows R1 to R6
-are its findings; R7 is the routing miss of the release layout.
+are its findings, and R7 is the routing miss of the release layout. A second
+pass read the route repair that closed R7 and the revised ECO trial change;
+rows R8 to R15 are its findings, and R16 is the ECO trial's timing miss.
 
 .. list-table::
    :header-rows: 1
@@ -683,9 +685,77 @@ are its findings; R7 is the routing miss of the release layout.
      - The release layout left six end-of-line markers on M2 at (70.52,
        12.03) um, and rerouting the three nets named there left them all.
      - serious
-     - Open: reroute the neighbouring cells' nets or move one cell by a
-       site, then sign off again.
-     - sign-off ``routing``
+     - The route stage repairs what the router leaves
+       (``flow/route_repair.tcl``): the cells under a marker get a site of
+       padding and move alone, and their nets are routed again. Two of the
+       four OAI31xp67 cells moved 0.108 um and no marker was left.
+     - sign-off ``routing``, route log
+   * - R8
+     - The repair read each violation's nets as a Tcl list, which drops the
+       backslashes of an escaped name such as ``g_bit\[0\].high``, so the
+       net was not found and the stage stopped.
+     - serious
+     - Net names are taken from the report line as they stand.
+     - route stage
+   * - R9
+     - A report that the router did not write counted as no violation, and
+       a violation type without a box, or a line of another form, was
+       skipped without a word.
+     - serious
+     - Each of these stops the stage.
+     - route stage
+   * - R10
+     - The padding was given as database handles, which OpenROAD's command
+       does not take.
+     - minor
+     - The cells are passed as timing-graph instances.
+     - route stage
+   * - R11
+     - Any marker moved the cells below it, even one on M5 over a row, and
+       a marker over a macro found no cell and stopped the stage.
+     - minor
+     - Only markers on M1 to M3 and V1 to V2 move cells; the others have
+       their nets routed again.
+     - route stage
+   * - R12
+     - A flop under a marker that did not move still lost the wires of its
+       clock leaf net, and fixed or dont_touch cells (the canary blocks)
+       could be chosen.
+     - serious
+     - A cell that does not move keeps its clock net, and only placed cells
+       without dont_touch are chosen. Supply nets are never rerouted, and a
+       clock net named by a marker is reported.
+     - route stage
+   * - R13
+     - Detailed placement had no bound, so a padded cell among locked
+       neighbours could land far away.
+     - minor
+     - Displacement is held to 5 um across and 1 um up or down.
+     - route stage
+   * - R14
+     - Thousands of markers would each scan every cell and move thousands
+       of cells.
+     - minor
+     - Over 50 violations the repair stands aside and the route stage
+       reports them for a fix at their cause.
+     - route stage
+   * - R15
+     - In the ECO trial's first revision two spare buffers were chosen before
+       either was connected, so both calls could return the same cell and
+       leave the busy net without a load.
+     - serious
+     - Each spare of a kind is chosen after the one before it is connected.
+     - ``make eco-metal``
+   * - R16
+     - The ECO trial's gating after the register read -121.6 ps of setup at
+       SS at 1,056 MHz in the flow's timer on the release layout, because
+       spare gates 130 um away loaded the BIST flop's QN, which also starts
+       core paths.
+     - serious
+     - The trial gates ``irq_level`` before the new register, taking the
+       BIST signals from leaf buffers; the flow's timer then read +22.1 ps,
+       as on the release layout.
+     - ``make eco-metal-signoff`` at both grades
 
 Found by the protocol models
 ----------------------------

@@ -10,8 +10,12 @@ interface", and the bumps and grid in "Gable-MCU bump and grid plan". These
 notes give what the chip around the block must provide and what it can rely
 on.
 
-Figures come from the layout of release 1.2 and its whole sign-off run,
-recorded in ``runs/2026-12-22-release-1-2.rst``. The tables marked as generated are
+The block is signed off at two grades on one layout: 960 MHz
+(``signoff/gable_mcu.toml``) and 1,056 MHz (``signoff/gable_mcu_1056.toml``),
+the same die binned at test. Figures come from the layout of release 1.3
+and its whole sign-off run at each grade, recorded in
+``runs/2026-12-22-release-1-3.rst``; where one figure is given, it is the
+960 MHz grade's. The tables marked as generated are
 written by ``make doc-tables`` from that layout, so that they can be
 refreshed when the layout is rebuilt.
 
@@ -28,7 +32,7 @@ pins with the file and fails on a moved pin. The table gives each port's
 span, and "Gable-MCU pins" (``doc/pins.rst``) lists every pin with its
 centre.
 
-.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-22-release-1-2.rst (sha256 d93e04de0f730366); do not edit by hand)
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +468,12 @@ M9 strap of its own net under its pad and none of the other net.
 The block's static drop was taken from the M9 straps down, at 1.25 times the
 sustained workload's power (the power check's window: both cores in the
 measured kernel call with the fabric streaming) and against the TT supply of
-0.7 V (``make ir-report``, ``runs/2026-12-21-ir-report.rst``). On release 1.2
-that power is 20.68 mW and the drop VDD 0.71% and VSS 0.69%, against
-release 1.1's 23.23 mW with VSS 0.73% and VDD 0.67%. In standby (run bits
-clear, fabric idle, both clocks running) release 1.2 draws 2.78 mW against
-release 1.1's 13.13 mW (run records "Power recovery" and "Release 1.2").
+0.7 V (``make ir-report``, ``runs/2026-12-21-ir-report.rst``). On release 1.3
+that power is 20.61 mW at 960 MHz with a drop of VDD 0.74% and VSS 1.05%,
+and 22.56 mW at 1,056 MHz with VDD 0.81% and VSS 1.15%. In standby (run bits
+clear, fabric idle, both clocks running) release 1.3 draws 2.84 mW at
+960 MHz and 3.01 mW at 1,056 MHz, against release 1.1's 13.13 mW (run
+record "Release 1.3").
 The package, the bumps and the pads are
 the chip's share. The drops add, so that share must fit in the margin that
 the block leaves, which the plan derives in its section "What the chip must
@@ -479,7 +484,7 @@ Scan
 
 Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the
 south edge, stitched by location after global placement, with the flops of
-each clock gate next to each other. The table is read from the release 1.2
+each clock gate next to each other. The table is read from the release 1.3
 layout.
 
 .. list-table::
@@ -552,7 +557,7 @@ The eight banks are ``fakeram_256x64`` macros of the platform, 16.72 x
   leakage, 2.71 mW for a macro clocked every cycle at 960 MHz against the
   specification's estimate of 2.0 mW. At 1,056 MHz the estimate is 2.2 mW,
   the same energy per access at the faster clock. In the workload's sustained window the
-  macros of release 1.2 draw 0.82 to 1.03 mW each and 7.65 mW together,
+  macros of release 1.3 draw 0.82 to 1.03 mW each and 7.64 mW together at 960 MHz,
   because each macro's clock is gated by its chip enable. The power and IR figures are estimates for that
   reason.
 - The platform's simulation model ORs a write into the old word, so every
@@ -592,17 +597,22 @@ Open items
    * - Canary windows
      - Closed. Each canary and its delay line are placed as one block with
        the main flop and share its clock leaf. With the sign-off extraction
-       the windows of release 1.2 run from 52.0 to 199.3 ps at SS and 30.0
-       to 113.2 ps at FF, with at most 30.9 ps of spread at one setting
-       (``runs/2026-12-22-release-1-2.rst``). The spread has 9.1 ps
-       to spare at SS, so a rebuilt layout must pass ``make check-window``
-       again.
+       the windows of release 1.3 run from 52.1 to 200.8 ps at SS and 30.0
+       to 113.6 ps at FF, with at most 32.3 ps of spread at one setting, the
+       same at both grades. The spread has 7.7 ps to spare at SS, so a
+       rebuilt layout must pass ``make check-window`` again.
+   * - Canary taps over the slew aim
+     - Listed. 13 canary taps stay over 50 ps of slew after global route
+       (58 to 112 ps). Each main flop there keeps under 40 ps of slack at
+       SS, which a tap buffer would cost, and the windows above include
+       these taps.
    * - Canary compare floor
      - Closed at 403 ps, from the canary flop's time constant of 13.3 ps
        simulated at SS (``make tau``). The simulation covers SS alone, with
        the cell's own parasitics and 0.7 fF on QN, and no mismatch or
-       variation. The compare slack of release 1.2 is 450.4 ps at worst, so
-       the floor holds for a time constant up to 14.8 ps.
+       variation. The compare slack of release 1.3 is 525.2 ps at worst at
+       960 MHz and 430.5 ps at 1,056 MHz, so at the faster grade the floor
+       holds for a time constant up to 14.2 ps.
    * - Pin positions
      - Closed in release 1.1. Every pin is placed from the pin file written
        from release 1.0, and ``make views`` fails on a pin that moved.
@@ -614,13 +624,29 @@ Open items
    * - Electromigration, dynamic drop, drop at SS
      - Not checked. The kit has no current-density rules.
    * - Power
-     - Release 1.2 draws 11.0% less than release 1.1 in the sustained
-       window, with 0.6 points over the 10% aim. The SRAM views draw a
-       third of it, and the canary delay lines cannot be gated.
+     - Release 1.3 draws 11.3% less than release 1.1 in the sustained
+       window at 960 MHz. The SRAM views draw a third of it, and the canary
+       delay lines cannot be gated.
+   * - Standby window
+     - The standby figure is taken with the register port active in the
+       window, since ``test=regs`` reads and writes registers while the
+       cores sleep. A window with the port idle would read lower, and none
+       has been measured.
    * - SLVT share
-     - 21.8% against the limit of 28%. The timing repairs swap cells
-       between flavors on paths that already meet, so the share moves by
-       several points from one build to the next (17.7% to 23.6% so far).
+     - 15.2% against the limit of 28%. The recovery after routing takes
+       cells with slack back to LVT and RVT; with it the share was 16.4% in
+       the candidate and 15.2% in release 1.3, against 17.7% to 23.6%
+       before.
+   * - Register-file write register
+     - Its sequential equivalence proof against the earlier register file
+       ended INCONCLUSIVE. The register is covered by the bench on RTL and
+       both netlists and by the sign-off equivalence of the whole block
+       with the RTL, not by that proof.
+   * - Fetch-gate mutant
+     - The mutant that holds the fetch buffer's clock gate open survives
+       the sign-off mutant check, which simulates the RTL without the gate
+       rule assertions. The sign-off bench with the assertions fails it, and
+       ``make check-mutant-tests`` fails it in ``test=program,case=isa``.
    * - M8 and M9 resistance
      - The platform gives none, and the IR analysis uses M7's 0.401 ohm per
        square.
