@@ -228,6 +228,15 @@ without taps and macros. Each record gives the paths and the fix.
      - 6 router markers on M2 (sign-off routing fails)
      - 7,112.6
      - `Release 1.3 layout <2026-12-22-release-1-3-layout.rst>`_
+   * - release 1.3, commit ``fa3ce3c``, route repair, whole runs at both grades
+     - GDS, both whole sign-off runs (SIGNOFF PASS), own checks
+     - +39.4 at 1,056 MHz, +101.6 at 960 MHz (extracted, all modes)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (the router left 6, repaired)
+     - 7,112.6
+     - `Release 1.3 <2026-12-22-release-1-3.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
