@@ -122,6 +122,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# The fix keeps the release's flop u_regs.irq_out$_SDFF_PP0_ as irq_level and
+# adds a spare flop as the new last stage, while the RTL's last stage, which
+# drives the port and takes its name, meets the old flop's name.
+# make eco-metal proves the netlist equal to the patched RTL with the
+# equivalence tool.
+[[retimed]]
+registers = ["u_regs.irq_out", "u_regs.irq_level"]
+reason = "the metal fix reuses the old output flop for irq_level and a spare flop for the late stage, so the names cross; the equivalence tool proves the ECO netlist equal to the patched RTL in make eco-metal"
+
 # Delay lines
 [[mutants.keep]]
 module = "gable_delay_line"
