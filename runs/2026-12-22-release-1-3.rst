@@ -9,8 +9,8 @@ both grades, followed by each grade's own checks with that run's extraction,
 the IR report, standby, the power windows, the gate assertions, the mutant
 tests, the views and the unit equivalence. Both runs gave SIGNOFF PASS with
 28 checks; ``runs/signoff.csv`` holds their figures. The views and mutant
-tests at 1,056 MHz and the unit equivalence had not ended when the release
-was committed; the clean-clone ``make signoff`` runs them again.
+tests at 1,056 MHz and the unit equivalence ended after the release was
+committed, and passed.
 
 Routing
 -------
@@ -45,9 +45,9 @@ folder, so the sign-off runs below stand for it.
 Same DEF on a new machine
 -------------------------
 
-This session started on a new machine with an empty build folder. The
+On a new machine with an empty build folder the
 flow rebuilt the layout of commit ``ab87358`` to the same routed DEF as the
-earlier session's (sha256 ``2f211a23...``), six markers included, before the
+earlier build's (sha256 ``2f211a23...``), six markers included, before the
 repair was added.
 
 Figures
@@ -111,9 +111,9 @@ at the floorplan, 60.2% placed with scan, taps and repair, and 58.7% routed
 (12,835 um2 of cells and macros in 21,861 um2 of core); 58,411 placed cells
 and 8 macros, 49,225 cells after synthesis; 16 scan chains of 500 to 501
 flops; coverage 98.7% of lines and 97.8% of branches; 29 of 30 mutants and
-19 of 20 control mutants caught. Scan, BIST, reset and the gate assertions over
-12 runs passed at both grades, and both mutant tests and the views at
-960 MHz.
+19 of 20 control mutants caught. Scan, BIST, reset, the gate assertions over
+12 runs, both mutant tests and the views passed at both grades, and the
+unit equivalence passed.
 
 Against the layout of ``ab87358`` only two cells moved, so every figure
 but setup at TT (+255.3 against +257.0 ps at 960 MHz) and sustained power
@@ -163,5 +163,29 @@ with over 250 ps of slack at 960 MHz. ``make eco-metal`` then gave:
   PASS base xor: all 18 base layers are equal
   equivalence of build/eco_metal/gable_mcu.v with the patched RTL: pass
 
-The ECO ran with 4 router threads. Its whole sign-off at each grade ran
-after this record was written.
+The ECO ran with 4 router threads. The first whole sign-off runs of the
+trial (``make eco-metal-signoff``) passed 29 checks at each grade and
+failed ``rtl``:
+
+::
+
+  FAIL  rtl          4 of 6 items passed
+          fail outputs: 1 of 111 outputs differ from the RTL: irq_out
+          fail registers: 1 of 8026 registers' next states differ from the RTL: u_regs.irq_out
+          note: 1 registers of the RTL have no partner: u_regs.irq_level
+
+The fix keeps the release's flop ``u_regs.irq_out$_SDFF_PP0_`` as
+``irq_level`` and adds ``spare_14_flop`` as the last stage, whose RTL name
+is ``irq_out`` because it drives that port, so the check paired the two by
+name. The trial's configurations list both RTL registers under
+``[[retimed]]``, with the equivalence tool's proof in ``make eco-metal`` as
+the reason. ``rtl`` alone then passed 6 of 6 items, and the whole runs gave:
+
+::
+
+  SIGNOFF PASS gable_mcu_1056: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS gable_mcu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At 1,056 MHz setup at SS is +39.4 ps, hold +8.2 ps and the sustained
+power 22.566 mW, as on the release; at 960 MHz +101.6 ps and 20.608 mW. The canary window and compare
+checks on the ECO's extraction passed at both grades.

@@ -163,7 +163,13 @@ nets with 0 router violations, leaves all 18 base layers equal to the
 release's (the XOR fails on the copy with one cell moved by a site), and is
 proved equal to its patched RTL. The flow's timer reads +22.1 ps of setup at
 SS at 1,056 MHz on it, as on the release. Its whole sign-off with the
-frozen table at each grade (`make eco-metal-signoff`) is in the run record.
+frozen table (`make eco-metal-signoff`) gave **SIGNOFF PASS** with 30
+checks at each grade (setup at SS +39.4 ps and 22.57 mW at 1,056 MHz,
++101.6 ps and 20.61 mW at 960 MHz), with the canary window and compare checks passing at both. The
+first whole runs passed every check but `rtl`, which paired the old output
+flop, now `irq_level`, with the new last stage by name; the trial's
+configurations list those two registers as retimed, with the equivalence
+tool's proof in `make eco-metal` as the reason.
 
 ## 1,056 MHz candidate
 
@@ -377,7 +383,7 @@ is taken, not of 0.63 V at SS.
 | spare cells | about 1% of the instances, spread, denser over cores and crossbar, none in the keep-out or halos | 36 groups, 540 cells (1.0%), 49.9 um2, 22.68 um pitch with 12 groups on the offset lattice; all 540 present with inputs tied at every stage | layout `spares` report |
 | revision register | reads 1.3, each bit metal-programmable | `REVISION` reads 0x4741_0103 on RTL and both netlists; 32 tie cells in 16 abutting pairs (largest gap 0 um) | bench `test=regs`, sign-off `gatesim`, layout `revision` report |
 | fixed pins | every pin as in release 1.0 | all 286 signal pins as in `flow/pins.csv`, none moved | `scripts/check_pins.py` in `make floorplan` and `make views` |
-| metal-only ECO | base layers unchanged, equivalent, signed off | trial fix (revision 1.2 to 1.3, delayed and gated `irq_out`): 12 pins on 10 nets, 0 router violations, base-layer XOR empty on all 18 base layers and failing on the moved-cell copy, equivalent to the patched RTL, SIGNOFF PASS with `frozen` | `make eco-metal`, `make eco-metal-signoff` |
+| metal-only ECO | base layers unchanged, equivalent, signed off | trial fix (revision 1.3 to 1.4, delayed and gated `irq_out`): 22 pins on 20 nets, 0 router violations, base-layer XOR empty on all 18 base layers and failing on the moved-cell copy, equivalent to the patched RTL, SIGNOFF PASS with `frozen` at 1,056 MHz and at 960 MHz | `make eco-metal`, `make eco-metal-signoff` |
 
 ## Using it
 
