@@ -189,3 +189,28 @@ the reason. ``rtl`` alone then passed 6 of 6 items, and the whole runs gave:
 At 1,056 MHz setup at SS is +39.4 ps, hold +8.2 ps and the sustained
 power 22.566 mW, as on the release; at 960 MHz +101.6 ps and 20.608 mW. The canary window and compare
 checks on the ECO's extraction passed at both grades.
+
+Clean-checkout sign-off
+-----------------------
+
+``make signoff`` ran on a clean clone of the release commit ``11fe349``,
+with a build folder of its own and an empty home folder. It exited 0 after
+189 minutes, with the layout, both whole runs at ``-j 4`` side by side (and the ECO trial's
+two sign-off runs on the same machine for part of that time),
+and each grade's own steps:
+
+::
+
+  SIGNOFF PASS gable_mcu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gable_mcu_1056: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- The routed DEF equals the one signed off above (sha256 ``820eb7c7...``),
+  the route repair moving the same two cells.
+- Every figure of both ``report.json`` files equals its row in
+  ``runs/signoff.csv`` to the file's six digits, and each run's ``record``
+  check passed.
+- ``lock`` had nothing to judge in the clone, which has no locked copy beside
+  it; the ``--record`` runs above passed it.
+- The own checks, IR reports, standby runs, power windows, gate assertions,
+  mutant tests and views passed at both grades, and the unit equivalence
+  passed.

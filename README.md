@@ -29,7 +29,7 @@ the mutant tests and view read-back at 960 MHz; the views and mutant tests at
 1,056 MHz and the unit equivalence run again in the clean-clone `make
 signoff`
 ([runs/2026-12-22-release-1-3.rst](runs/2026-12-22-release-1-3.rst)).
-`make signoff` on a clean clone of that commit is the release's last step; its result goes into the run record. Release 1.3 fixes two flow-script faults of
+`make signoff` on a clean clone of that commit rebuilt the same routed DEF, gave SIGNOFF PASS under both configurations with every figure equal to `runs/signoff.csv`, and passed every own check, IR report, standby run, power window, gate assertion run, mutant test and view read-back at both grades and the unit equivalence, with exit status 0 in 189 minutes. Release 1.3 fixes two flow-script faults of
 the candidate, reads `REVISION` 0x4741_0103, repairs the markers that the
 router leaves, and rebases the metal-only ECO trial to 1.3 to 1.4; see
 "Release 1.3" below.
