@@ -1081,6 +1081,216 @@ VSS net must stay within 21 mV / 71 mA = 0.30 ohm from bumps to the worst
 cell. These figures rest on the typical-only SRAM view and are estimates.
 IR drop is a main design driver from the first grid.
 
+Compact outline
+---------------
+
+The compact derivative is the same block, with the same netlist, the same
+960 MHz grade and the same limits, in a 4:3 outline of at most 85% of the
+standard outline's area. ``make OUTLINE=compact`` builds it in
+``build/compact`` from the synthesized netlist that the standard outline also
+uses, and the standard outline stays as released. Its own files stand in
+``flow/compact`` (outline settings, bumps, pins and spare groups) and its
+sign-off configuration is ``signoff/gable_mcu_compact.toml``.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is 0.85 x 22,512 = 19,135 um2. A 4:3 rectangle of that area is
+159.73 x 119.80 um. Both sides are rounded down to whole rows and sites:
+443 rows of 0.27 um give a height of 119.61 um, and 2,953 sites of 0.054 um
+give a width of 159.48 um, which keeps the ratio at 4:3. The die is then
+19,075 um2, 84.7% of the standard outline.
+
+The core lies inside the same 1.08 um margin and measures 157.32 x 117.45 um.
+The keep-out side is a fifth of the width, 31.90 um, rounded up to whole rows
+and sites from the core edge as on the standard outline, which gives
+31.91 x 32.13 um at x = 127.57 um. That leaves 17,520 um2 of free core, so the
+11,363 um2 of synthesized cells and macros sit at 64.9% utilization at the
+floorplan, against 54.8% on the standard outline.
+
+On the standard outline placement added 1,120 um2 of scan, taps, canary
+buffers, spares and repair (60.2% placed). The same growth would give 71.2%
+placed here. The floorplan check's ceiling for placed utilization is 74% on
+this outline (70% on the standard one), which leaves room for the growth and
+about three points more.
+
+Bank array
+~~~~~~~~~~
+
+The data flow decides the arrangement. Fabric requests enter at the west
+edge and go to every bank. Core requests come from the east, and each bank's
+read data must return to both cores through the crossbar's return mux. The
+standard outline puts its crossbar logic in strips of 16 um north and south
+of the array. With 21 um less height those strips would shrink to about
+10.6 um each, too thin for the crossbar and far from the other row's banks.
+
+The compact array therefore puts the two bank rows against the north and
+south core edges and leaves one crossbar channel of 33.45 um between them.
+All crossbar logic then sits in one block between the rows, within about
+17 um of every pin channel's mouth, and the channel runs straight east to
+the cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard outline (um)
+     - compact outline (um)
+   * - fabric strip west of the array
+     - 12.96
+     - 10.80
+   * - pin channel of each pair
+     - 17.28
+     - 15.12
+   * - crossbar channel between the rows
+     - 12.15
+     - 33.45
+   * - array extent (x)
+     - 14.04 to 115.48
+     - 11.88 to 109.00
+   * - bank rows (y)
+     - 16.75 to 58.75, 70.90 to 112.90
+     - 1.08 to 43.08, 76.53 to 118.53
+   * - region east of the array
+     - 56.8 wide
+     - 49.4 wide
+
+The pairs keep their orientation (MY on the left, R0 on the right, pins
+facing the pin channel). A pin channel of 15.12 um holds rows of 13.0 um
+between the halos, which get taps at both ends. The fabric strip holds the
+fabric port's one flop per signal and its 563 um2 of logic at about 44%.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Placement is not fenced, as on the standard outline. The table gives where we
+expect the logic and its local density, from the area that each region held
+on the released standard layout. The average over the free core less the
+macros is 61%, against 48% on the standard outline, so the global placement
+density target rises from 0.62 to 0.70.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area (um2)
+     - logic expected (um2)
+     - density
+   * - fabric strip
+     - 1,268
+     - 560 (fabric port)
+     - 44%
+   * - crossbar channel, pin channel mouths included
+     - 3,249
+     - 2,100 (crossbar, return mux, arbiters)
+     - 65%
+   * - pin channels beside the banks
+     - 2,540
+     - 1,500 (bank interfaces, macro hold buffers)
+     - 59%
+   * - east region less the keep-out
+     - 4,845
+     - 2,950 (both cores, register bridge, error-rate unit)
+     - 61%
+
+Core 0 takes the northeast and core 1 the east above the keep-out. The
+low-power logic lines the keep-out's north and west sides as on the standard
+outline.
+
+Cell area to recover
+~~~~~~~~~~~~~~~~~~~~
+
+The standard layout is built for 1,056 MHz and signed off at both grades.
+The compact layout is built for 960 MHz alone, so repair needs fewer buffers
+and smaller cells on the cores' and the crossbar's long paths. The released
+layout holds 387 um2 of repair buffers and some 700 um2 of growth of the
+mapped logic (scan flops, canaries, spares and upsizing). We expect to
+recover 150 to 300 um2 (2 to 4% of the cells), mostly in the east region and
+on the crossbar request paths. The hold buffers on the macro inputs
+(110 um2) do not move with the period and stay.
+
+Spare cells
+~~~~~~~~~~~
+
+The groups are the standard outline's, on a lattice derived for this
+outline. To keep about 1% of the instances on a smaller free area, the pitch
+shrinks with the square root of the free area outside the macros
+(11,900 against 15,100 um2) from 22.68 to 20.25 um (75 rows). The plain
+lattice then has 24 points clear of the macros and the keep-out, and the
+offset lattice up to 17 more where the cores and the crossbar dominate, about
+36 groups or 540 cells. The groups of the first routed layout are written to
+``flow/compact/spare_groups.csv`` and held from then on.
+
+Pins
+~~~~
+
+The pin sides are the standard outline's. The first layout places each pin
+at the standard position scaled to the new edge length (0.920 along the
+north and south edges, 0.921 along the west edge), on the same layer and
+snapped to that layer's tracks, which keeps the order of every port. The pin
+file ``flow/compact/pins.csv`` is written once from that first routed
+layout and fixed thereafter.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The 45 um checkerboard is centred on the new outline. Four columns at
+x = 12.24, 57.24, 102.24 and 147.24 um and three rows at y = 14.805, 59.805
+and 104.805 um give twelve sites, and the southeast site lies over the
+keep-out, so there are again eleven bumps, six VDD and five VSS, each a
+16 um pad on M9.
+
+The grid keeps the standard strap set: M1 and M2 rails, M5 straps of 0.12 um
+every 2.16 um, M6 straps of 0.288 um every 4.32 um, M7 straps of 0.288 um and
+M8 and M9 straps of 1.6 um every 5.625 um. M5 is thinned over the pin
+channels as before. M6 is thinned over the bank array, which now spans the
+whole core height, so it is thinned everywhere.
+
+The drop is sized from the bumps. At 1.25 times 20.9 mW (the sustained-power
+limit) the block draws 37 mA, 7.5 mA for each of the five VSS bumps. The
+standard grid gave 1.05% on VSS at 1.25 times its power against the 3% limit,
+a margin of 2.9 times. Here each bump serves 15% less area, and the cell
+farthest from a VSS bump lies 62 um from it (70 um on the standard outline).
+The thinned M6 roughly doubles the resistance of the M6 part of the path,
+which we put at a quarter of the drop. We therefore expect at most 1.4% on
+VSS at 1.25 times, a margin of more than two, and keep the wide straps as
+they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - grid share, standard outline
+     - grid share, compact outline (expected)
+   * - M2 (rails)
+     - 9.3%
+     - 9.5%
+   * - M3, M4
+     - none
+     - none
+   * - M5
+     - 14.1%
+     - 14%
+   * - M6
+     - 9.3%
+     - 6%
+   * - M7
+     - 6.1%
+     - 6.1%
+
+A share is the length of a layer's tracks that lies under a supply strap or
+within a wire's spacing of it, over the tracks' whole length in the core,
+as ``scripts/grid_tracks.py`` measures it on the floorplan DEF. The standard
+figures are measured, the compact ones estimated until its floorplan exists.
+
+Judging the attempts
+~~~~~~~~~~~~~~~~~~~~
+
+A floorplan is judged at placement and global route by overflow, placed WNS
+at SS and the congestion picture. If an attempt misses, the next one changes
+the cause: the array arrangement (back to centred rows with thin strips), the
+channel widths, the grid on the lower layers or the cell area.
+
 Timing budgets
 --------------
 
