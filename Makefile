@@ -6,22 +6,45 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 TOP    := gable_mcu
-BUILD  := build
+
+# Outlines
+# OUTLINE picks the layout: the standard outline, signed off at both grades, or the compact
+# derivative at 960 MHz alone. Each has its own build folder, settings folder (flow/ or
+# flow/compact/) and sign-off configurations, and both take the one synthesized netlist in
+# build/synth.
+OUTLINE ?= standard
+SYNTH_BUILD := build
+ifeq ($(OUTLINE),standard)
+BUILD       := build
+OUTLINE_DIR := flow
+OS          :=
+else ifeq ($(OUTLINE),compact)
+BUILD        := build/compact
+OUTLINE_DIR  := flow/compact
+OS           := _compact
+GRADES       := 960
+LAYOUT_GRADE := 960
+GRADE        := 960
+else
+$(error OUTLINE must be standard or compact, not $(OUTLINE))
+endif
+BUMPS := $(OUTLINE_DIR)/bumps.csv
 
 # Speed grades
 # One layout, built for the faster grade, is signed off under both. GRADE picks the grade that
 # the bench, the sign-off configuration and the own checks take (make signoff runs both);
 # the files of the 960 MHz grade carry no suffix, those of the 1,056 MHz grade _1056.
-GRADES       := 960 1056
+GRADES       ?= 960 1056
 LAYOUT_GRADE ?= 1056
 GRADE        ?= 960
+SYNTH_GRADE  := 1056
 grade_suffix  = $(if $(filter 960,$(1)),,_$(1))
 GS           := $(call grade_suffix,$(GRADE))
 LAYOUT_GS    := $(call grade_suffix,$(LAYOUT_GRADE))
 
 DESIGN := design$(GS).json
-CONFIG := signoff/$(TOP)$(GS).toml
-grade_config = signoff/$(TOP)$(call grade_suffix,$(1)).toml
+CONFIG := signoff/$(TOP)$(OS)$(GS).toml
+grade_config = signoff/$(TOP)$(OS)$(call grade_suffix,$(1)).toml
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -118,9 +141,9 @@ sim: $(SIM_BENCH)
 # Synthesis
 # The sources are copied first, and the equivalence check reads the same copy, so that an edit
 # during a run cannot part the netlist from its reference.
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     := $(SYNTH_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC     := constraints/func$(LAYOUT_GS).sdc
+SYNTH_SDC     := constraints/func$(call grade_suffix,$(SYNTH_GRADE)).sdc
 SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/source/,$(RTL_FILES))
 SYNTH_CMD      = $(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_THREADS) $(TOP) $(SYNTH_SDC) $(SYNTH_SOURCES)
 MODES         := func shift mbist
@@ -161,10 +184,11 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/constraints.ok $(SYNTH_DIR)/gating_except.t
 	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/vt.txt $(SYNTH_DIR)/gating_except.txt
 
 # Equivalence with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR       := $(BUILD)/equiv
+SYNTH_EQUIV_DIR := $(SYNTH_BUILD)/equiv
 
-$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
-	$(EQUIV_CHECK) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages no-scan $(SYNTH_SOURCES)
+$(SYNTH_EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
+	$(EQUIV_CHECK) $(SYNTH_EQUIV_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages no-scan $(SYNTH_SOURCES)
 	touch $@
 
 $(EQUIV_DIR)/placed.pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
@@ -172,7 +196,7 @@ $(EQUIV_DIR)/placed.pass: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	touch $@
 
 .PHONY: equiv equiv-placed
-equiv: $(EQUIV_DIR)/synth.pass
+equiv: $(SYNTH_EQUIV_DIR)/synth.pass
 equiv-placed: $(EQUIV_DIR)/placed.pass
 
 # Constraints and taps on the placed layout
@@ -205,8 +229,8 @@ test: check-grade-design
 
 # Supply sources of the sign-off run: the bumps' own straps in the routed DEF
 .PHONY: power-sources
-power-sources: $(BUILD)/final/$(TOP).def flow/bumps.csv
-	python3 scripts/bump_sources.py --bumps flow/bumps.csv --def $(BUILD)/final/$(TOP).def --output signoff/power_sources.toml
+power-sources: $(BUILD)/final/$(TOP).def $(BUMPS)
+	python3 scripts/bump_sources.py --bumps $(BUMPS) --def $(BUILD)/final/$(TOP).def --output signoff/power_sources$(OS).toml
 
 # Static drop of both supplies at 1.25 times the workload's power, with that power by group, from the sign-off run
 # It passes only with exit status 0, its PASS line and no FAIL line.
@@ -216,7 +240,7 @@ IR_REPORT ?= $(BUILD)/checks$(GS)/ir_report.txt
 .PHONY: ir-report
 ir-report:
 	mkdir -p $(dir $(IR_REPORT))
-	status=0; python3 scripts/ir_report.py --run $(IR_RUN) --bumps flow/bumps.csv --design $(DESIGN) \
+	status=0; python3 scripts/ir_report.py --run $(IR_RUN) --bumps $(BUMPS) --design $(DESIGN) \
 	  > $(IR_REPORT) 2>&1 || status=$$?; \
 	cat $(IR_REPORT); \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS ir' $(IR_REPORT) || grep -q '^FAIL' $(IR_REPORT); then \
@@ -255,7 +279,7 @@ signoff: synth equiv final power-sources
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
 	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -j $(SIGNOFF_PAIR_JOBS) \
-	  > $(BUILD)/signoff/run_$(grade).log 2>&1 & run_$(grade)=$$!;) \
+	  --out $(BUILD)/signoff/$(TOP)$(call grade_suffix,$(grade)) > $(BUILD)/signoff/run_$(grade).log 2>&1 & run_$(grade)=$$!;) \
 	$(foreach grade,$(GRADES),wait $$run_$(grade) || touch $(SIGNOFF_FAILED); cat $(BUILD)/signoff/run_$(grade).log;)
 	$(foreach grade,$(GRADES),\
 	  $(MAKE) -k checks ir-report GRADE=$(grade) CHECK_SPEF=$(call grade_parasitics,$(grade))/SS.spef \
@@ -266,7 +290,7 @@ signoff: synth equiv final power-sources
 	if [ -e $(SIGNOFF_FAILED) ]; then echo "FAIL signoff: a step failed at one grade or both (see above)"; exit 1; fi
 
 # Standby power: the sign-off power check on its standby window, in a folder of its own
-STANDBY_CONFIG := signoff/standby$(GS).toml
+STANDBY_CONFIG := signoff/standby$(OS)$(GS).toml
 .PHONY: standby
 standby: $(BUILD)/final/$(TOP).def
 	signoff run $(STANDBY_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/standby$(GS)

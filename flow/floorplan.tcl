@@ -24,11 +24,6 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Fixed at the RTL freeze. The 4:3 die is the one that 54% utilization gave
-# from the frozen cell area, so later changes move the utilization and not the
-# die.
-set die_width 173.34
-set die_height 129.87
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
@@ -86,15 +81,23 @@ puts [format "floorplan: utilization %.1f%% of %.1f um2 free core" \
 # Bank array
 # Each row holds two pairs. The left macro of a pair is mirrored (MY), so its
 # pins face the right one's across the channel between them, and the pairs stand
-# back to back. The rows are split by the crossbar channel.
+# back to back. The rows are split by the crossbar channel, which is either
+# given and centred on the core or all the height that rows against the north
+# and south core edges leave.
 set macro_width 16.72
 set macro_height 42.0
-set fabric_strip 12.96
-set pin_channel 17.28
-set crossbar_channel 12.15
-set array_height [expr {2 * $macro_height + $crossbar_channel}]
 set array_x [expr {$core_margin + $fabric_strip}]
-set array_y [expr {$core_margin + $row_height * round(($core_height - $array_height) / 2.0 / $row_height)}]
+if {$bank_rows eq "centred"} {
+  set array_height [expr {2 * $macro_height + $crossbar_channel}]
+  set array_y [expr {$core_margin + $row_height * round(($core_height - $array_height) / 2.0 / $row_height)}]
+} elseif {$bank_rows eq "edges"} {
+  set crossbar_channel [expr {$core_height - 2 * $macro_height}]
+  set array_y $core_margin
+} else {
+  error "bank_rows must be centred or edges, not $bank_rows"
+}
+puts [format "floorplan: fabric strip %.2f um, pin channels %.2f um, crossbar channel %.2f um" \
+        $fabric_strip $pin_channel $crossbar_channel]
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -117,7 +120,7 @@ foreach bank [lsort -integer -index 0 $banks] {
   set x [expr {$array_x + $pair * (2 * $macro_width + $pin_channel)
                + $side * ($macro_width + $pin_channel)}]
   set y [expr {$array_y + (1 - $row) * ($macro_height + $crossbar_channel)}]
-  set orientation [expr {$side == 0 ? "MY" : "R0"}]
+  set orientation [lindex $bank_orients $row $side]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -135,10 +138,12 @@ canary_follow_main
 canary_report floorplan
 
 # Pins
-# Every signal pin keeps the layer and place it had in release 1.0, from the
-# fixed pin file, so that a rebuilt layout does not move a pin under the
-# chip's routing. A port that the file lacks stops the floorplan.
-set pin_file [open $flow_dir/pins.csv]
+# Every signal pin keeps the layer and place it had in the outline's first
+# routed layout (release 1.0 for the standard outline), from the fixed pin
+# file, so that a rebuilt layout does not move a pin under the chip's routing.
+# A port that the file lacks stops the floorplan. PIN_FILE names another file
+# only for an outline's first layout.
+set pin_file [open [env_or PIN_FILE $outline_dir/pins.csv]]
 set fixed_pins {}
 foreach line [split [read $pin_file] "\n"] {
   if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {

@@ -1,17 +1,24 @@
 # Floorplan and placement
 
-LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
+LAYOUT_NETLIST ?= $(SYNTH_BUILD)/synth/$(TOP).v
 LAYOUT_SDC ?= constraints/func$(LAYOUT_GS).sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift$(LAYOUT_GS).sdc
+
+# An outline's first layout takes its pins scaled from the standard outline's pin file, and
+# every later one the outline's own pin file, written from that first routed layout.
+PIN_FILE ?= $(if $(wildcard $(OUTLINE_DIR)/pins.csv),$(OUTLINE_DIR)/pins.csv,$(BUILD)/floorplan/pins_scaled.csv)
+
 LAYOUT_ENV = LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
-	SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) BUILD_DIR=$(abspath $(BUILD))
+	SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) BUILD_DIR=$(abspath $(BUILD)) \
+	OUTLINE=$(OUTLINE) OUTLINE_DIR=$(abspath $(OUTLINE_DIR)) PIN_FILE=$(abspath $(PIN_FILE))
 
 FLOORPLAN_DB   := $(BUILD)/floorplan/floorplan.odb
 PLACED_DEF     := $(BUILD)/place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
-FLOORPLAN_SOURCES = scripts/check_pins.py flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/bumps.csv flow/pins.csv flow/check_supply.tcl
-PLACE_SOURCES = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/spare_groups.csv flow/place.tcl flow/scan.tcl flow/check_supply.tcl
+OUTLINE_SOURCES = $(OUTLINE_DIR)/outline.tcl $(wildcard $(OUTLINE_DIR)/spare_groups.csv)
+FLOORPLAN_SOURCES = scripts/check_pins.py flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(BUMPS) $(PIN_FILE) flow/check_supply.tcl $(OUTLINE_SOURCES)
+PLACE_SOURCES = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/place.tcl flow/scan.tcl flow/check_supply.tcl $(OUTLINE_SOURCES)
 
 .PHONY: floorplan place check-floorplan layout-picture
 
@@ -22,8 +29,13 @@ $(FLOORPLAN_DB): $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) $(FLOORPLAN_SOU
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -40 $(@D)/floorplan.log; exit 1; }
 	grep -E '^(floorplan|canary):' $(@D)/floorplan.log | grep -v ' bank '
-	python3 scripts/check_floorplan.py --stage floorplan $(@D)/floorplan.def
-	python3 scripts/check_pins.py --pins flow/pins.csv --def $(@D)/floorplan.def
+	python3 scripts/check_floorplan.py --stage floorplan --outline $(OUTLINE) $(@D)/floorplan.def
+	python3 scripts/check_pins.py --pins $(PIN_FILE) --def $(@D)/floorplan.def
+
+$(BUILD)/floorplan/pins_scaled.csv: flow/pins.csv flow/outline.tcl $(OUTLINE_DIR)/outline.tcl scripts/scale_pins.py
+	mkdir -p $(@D)
+	python3 scripts/scale_pins.py --pins flow/pins.csv --from-outline flow/outline.tcl \
+	  --to-outline $(OUTLINE_DIR)/outline.tcl --output $@
 
 place: $(PLACED_DEF)
 
@@ -34,7 +46,24 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(PLACE_SOURCES)
 	grep -E '^scan:|^canary:|^spares:|^revision:|^worst slack|^tns' $(@D)/place.log
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --stage place $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --stage place --outline $(OUTLINE) $(PLACED_DEF)
+
+# The same check on the routed layout, and on a copy of the floorplan whose die is the
+# standard outline's, which must fail on the die area when the outline is the compact one
+.PHONY: check-floorplan-routed check-floorplan-selftest
+check-floorplan-routed: $(BUILD)/final/$(TOP).def
+	python3 scripts/check_floorplan.py --stage route --outline $(OUTLINE) $<
+
+check-floorplan-selftest: $(FLOORPLAN_DB)
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 173340 129870 ) ;/' $(BUILD)/floorplan/floorplan.def \
+	  > $(BUILD)/floorplan/floorplan_wide.def
+	! cmp -s $(BUILD)/floorplan/floorplan.def $(BUILD)/floorplan/floorplan_wide.def
+	status=0; python3 scripts/check_floorplan.py --stage floorplan --outline $(OUTLINE) \
+	  $(BUILD)/floorplan/floorplan_wide.def > $(BUILD)/floorplan/selftest.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(BUILD)/floorplan/selftest.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL die area' $(BUILD)/floorplan/selftest.log; then \
+	  echo "PASS floorplan check selftest: the die of the standard outline fails the $(OUTLINE) outline"; \
+	else echo "FAIL floorplan check selftest: exit status $$status"; exit 1; fi
 
 # Tap buffering's slack rule on the placed layout, and the same check seen to fail on a copy of
 # the canary script whose slack is read in the wrong unit (the defect it was written for). Run by
@@ -67,7 +96,7 @@ layout-picture: $(PLACED_DEF)
 CTS_DB   := $(BUILD)/cts/cts.odb
 ROUTE_DB := $(BUILD)/route/route.odb
 
-LAYOUT_COMMON = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
+LAYOUT_COMMON = flow/setup.tcl flow/canary.tcl flow/spares.tcl flow/modes.tcl $(wildcard constraints/*.sdc) $(OUTLINE_SOURCES)
 
 # Each stage below keeps a stamp of its scripts' content, so that a file
 # that is only touched redoes nothing.

@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump plan
 set bumps {}
-set bump_file [open $flow_dir/bumps.csv]
+set bump_file [open $outline_dir/bumps.csv]
 while {[gets $bump_file line] >= 0} {
   if {[string match "#*" $line] || [string match "name,*" $line] || $line eq ""} {
     continue
@@ -41,8 +41,9 @@ set bump_x [lsort -real -unique [lmap bump $bumps {lindex $bump 1}]]
 set bump_y [lsort -real -unique [lmap bump $bumps {lindex $bump 2}]]
 
 # Bank array and pin channels
-# Found from the placed banks: each pin channel lies between a mirrored macro
-# and its partner.
+# Found from the placed banks: each pin channel lies between the left macro of
+# a pair, mirrored (MY) or turned (R180) so that its pins face east, and its
+# partner.
 set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -54,7 +55,7 @@ set bank_tops [lsort -integer -unique [lmap box $bank_boxes {$box yMax}]]
 
 set pin_channels {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] in {MY R180}} {
     set box [$inst getBBox]
     foreach other $bank_boxes {
       if {[$other yMin] == [$box yMin] && [$other xMin] > [$box xMax]

@@ -27,7 +27,6 @@ proc save_step {name} {
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set place_density 0.62
 
 # The scan enable gets its own tree after stitching, so placement must not
 # buffer it before.

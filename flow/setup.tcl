@@ -12,6 +12,16 @@ set repo_dir [file dirname $flow_dir]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir [env_or BUILD_DIR $repo_dir/build]
 
+# Outline
+# Each outline keeps its sizes, bumps, pins and spare groups in a folder of its
+# own: flow/ for the standard outline, flow/NAME/ for a derivative.
+set outline [env_or OUTLINE standard]
+set outline_dir [env_or OUTLINE_DIR [expr {$outline eq "standard" ? $flow_dir : "$flow_dir/$outline"}]]
+if {![file exists $outline_dir/outline.tcl]} {
+  error "no outline settings in $outline_dir"
+}
+source $outline_dir/outline.tcl
+
 set design gable_mcu
 set netlist [env_or NETLIST $repo_dir/build/synth/gable_mcu.v]
 set sdc_file [env_or SDC $repo_dir/constraints/func.sdc]

@@ -21,22 +21,24 @@ set spare_group_cells {
 set spare_tie_master TIELOx1_ASAP7_75t_R
 
 # Spacing
-# A square lattice of 84 rows' pitch over the whole standard-cell area, and a
-# second one offset by half the pitch where most flops nearby belong to a core
-# or the crossbar, so those have twice the density. A group needs room for its 5.1 um of cells in two rows, so
-# points within 4 um of a macro, the keep-out or the core edge are dropped.
-set spare_pitch 22.68
+# A square lattice at the outline's spare pitch (84 rows on the standard
+# outline) over the whole standard-cell area, and a second one offset by half
+# the pitch where most flops nearby belong to a core or the crossbar, so those
+# have twice the density. A group needs room for its 5.1 um of cells in two
+# rows, so points within 4 um of a macro, the keep-out or the core edge are
+# dropped.
 set spare_clearance 4.0
 set spare_dense_share 0.5
 
-# Release 1.1's groups
+# Held groups
 # The offset lattice follows the flops' placement, so a new placement could
-# add or drop groups. Once released, the groups stay where release 1.1 put
-# them: an offset point gets a group only if release 1.1 had one within a
-# quarter pitch of it (flow/spare_groups.csv, written by
-# scripts/spare_groups.py from its routed DEF), and the plain lattice must
-# match release 1.1's too.
-set spare_groups_file [file join [file dirname [info script]] spare_groups.csv]
+# add or drop groups. Once an outline's groups are written (release 1.1's for
+# the standard outline, the first routed layout's for a derivative), they
+# stay: an offset point gets a group only if the held file has one within a
+# quarter pitch of it (spare_groups.csv of the outline, written by
+# scripts/spare_groups.py from the routed DEF), and the plain lattice must
+# match the file too.
+set spare_groups_file [file join $outline_dir spare_groups.csv]
 set spare_release_groups {}
 if {[file exists $spare_groups_file]} {
   set handle [open $spare_groups_file]
@@ -128,7 +130,7 @@ proc spare_group_points {} {
         if {[llength $::spare_release_groups] > 0} {
           set is_dense [spare_release_group_near $x $y]
           if {$offset == 0 && !$is_dense} {
-            error "spares: lattice point ([expr {double($x) / [$block getDbUnitsPerMicron]}], [expr {double($y) / [$block getDbUnitsPerMicron]}]) um has no group of release 1.1"
+            error "spares: lattice point ([expr {double($x) / [$block getDbUnitsPerMicron]}], [expr {double($y) / [$block getDbUnitsPerMicron]}]) um has no held group"
           }
         }
         if {$offset == 0 || $is_dense} {
@@ -150,11 +152,11 @@ proc spare_group_points {} {
         }
       }
       if {$matches != 1} {
-        error "spares: release 1.1's group at ($gx, $gy) um has $matches lattice points"
+        error "spares: the held group at ($gx, $gy) um has $matches lattice points"
       }
     }
     if {[llength $points] != [llength $::spare_release_groups]} {
-      error "spares: [llength $points] groups, release 1.1 had [llength $::spare_release_groups]"
+      error "spares: [llength $points] groups, the held file has [llength $::spare_release_groups]"
     }
   }
   return $points

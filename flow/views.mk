@@ -49,8 +49,8 @@ $(VIEW)_%.spef: $(VIEW_SOURCE_PARASITICS)/%.spef
 	cp $< $@
 
 # LEF abstract and netlists
-$(VIEW).lef $(VIEW).v $(VIEW)_physical.v &: $(VIEW).odb flow/abstract.tcl flow/bumps.csv
-	$(call view_layout_run,abstract,flow/abstract.tcl,VIEW_DB=$(abspath $(VIEW).odb) BUMPS=$(abspath flow/bumps.csv))
+$(VIEW).lef $(VIEW).v $(VIEW)_physical.v &: $(VIEW).odb flow/abstract.tcl $(BUMPS)
+	$(call view_layout_run,abstract,flow/abstract.tcl,VIEW_DB=$(abspath $(VIEW).odb) BUMPS=$(abspath $(BUMPS)))
 	grep -E '^abstract: ([0-9]|netlists)' $(VIEWS_WORK)/abstract.log
 
 # Timing models
@@ -79,13 +79,13 @@ $(VIEW_GRADE)_%.sdc: $(VIEW).odb $(VIEW_SPEFS) $(wildcard constraints/*.sdc) flo
 # database reads the database, LEF, SPEF and the netlist with physical cells,
 # static timing reads the netlist, SDC and Liberty, and KLayout the GDS.
 VIEW_CHECKS := flow/view_check.tcl flow/netlist_check.tcl flow/view_timing.tcl flow/view_gds.py \
-	scripts/check_pins.py flow/pins.csv
+	scripts/check_pins.py $(OUTLINE_DIR)/pins.csv
 
 $(VIEWS_WORK)/read.txt: $(VIEW_FILES) $(VIEW_CHECKS) $(VIEW_SETUP)
 	for view in $(VIEW_FILES); do \
 	  if [ ! -s $$view ]; then echo "view $$view is empty"; exit 1; fi; \
 	done
-	python3 scripts/check_pins.py --pins flow/pins.csv --lef $(VIEW).lef > $(VIEWS_WORK)/pins.log 2>&1 \
+	python3 scripts/check_pins.py --pins $(OUTLINE_DIR)/pins.csv --lef $(VIEW).lef > $(VIEWS_WORK)/pins.log 2>&1 \
 	  || { cat $(VIEWS_WORK)/pins.log; exit 1; }
 	$(call view_layout_run,read_layout,flow/view_check.tcl)
 	$(call view_layout_run,read_netlist,flow/netlist_check.tcl)

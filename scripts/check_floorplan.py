@@ -10,11 +10,22 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# The outline is fixed at RTL freeze, so the starting figure moves with later RTL: the register
-# file's write register of the 1,056 MHz grade took it from 54.4% to 54.7%.
-UTILIZATION = 0.54
+# Each outline's utilization at the floorplan and ceiling once placed, its bumps and its limits.
+# The standard outline is fixed at RTL freeze, so its starting figure moves with later RTL: the
+# register file's write register of the 1,056 MHz grade took it from 54.4% to 54.7%. The compact
+# outline is the largest 4:3 die within its area limit, which puts the same cells at 64.9%.
+OUTLINES = {
+    "standard": {"utilization": 0.54, "placed_max": 0.70, "bumps": "flow/bumps.csv",
+                 "limits": "signoff/gable_mcu.limits.toml", "orients": {"N", "FN"}},
+    "compact": {"utilization": 0.65, "placed_max": 0.74, "bumps": "flow/compact/bumps.csv",
+                "limits": "signoff/gable_mcu_compact.limits.toml", "orients": {"N", "FN", "S", "FS"}},
+}
+
+# A pair's left macro faces east (MY, or R180 in a flipped row), its right one west (R0 or MX).
+LEFT_ORIENTS = {"FN", "S"}
+RIGHT_ORIENTS = {"N", "FS"}
+FLIPPED_ORIENTS = {"S", "FS"}
 UTILIZATION_TOLERANCE = 0.01
-PLACED_UTILIZATION_MAX = 0.70
 ASPECT = 4.0 / 3.0
 KEEPOUT_FRACTION = 0.2
 ROW_HEIGHT = 0.27
@@ -213,12 +224,21 @@ def cell_area(master_name, masters):
 
 
 # Floorplan checks
-def check_outline(design, report):
+def check_outline(design, outline, report):
     dbu = design["dbu"]
     width = (design["die"][2] - design["die"][0]) / dbu
     height = (design["die"][3] - design["die"][1]) / dbu
     report.result("outline", abs(width / height - ASPECT) < 0.01,
                   f"die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}")
+    goals = [goal for goal in outline_limits(outline).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if goals:
+        limit = goals[0]["max"]
+        report.result("die area", width * height <= limit, f"{width * height:.1f} um2 against at most {limit} um2")
+
+
+def outline_limits(outline):
+    with open(os.path.join(REPO, OUTLINES[outline]["limits"]), "rb") as handle:
+        return tomllib.load(handle)
 
 
 def find_keepout(design, report):
@@ -267,7 +287,7 @@ def overlaps_closed(rect, box):
     return overlaps(rect, box)
 
 
-def check_utilization(design, masters, keepout, stage, report):
+def check_utilization(design, masters, keepout, stage, outline, report):
     dbu = design["dbu"]
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
@@ -290,12 +310,14 @@ def check_utilization(design, masters, keepout, stage, report):
         synthesized += cell_area(plain, masters) if plain in masters else area
     start = synthesized / free_area
     now = placed / free_area
+    target = OUTLINES[outline]["utilization"]
+    ceiling = OUTLINES[outline]["placed_max"]
     if stage == "floorplan":
-        report.result("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                      f"{100 * start:.1f}% as synthesized over {free_area:.1f} um2 free core")
+        report.result("utilization", abs(start - target) <= UTILIZATION_TOLERANCE,
+                      f"{100 * start:.1f}% as synthesized over {free_area:.1f} um2 free core, target {100 * target:.0f}%")
     else:
-        report.result("placed utilization", now <= PLACED_UTILIZATION_MAX,
-                      f"{100 * now:.1f}% with scan, taps and repair")
+        report.result(f"{'routed' if stage == 'route' else 'placed'} utilization", now <= ceiling,
+                      f"{100 * now:.1f}% with scan, taps and repair, at most {100 * ceiling:.0f}%")
 
 
 def pin_edge(pin, die):
@@ -323,7 +345,7 @@ def check_pins(design, report):
     report.result("pin sides", not wrong, f"{len(wrong)} misplaced" + (f", e.g. {wrong[0]}" if wrong else ""))
 
 
-def check_macros(design, masters, report):
+def check_macros(design, masters, outline, report):
     dbu = design["dbu"]
     banks = {name: component for name, component in design["components"].items() if component["master"] == BANK_MASTER}
     report.result("macro count", len(banks) == BANK_COUNT, f"{len(banks)} {BANK_MASTER}")
@@ -341,25 +363,33 @@ def check_macros(design, masters, report):
             faults.append(f"{name} outside the die")
         if any(other != name and overlaps(boxes[name], boxes[other]) for other in banks):
             faults.append(f"{name} overlaps another macro")
-        if component["orient"] not in ("N", "FN"):
+        if component["orient"] not in OUTLINES[outline]["orients"]:
             faults.append(f"{name} in orientation {component['orient']}")
-    report.result("macro placement", not faults, "legal, R0 and MY only" if not faults else "; ".join(faults[:3]))
+    names = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+    allowed = ", ".join(sorted(names[orient] for orient in OUTLINES[outline]["orients"]))
+    report.result("macro placement", not faults, f"legal, {allowed} only" if not faults else "; ".join(faults[:3]))
 
     track = design["tracks"].get(("M4", "Y"))
     pin_y = masters[BANK_MASTER]["pin_rects"]
+    height = round(masters[BANK_MASTER]["size"][1] * dbu)
     offsets = [round((rect[1] + rect[3]) / 2 * dbu) for rect in pin_y.values() if rect]
+
+    def pin_offsets(component):
+        return [height - offset for offset in offsets[:4]] if component["orient"] in FLIPPED_ORIENTS else offsets[:4]
+
     off_track = [name for name, component in banks.items()
-                 if track is None or any((component["y"] + offset - track[0]) % track[1] for offset in offsets[:4])]
+                 if track is None or any((component["y"] + offset - track[0]) % track[1] for offset in pin_offsets(component))]
     report.result("macro tracks", not off_track, "pins on M4 tracks" if not off_track else f"off track: {off_track[0]}")
 
     pairs = 0
     channels = []
     for name, component in banks.items():
-        if component["orient"] != "FN":
+        if component["orient"] not in LEFT_ORIENTS:
             continue
         box = boxes[name]
         partners = [other for other, other_component in banks.items()
-                    if other_component["orient"] == "N" and boxes[other][1] == box[1] and boxes[other][0] > box[2]]
+                    if other_component["orient"] in RIGHT_ORIENTS and boxes[other][1] == box[1] and boxes[other][0] > box[2]
+                    and (other_component["orient"] in FLIPPED_ORIENTS) == (component["orient"] in FLIPPED_ORIENTS)]
         if partners:
             nearest = min(partners, key=lambda other: boxes[other][0])
             gap = (boxes[nearest][0] - box[2]) / dbu
@@ -369,7 +399,7 @@ def check_macros(design, masters, report):
                     for other in banks if other not in (name, nearest)):
                 pairs += 1
     report.result("macro pairs", pairs == BANK_COUNT // 2,
-                  f"{pairs} MY and R0 pairs with pins facing a channel of at least {PIN_CHANNEL_MIN} um"
+                  f"{pairs} pairs with pins facing a channel of at least {PIN_CHANNEL_MIN} um"
                   + (f" (channels {', '.join(f'{gap:.2f}' for gap in sorted(channels))} um)" if channels else ""))
 
     bottoms = sorted({box[1] for box in boxes.values()})
@@ -381,10 +411,8 @@ def check_macros(design, masters, report):
         report.result("crossbar channel", False, f"banks stand in {len(bottoms)} rows, not 2")
 
 
-def check_layers(design, report):
-    limits_path = os.path.join(REPO, "signoff", "gable_mcu.limits.toml")
-    with open(limits_path, "rb") as handle:
-        top_layer = tomllib.load(handle)["routing"]["top_layer"]
+def check_layers(design, outline, report):
+    top_layer = outline_limits(outline)["routing"]["top_layer"]
     allowed = set(ROUTING_LAYERS[: ROUTING_LAYERS.index(top_layer) + 1])
     pins = [name for name, pin in design["pins"].items() if pin["layer"] and pin["layer"] not in allowed and pin["use"] == "SIGNAL"]
     wires = sorted(design["routed_layers"] - allowed)
@@ -399,9 +427,9 @@ def check_layers(design, report):
                   f"set_routing_layers up to {', '.join(high for _, high in settings) or 'nothing'}, limit {top_layer}")
 
 
-def check_bumps(design, keepout, report):
+def check_bumps(design, keepout, outline, report):
     dbu = design["dbu"]
-    with open(os.path.join(REPO, "flow", "bumps.csv")) as handle:
+    with open(os.path.join(REPO, OUTLINES[outline]["bumps"])) as handle:
         bumps = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     die = [value / dbu for value in design["die"]]
     faults = []
@@ -570,8 +598,9 @@ def reaches_port(design, net, port, pin_net, depth=0):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--stage", choices=["floorplan", "place"], required=True,
+    parser.add_argument("--stage", choices=["floorplan", "place", "route"], required=True,
                         help="scan chains are required from placement on")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="standard")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -592,16 +621,16 @@ def main():
     if unknown:
         return 1
 
-    check_outline(design, report)
+    check_outline(design, args.outline, report)
     keepout = find_keepout(design, report)
     if keepout:
         check_keepout(design, masters, keepout, report)
-        check_utilization(design, masters, keepout, args.stage, report)
+        check_utilization(design, masters, keepout, args.stage, args.outline, report)
     check_pins(design, report)
-    check_macros(design, masters, report)
-    check_layers(design, report)
-    check_bumps(design, keepout, report)
-    if args.stage == "place":
+    check_macros(design, masters, args.outline, report)
+    check_layers(design, args.outline, report)
+    check_bumps(design, keepout, args.outline, report)
+    if args.stage in ("place", "route"):
         check_chains(design, masters, report)
 
     print(f"{'PASS' if report.failures == 0 else 'FAIL'} floorplan check of {args.def_file}: {report.failures} failures")

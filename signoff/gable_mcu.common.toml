@@ -2,12 +2,10 @@
 # signoff/gable_mcu.toml (the sustained workload) and signoff/standby.toml (standby power)
 # include it and add the power check's run and window, and so do their 1,056 MHz copies.
 # Each of them sets grade_suffix, which picks the grade's design file and constraints: empty
-# at 960 MHz, "_1056" at 1,056 MHz.
+# at 960 MHz, "_1056" at 1,056 MHz. Each also sets layout, the folder of the routed layout:
+# build/final for the standard outline, build/compact/final for the compact one.
 design = "design$grade_suffix.json"
 patience = 3
-
-[vars]
-layout = "build/final"
 
 [files]
 synth = "build/synth/gable_mcu.v"

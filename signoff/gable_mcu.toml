@@ -4,6 +4,7 @@ include = ["signoff/gable_mcu.limits.toml", "signoff/power_sources.toml", "signo
 # 960 MHz grade: design.json and the constraints without a suffix
 [vars]
 grade_suffix = ""
+layout = "build/final"
 
 # Power is taken over the sustained workload: both cores in the measured call of the multiply
 # kernel of tests/cases/workload.S, with the fabric port streaming. That span is 6024.3 to

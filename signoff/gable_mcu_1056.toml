@@ -3,6 +3,7 @@ include = ["signoff/gable_mcu_1056.limits.toml", "signoff/power_sources.toml", "
 
 [vars]
 grade_suffix = "_1056"
+layout = "build/final"
 
 # The sustained window covers the cycles of the measured kernel call that the 960 MHz window
 # (6100 to 10300 ns) covers: it starts 146 clk_core edges after both cores enter the kernel and

@@ -6,6 +6,7 @@ name = "gable_mcu-standby"
 
 [vars]
 grade_suffix = ""
+layout = "build/final"
 
 # Standby: both run bits clear, the fabric idle, both clocks running. test=regs holds that state
 # from 304.8 to 45409.8 ns, while it checks the registers over the register port;

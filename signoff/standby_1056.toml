@@ -6,6 +6,7 @@ name = "gable_mcu_1056-standby"
 
 [vars]
 grade_suffix = "_1056"
+layout = "build/final"
 
 # The cycles of standby that the 960 MHz window (2000 to 44000 ns) covers, counted from the
 # release of both resets as in signoff/gable_mcu_1056.toml. test=regs holds standby from 304.1

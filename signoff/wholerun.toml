@@ -7,6 +7,7 @@ name = "gable_mcu-wholerun"
 
 [vars]
 grade_suffix = ""
+layout = "build/final"
 
 [power]
 workload = "test=workload"

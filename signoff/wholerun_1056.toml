@@ -6,6 +6,7 @@ name = "gable_mcu_1056-wholerun"
 
 [vars]
 grade_suffix = "_1056"
+layout = "build/final"
 
 [power]
 workload = "test=workload"
