@@ -213,8 +213,11 @@ model:
 	$(MAKE) -C model/murphi
 
 # What CI runs after the bench
+# The compact outline's floorplan is checked too, with its check seen to fail on a die of the
+# standard outline's size.
 .PHONY: ci
 ci: place timing-modes equiv-placed early check-floorplan $(SYNTH_DIR)/gating_except.txt
+	$(MAKE) OUTLINE=compact floorplan check-floorplan-selftest
 
 # The test command: function checks of the RTL and bench, then the flow through placement
 # The faster grade adds only what moves with the period, its design file and the bench at its

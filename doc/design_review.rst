@@ -822,3 +822,160 @@ make target reruns.
        stage counts its two cycles from there.
      - test=replay (injection on every group of each core, the load return
        included, while the fabric streams)
+
+Review of the compact outline plan
+----------------------------------
+
+The plan for the compact derivative ("Compact outline" in the
+specification) was reviewed from the specification and the plan alone,
+before any layout. Severity is the review's own: an error is a wrong figure
+or rule of the plan, a risk a case that may fail in the layout, and a gap
+something the plan left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The region table gave the east region 2,950 um2 of logic for both
+       cores, the register bridge and the error-rate unit, while the
+       specification's estimate for the cores alone is 3,720 um2. The cores
+       would run at 83 to 100% east of the array.
+     - error
+     - The table now gives the placed area of each region beside the
+       estimate, and says that the cores spill into the east end of the
+       crossbar channel. Placement put 2,840 um2 east of the array (59%).
+     - area by region after detailed placement, run record of the floorplan
+       attempts
+   * - C2
+     - The placed cell area implied by the plan's averages (about
+       7,250 um2) gives 73.4% placed, close to the 74% ceiling, and raising
+       the ceiling from 70% could read as a relaxed limit.
+     - risk
+     - The specification calls the ceiling our own target with its reason.
+       The floorplan check measured 70.8% placed and 72.2% routed.
+     - ``make check-floorplan`` and ``check-floorplan-routed`` with
+       ``OUTLINE=compact``
+   * - C3
+     - With the bank rows against the core edges each pin channel has one
+       mouth, so all its bank nets leave through 15.12 um.
+     - risk
+     - Judged at global route: no overflow in three attempts, 1.0 to 1.1%
+       of the die above the router's fill, the tightest gcells at the west
+       channel's mouth, and no router violation.
+     - global route and detailed route of each attempt
+   * - C4
+     - The crossbar channel's east face at x = 109 um carries the cores'
+       ports, the return data and the BIST read bus, about 1,040 nets.
+     - risk
+     - No change. Global routing left no overflow there.
+     - global route congestion of each attempt
+   * - C5
+     - The pin channels' rows are 13.0 um between halos, and the hold
+       buffers on the macro inputs come after the clock tree.
+     - risk
+     - No change. The pin channels were placed at 54%, hold repair met its
+       margin and detailed routing left no violation at the macro edges.
+     - placement by region, routed hold, sign-off ``routing`` and ``drc``
+   * - C6
+     - With both rows MY and R0, the north row's address and control pins
+       sit at the closed end of the channel, 38 um from the crossbar.
+     - risk
+     - Tried: attempt 2 flipped the north row (R180 and MX). It routed 8 ps
+       worse than attempt 3 without the flip, and the worst paths of both
+       are inside the cores, so both rows keep MY and R0.
+     - attempts 2 and 3 of the floorplan record
+   * - C7
+     - The scaled north and south pins lie in front of the bank rows,
+       where a pin on M3 or M4 would have no escape.
+     - risk
+     - The north and south pins are on M5, above the macros' M1 to M4
+       obstructions. No change.
+     - detailed route (no violation), sign-off ``routing``
+   * - C8
+     - Scaled pins can land on a supply strap's track, and the scale could
+       move a south pin into the keep-out.
+     - risk
+     - The scaling keeps every pin on its layer's tracks at least two
+       tracks apart. The southmost east pin lies at 125.7 um, west of the
+       keep-out at 127.548 um, and the floorplan check finds no pin on the
+       keep-out's edges.
+     - ``check-floorplan``, detailed route, sign-off ``routing``
+   * - C9
+     - The drop estimate was argued, not sized: the current a bump is
+       unchanged, the power density rises 18%, and the farthest cell is
+       about 64 um from its VSS bump.
+     - error
+     - The specification now states the same current a bump, the higher
+       density and a range of 1.2 to 1.5% on VSS at 1.25 times, and leaves
+       the figure to the report.
+     - ``make ir-report OUTLINE=compact``
+   * - C10
+     - The bump array is assumed centred on the block. Shifted by a
+       fraction of the pitch, sites are lost at the edges and the keep-out.
+     - risk
+     - The specification says that the chip must put its bump grid on the
+       listed sites, as on the standard outline.
+     - floorplan check ``bumps``, ``make ir-report``
+   * - C11
+     - Built for 960 MHz alone, the canary compare path may grow toward
+       the 403 ps floor.
+     - risk
+     - No change to the flow. The compare check runs on the compact
+       layout's extraction.
+     - ``make checks OUTLINE=compact`` (compare)
+   * - C12
+     - The netlist is shared, so only layout repair and upsizing can come
+       back, and the plan's 150 to 300 um2 was not bounded.
+     - error
+     - The specification bounds the recovery to repair and upsizing and
+       gives the measured 87 um2 at placement and 186 um2 routed.
+     - placed and routed area of the floorplan record
+   * - C13
+     - The crossbar paths were not estimated again for the new geometry.
+     - risk
+     - Measured instead: the worst routed paths of every attempt are inside
+       the cores.
+     - routed timing of each attempt, sign-off ``slack``
+   * - C14
+     - The spare count depends on the lattice origin and was not derived.
+     - error
+     - The specification gives the origin (4 um inside the core's
+       lower-left corner) and the measured 40 groups, 600 cells, 1.04% of
+       the instances.
+     - spare report at placement and after routing
+   * - C15
+     - 2,953 sites are 159.462 um, not 159.48, so attempt 1's die and the
+       keep-out's west edge were off the site grid, and the plan said
+       21 um less height where it is 10.3 um.
+     - error
+     - The die is 159.462 x 119.61 um and the keep-out's west edge lies on
+       the site grid at 127.548 um. The text is corrected.
+     - floorplan check ``outline``, ``die area``, ``keep-out size``
+   * - C16
+     - The grid shares were estimated, and M2 was put at 9.5% where the
+       rails stop at more macro and keep-out area.
+     - gap
+     - The specification gives the measured shares of both floorplans.
+     - ``scripts/grid_tracks.py`` on both floorplan DEFs
+   * - C17
+     - The plan did not list hold at TT, power, standby, SLVT or the own
+       scripts that must run again on the compact netlist.
+     - gap
+     - The specification says that the derivative is signed off with the
+       standard block's configuration on its own layout, and
+       ``make OUTLINE=compact signoff`` runs every own script on it.
+     - ``make OUTLINE=compact signoff``
+   * - C18
+     - Dense placement around the fixed canary blocks could push their
+       windows past 250 ps or their spread past 40 ps.
+     - risk
+     - No change. On attempt 3 the tap buffering left no tap over 50 ps
+       of slew at placement, one after the clock tree and four after the
+       repair on global routes (13 on the released standard layout).
+     - ``make checks OUTLINE=compact`` (windows at SS and FF)

@@ -1098,21 +1098,24 @@ Outline and utilization
 The limit is 0.85 x 22,512 = 19,135 um2. A 4:3 rectangle of that area is
 159.73 x 119.80 um. Both sides are rounded down to whole rows and sites:
 443 rows of 0.27 um give a height of 119.61 um, and 2,953 sites of 0.054 um
-give a width of 159.48 um, which keeps the ratio at 4:3. The die is then
-19,075 um2, 84.7% of the standard outline.
+give a width of 159.462 um, a ratio of 1.3332. The die is then 19,073 um2,
+84.7% of the standard outline.
 
-The core lies inside the same 1.08 um margin and measures 157.32 x 117.45 um.
-The keep-out side is a fifth of the width, 31.90 um, rounded up to whole rows
-and sites from the core edge as on the standard outline, which gives
-31.91 x 32.13 um at x = 127.57 um. That leaves 17,520 um2 of free core, so the
+The core lies inside the same 1.08 um margin and measures 157.302 x
+117.45 um. The keep-out side is a fifth of the width, 31.89 um. As on the
+standard outline, its part inside the core is rounded up to whole rows and
+sites, 115 rows and 571 sites (30.83 x 31.05 um), so the keep-out measures
+31.91 x 32.13 um from the die's southeast corner and its west edge lies on
+the site grid at x = 127.548 um. That leaves 17,518 um2 of free core, so the
 11,363 um2 of synthesized cells and macros sit at 64.9% utilization at the
 floorplan, against 54.8% on the standard outline.
 
 On the standard outline placement added 1,120 um2 of scan, taps, canary
 buffers, spares and repair (60.2% placed). The same growth would give 71.2%
-placed here. The floorplan check's ceiling for placed utilization is 74% on
-this outline (70% on the standard one), which leaves room for the growth and
-about three points more.
+placed here. The floorplan check's ceiling for placed utilization is our own
+target, 74% on this outline (70% on the standard one), which leaves room for
+that growth and about three points more. It is not a limit of the
+specification.
 
 Bank array
 ~~~~~~~~~~
@@ -1121,7 +1124,7 @@ The data flow decides the arrangement. Fabric requests enter at the west
 edge and go to every bank. Core requests come from the east, and each bank's
 read data must return to both cores through the crossbar's return mux. The
 standard outline puts its crossbar logic in strips of 16 um north and south
-of the array. With 21 um less height those strips would shrink to about
+of the array. With 10.3 um less height those strips would shrink to about
 10.6 um each, too thin for the crossbar and far from the other row's banks.
 
 The compact array therefore puts the two bank rows against the north and
@@ -1160,14 +1163,28 @@ facing the pin channel). A pin channel of 15.12 um holds rows of 13.0 um
 between the halos, which get taps at both ends. The fabric strip holds the
 fabric port's one flop per signal and its 563 um2 of logic at about 44%.
 
+Each pin channel is now closed at the core edge. The macro's read data
+leaves from the lower 18 um of its pin edge and its address, write enable,
+chip enable and clock from the upper 4 um, so in the north row the request
+pins sit 38 um from the crossbar channel. Flipping the north row top to
+bottom (R180 and MX) brings them to the channel. The floorplan supports
+that, but the attempt with the flipped row routed with 8 ps less setup slack
+than the one without (``runs/2026-12-23-compact-floorplan.rst``), so both
+rows keep MY and R0.
+
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
 Placement is not fenced, as on the standard outline. The table gives where we
-expect the logic and its local density, from the area that each region held
-on the released standard layout. The average over the free core less the
-macros is 61%, against 48% on the standard outline, so the global placement
-density target rises from 0.62 to 0.70.
+expected the logic and its local density, from the area that each region held
+on the released standard layout, and what the placement of the chosen
+attempt put there (cells, taps and repair, after detailed placement). The
+average over the free core less the macros is 61%, against 48% on the
+standard outline, so the global placement density target rises from 0.62 to
+0.70. The cores do not fit east of the array by the specification's own
+estimate (2 x 17,700 x 0.105 = 3,720 um2 for the cores alone), and they
+spill into the east end of the crossbar channel, which the placement bears
+out.
 
 .. list-table::
    :header-rows: 1
@@ -1175,23 +1192,33 @@ density target rises from 0.62 to 0.70.
    * - region
      - area (um2)
      - logic expected (um2)
-     - density
+     - density expected
+     - placed (um2)
+     - density placed
    * - fabric strip
      - 1,268
      - 560 (fabric port)
      - 44%
+     - 618
+     - 49%
    * - crossbar channel, pin channel mouths included
      - 3,249
      - 2,100 (crossbar, return mux, arbiters)
      - 65%
+     - 1,960
+     - 60%
    * - pin channels beside the banks
      - 2,540
      - 1,500 (bank interfaces, macro hold buffers)
      - 59%
+     - 1,360
+     - 54%
    * - east region less the keep-out
      - 4,845
      - 2,950 (both cores, register bridge, error-rate unit)
      - 61%
+     - 2,840
+     - 59%
 
 Core 0 takes the northeast and core 1 the east above the keep-out. The
 low-power logic lines the keep-out's north and west sides as on the standard
@@ -1204,10 +1231,15 @@ The standard layout is built for 1,056 MHz and signed off at both grades.
 The compact layout is built for 960 MHz alone, so repair needs fewer buffers
 and smaller cells on the cores' and the crossbar's long paths. The released
 layout holds 387 um2 of repair buffers and some 700 um2 of growth of the
-mapped logic (scan flops, canaries, spares and upsizing). We expect to
-recover 150 to 300 um2 (2 to 4% of the cells), mostly in the east region and
-on the crossbar request paths. The hold buffers on the macro inputs
-(110 um2) do not move with the period and stay.
+mapped logic (scan flops, canaries, spares and upsizing). Synthesis and its
+sizing are shared, and scan, canaries, spares and taps do not depend on the
+period, so only the layout's repair and upsizing can come back. We expected
+150 to 300 um2 (2 to 4% of the cells), mostly in the east region and on the
+crossbar request paths. The hold buffers on the macro inputs (110 um2) do not
+move with the period and stay. The chosen attempt placed 12,396 um2 of cells
+and macros against 12,483 um2 on the standard outline, and routed 12,649 um2
+against 12,835 um2, so 87 um2 came back at placement and 186 um2 after the
+clock tree and routing.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1215,30 +1247,38 @@ Spare cells
 The groups are the standard outline's, on a lattice derived for this
 outline. To keep about 1% of the instances on a smaller free area, the pitch
 shrinks with the square root of the free area outside the macros
-(11,900 against 15,100 um2) from 22.68 to 20.25 um (75 rows). The plain
-lattice then has 24 points clear of the macros and the keep-out, and the
-offset lattice up to 17 more where the cores and the crossbar dominate, about
-36 groups or 540 cells. The groups of the first routed layout are written to
-``flow/compact/spare_groups.csv`` and held from then on.
+(11,900 against 15,100 um2) from 22.68 to 20.25 um (75 rows). The lattice
+starts 4 um inside the core's lower-left corner, as on the standard outline.
+The plain lattice then has 24 points clear of the macros and the keep-out,
+and the offset lattice up to 17 more where the cores and the crossbar
+dominate. The placement gave 40 groups (16 on the offset lattice), 600 cells
+or 1.04% of the 57,500 placed instances. The groups of the first routed
+layout on the final die are written to ``flow/compact/spare_groups.csv`` and
+held from then on.
 
 Pins
 ~~~~
 
 The pin sides are the standard outline's. The first layout places each pin
-at the standard position scaled to the new edge length (0.920 along the
-north and south edges, 0.921 along the west edge), on the same layer and
-snapped to that layer's tracks, which keeps the order of every port. The pin
-file ``flow/compact/pins.csv`` is written once from that first routed
-layout and fixed thereafter.
+at the standard position scaled to the new edge length (0.9199 along the
+north and south edges, 0.9210 along the west edge), on the same layer and
+snapped to that layer's tracks at least two tracks apart, which keeps the
+order of every port. The north and south pins are on M5, so their wires
+cross the bank rows above the macros' M1 to M4 obstructions. The southmost
+east pin lies at x = 125.7 um, west of the keep-out. The pin file
+``flow/compact/pins.csv`` is written once from the first routed layout on
+the final die and fixed thereafter.
 
 Bumps and grid
 ~~~~~~~~~~~~~~
 
 The 45 um checkerboard is centred on the new outline. Four columns at
-x = 12.24, 57.24, 102.24 and 147.24 um and three rows at y = 14.805, 59.805
-and 104.805 um give twelve sites, and the southeast site lies over the
-keep-out, so there are again eleven bumps, six VDD and five VSS, each a
-16 um pad on M9.
+x = 12.231, 57.231, 102.231 and 147.231 um and three rows at y = 14.805,
+59.805 and 104.805 um give twelve sites, and the southeast site lies over the
+keep-out, so there are again eleven bumps, six VDD and five VSS, each taken
+as a 16 um pad on M9 as on the standard outline. As there, the chip must put
+its bump grid on the sites as listed. Shifted by a fraction of the pitch, the
+array would lose or gain sites at the edges and the keep-out.
 
 The grid keeps the standard strap set: M1 and M2 rails, M5 straps of 0.12 um
 every 2.16 um, M6 straps of 0.288 um every 4.32 um, M7 straps of 0.288 um and
@@ -1247,14 +1287,17 @@ channels as before. M6 is thinned over the bank array, which now spans the
 whole core height, so it is thinned everywhere.
 
 The drop is sized from the bumps. At 1.25 times 20.9 mW (the sustained-power
-limit) the block draws 37 mA, 7.5 mA for each of the five VSS bumps. The
-standard grid gave 1.05% on VSS at 1.25 times its power against the 3% limit,
-a margin of 2.9 times. Here each bump serves 15% less area, and the cell
-farthest from a VSS bump lies 62 um from it (70 um on the standard outline).
-The thinned M6 roughly doubles the resistance of the M6 part of the path,
-which we put at a quarter of the drop. We therefore expect at most 1.4% on
-VSS at 1.25 times, a margin of more than two, and keep the wide straps as
-they are.
+limit) the block draws 37 mA, 7.5 mA for each of the five VSS bumps, the same
+current a bump as on the standard outline. The standard grid gave 1.05% on
+VSS at 1.25 times its power against the 3% limit, a margin of 2.9 times.
+Here the power density is 18% higher, which raises the rails' part of the
+drop, and the cell farthest from a VSS bump lies about 64 um from it (70 um
+on the standard outline), which lowers the straps' part. The thinned M6
+roughly doubles the resistance of the M6 part of the path, which we put at a
+quarter of the drop. We therefore expected about 1.2 to 1.5% on VSS at 1.25
+times, a margin of two against the limit, and kept the wide straps as they
+are. The figure stands or falls with ``make ir-report`` on the compact
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -1264,24 +1307,27 @@ they are.
      - grid share, compact outline (expected)
    * - M2 (rails)
      - 9.3%
-     - 9.5%
+     - 8.7%
    * - M3, M4
      - none
      - none
    * - M5
      - 14.1%
-     - 14%
+     - 14.0%
    * - M6
      - 9.3%
-     - 6%
-   * - M7
+     - 7.9%
+   * - M7 (0.288 um every 11.25 um)
      - 6.1%
-     - 6.1%
+     - 6.0%
 
 A share is the length of a layer's tracks that lies under a supply strap or
 within a wire's spacing of it, over the tracks' whole length in the core,
-as ``scripts/grid_tracks.py`` measures it on the floorplan DEF. The standard
-figures are measured, the compact ones estimated until its floorplan exists.
+as ``scripts/grid_tracks.py`` measures it on the floorplan DEF. The rails
+stop at the macros and the keep-out, which take more of the compact core,
+so M2 falls. M6 is thinned over the whole core height here and over the
+array's 96 um on the standard outline. The plan had estimated 9.5% on M2 and
+6% on M6 before the floorplan existed.
 
 Judging the attempts
 ~~~~~~~~~~~~~~~~~~~~
@@ -1289,7 +1335,16 @@ Judging the attempts
 A floorplan is judged at placement and global route by overflow, placed WNS
 at SS and the congestion picture. If an attempt misses, the next one changes
 the cause: the array arrangement (back to centred rows with thin strips), the
-channel widths, the grid on the lower layers or the cell area.
+channel widths, the grid on the lower layers or the cell area. The three
+attempts and their figures are in ``runs/2026-12-23-compact-floorplan.rst``.
+All three routed without overflow or violations, and the third is the
+layout.
+
+The derivative is signed off with the standard block's configuration on its
+own layout, so every check of the standard block runs again on it: setup in
+every mode at SS, hold at SS, TT and FF, the port budgets with skew, the
+power and drop checks, and the project's scan, BIST, reset, canary and
+floorplan scripts on its own netlist and extraction.
 
 Timing budgets
 --------------
