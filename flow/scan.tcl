@@ -392,6 +392,31 @@ proc scan_build_enable_tree {} {
     set points $next_points
     incr level
   }
+
+  # Root buffer
+  # An outline may give the tree a strong buffer at the scan_en pin, so that
+  # the tester's weak driver does not drive the top level across the die.
+  if {[info exists ::scan_enable_root_buffer] && $::scan_enable_root_buffer ne ""} {
+    set root_master [[ord::get_db] findMaster $::scan_enable_root_buffer]
+    set root [odb::dbInst_create $block $root_master scan_en_root_buffer]
+    set root_net [odb::dbNet_create $block scan_en_root]
+    set pin_box [[$block findBTerm scan_en] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    foreach point $points {
+      [lindex $point 0] connect $root_net
+    }
+    scan_connect $root Y $root_net
+    scan_connect $root A $port_net
+    set points [list [list [$root findITerm A] $x $y]]
+    set_dont_touch [get_cells scan_en_root_buffer]
+    set_dont_touch [get_nets scan_en_root]
+    incr buffers
+    incr level
+  }
   set_dont_touch $port_net_name
   foreach name $tree_names {
     set_dont_touch [get_cells $name]

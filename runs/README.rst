@@ -237,6 +237,33 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 (the router left 6, repaired)
      - 7,112.6
      - `Release 1.3 <2026-12-22-release-1-3.rst>`_
+   * - compact outline, attempt 1 (die off the site grid)
+     - detailed route
+     - +37.98 routed (flow timer, SS)
+     - 0
+     - +7.99
+     - 0
+     - 0 router
+     - 12,680 with taps and macros
+     - `compact floorplan <2026-12-23-compact-floorplan.rst>`_
+   * - compact outline, attempt 2 (north row flipped)
+     - detailed route
+     - +42.10 routed (flow timer, SS)
+     - 0
+     - +7.64
+     - 0
+     - 0 router
+     - 12,653 with taps and macros
+     - `compact floorplan <2026-12-23-compact-floorplan.rst>`_
+   * - compact outline, attempt 3, the layout
+     - detailed route, then GDS from the committed files
+     - +50.34 routed, +30.05 after recovery (flow timer, SS)
+     - 0
+     - +8.02
+     - 0
+     - 0 router
+     - 12,649 with taps and macros
+     - `compact floorplan <2026-12-23-compact-floorplan.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

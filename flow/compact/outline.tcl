@@ -14,6 +14,12 @@ set crossbar_channel 0
 set bank_rows edges
 set bank_orients {{MY R0} {MY R0}}
 
+# Scan enable
+# The tree's top level read 331 ps of slew at SS at the farthest first-level
+# buffer against 320 ps, driven from the pin by the tester's BUFx2, so a strong
+# buffer at the pin drives it here.
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
+
 # Placement and spares
 # The cells fill about 61% of the free core outside the macros here, against
 # 48% on the standard outline. The spare pitch (75 rows) keeps about 1% of the
