@@ -107,6 +107,19 @@ proc eco_net_of {inst_name pin} {
   return [$net getName]
 }
 
+# Instance names are in no drawn layer, so a change may rename a cell to
+# follow the patched RTL. The cell guard compares it under its new name.
+set eco_renames {}
+
+proc eco_rename {inst_name new_name} {
+  global eco_renames
+  if {![[eco_find_inst $inst_name] rename $new_name]} {
+    error "eco: $inst_name cannot take the name $new_name"
+  }
+  dict set eco_renames $inst_name $new_name
+  puts "eco: $inst_name renamed $new_name"
+}
+
 # Nearest spare of a kind whose output is still open
 proc eco_spare {kind near_name} {
   set block [ord::get_db_block]
@@ -157,6 +170,10 @@ puts "eco: $eco_pins pins reconnected, [llength $eco_nets] nets to route: [lsort
 global_route -end_incremental
 
 # The change must leave every cell as it was
+dict for {old_name new_name} $eco_renames {
+  dict set cells_before $new_name [dict get $cells_before $old_name]
+  dict unset cells_before $old_name
+}
 set cells_after [eco_cell_table]
 set changed 0
 foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_after]]] {
@@ -174,7 +191,7 @@ foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_
 if {$changed > 0} {
   error "eco: $changed cells added, removed, moved or changed"
 }
-puts "eco: [dict size $cells_after] cells, none added, removed, moved or changed"
+puts "eco: [dict size $cells_after] cells, none added, removed, moved or changed, [dict size $eco_renames] renamed"
 
 # Routing of the changed nets
 file delete -force $eco_dir/drc.rpt

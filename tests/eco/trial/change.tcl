@@ -45,3 +45,9 @@ eco_connect $flop QN eco_irq_late_n
 eco_connect $output_inverter A eco_irq_late_n
 eco_connect $output_inverter Y eco_irq_out
 eco_connect $port_buffer A eco_irq_out
+
+# Names as synthesis gives them for the patched RTL, so that the sign-off
+# pairs each register with its own flop: the release flop now holds irq_level
+# and the spare flop holds irq_late.
+eco_rename $irq_flop {u_regs.irq_level$_SDFF_PP0_}
+eco_rename $flop {u_regs.irq_late$_SDFF_PP0_}
