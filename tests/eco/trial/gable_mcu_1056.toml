@@ -122,15 +122,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
-# The fix keeps the release's flop u_regs.irq_out$_SDFF_PP0_ as irq_level and
-# adds a spare flop as the new last stage, while the RTL's last stage, which
-# drives the port and takes its name, meets the old flop's name.
-# make eco-metal proves the netlist equal to the patched RTL with the
-# equivalence tool.
-[[retimed]]
-registers = ["u_regs.irq_out", "u_regs.irq_level"]
-reason = "the metal fix reuses the old output flop for irq_level and a spare flop for the late stage, so the names cross; the equivalence tool proves the ECO netlist equal to the patched RTL in make eco-metal"
-
 # Delay lines
 [[mutants.keep]]
 module = "gable_delay_line"
@@ -155,8 +146,13 @@ from_ns = 5618.5
 to_ns = 9431.4
 
 # The ECO may change metal and vias only
+# The change renames the release's irq_out flop and the spare flop after the
+# patched RTL's irq_level and irq_late, so placement finds neither old name.
+# base_layers still holds every cell to its master and place, and the ECO
+# script checks each renamed cell against its old entry.
 [frozen]
 start = "build/final/gable_mcu.def"
 keep = ["base_layers", "placement", "pins", "outline"]
 layers = ["M8", "M9"]
-reason = "a metal-only fix reconnects spare and tie cells that are already placed, and the grid on M8 and M9 stays as released"
+except = ["u_regs.irq_out$_SDFF_PP0_", "spare_14_flop"]
+reason = "a metal-only fix reconnects spare and tie cells that are already placed, and the grid on M8 and M9 stays as released. The two flops of the late interrupt stage keep their places under the patched RTL's register names"
