@@ -21,3 +21,44 @@ also starts paths of the cores. The change file takes the two BIST signals
 from leaf buffers of their fan-out trees (``rebuffer9836`` and
 ``rebuffer600`` in that layout), so it must be revised when the layout is
 rebuilt.
+
+Register names
+--------------
+
+Synthesis of the patched RTL names the two stages
+``u_regs.irq_level$_SDFF_PP0_`` and ``u_regs.irq_late$_SDFF_PP0_``. The
+change file ends by giving the layout's flops the same names with
+``eco_rename``. The release's ``u_regs.irq_out$_SDFF_PP0_`` now holds
+``irq_level``, and the spare flop that holds ``irq_late`` (``spare_14_flop``
+on the release 1.3 layout) takes the other name. Instance names are not
+drawn in any layer, so the wiring and the base layers stay as they were, and
+the ECO script checks each renamed cell against the master, place,
+orientation and status that it had under its old name.
+
+With the names matching, the sign-off ``rtl`` check pairs each register with
+its own flop, and the configurations need no ``[[retimed]]`` entry. The
+``frozen`` check compares placement by instance name, though, and reported
+both old names as removed. The ``[frozen]`` table therefore lists them under
+``except``, while its ``base_layers`` item still finds every master at its
+old place. Both the change file and that list name ``spare_14_flop``, so the
+two must be revised together when the layout is rebuilt.
+
+On the release 1.3 layout (run record "ECO trial register names"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make eco-metal``
+     - DEF, netlist and SPEF as before but for the two names, 0 router
+       violations, empty base-layer XOR, moved-cell XOR caught, equivalence
+       with the patched RTL passed
+   * - ``rtl`` alone at 960 and 1,056 MHz
+     - 6 of 6 items passed at each grade, 8027 of 8027 registers proved
+   * - ``frozen`` alone at 1,056 MHz, no ``except``
+     - failed placement on the two old names
+   * - whole run at 1,056 MHz
+     - 29 checks passed, every figure as in the earlier whole run but the
+       frozen cell counts; ``lock`` failed on a locked file that the checkout
+       lacks, which is not part of the ECO
