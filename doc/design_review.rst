@@ -628,7 +628,8 @@ One review pass read the tap-buffering fix, the gating exception check,
 ``REVISION`` 1.3, the rebased ECO trial and the make changes. Rows R1 to R6
 are its findings, and R7 is the routing miss of the release layout. A second
 pass read the route repair that closed R7 and the revised ECO trial change;
-rows R8 to R15 are its findings, and R16 is the ECO trial's timing miss.
+rows R8 to R15 are its findings, R16 is the ECO trial's timing miss and
+R17 the trial's register names.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +757,21 @@ rows R8 to R15 are its findings, and R16 is the ECO trial's timing miss.
        BIST signals from leaf buffers; the flow's timer then read +22.1 ps,
        as on the release layout.
      - ``make eco-metal-signoff`` at both grades
+   * - R17
+     - The trial reuses the release's output flop ``u_regs.irq_out$_SDFF_PP0_``
+       for ``irq_level`` and a spare flop for ``irq_late``. Under their
+       layout names the sign-off RTL check paired the release flop with the
+       patched RTL's ``irq_out`` and failed, so the trial needed a
+       ``[[retimed]]`` entry.
+     - minor
+     - The change file renames the two flops after the patched RTL
+       (``u_regs.irq_level$_SDFF_PP0_`` and ``u_regs.irq_late$_SDFF_PP0_``),
+       and the ECO script holds them to their old place and master under the
+       new names. The ``[[retimed]]`` entry is dropped. The frozen check
+       matches placement by name, so its table excepts the two old names,
+       while ``base_layers`` still finds every cell in its place.
+     - sign-off ``rtl`` alone at both grades, ``frozen`` and the whole run
+       at 1,056 MHz (``runs/2026-12-23-eco-rename.rst``)
 
 Found by the protocol models
 ----------------------------

@@ -1023,6 +1023,13 @@ the ECO netlist equal to it, and the ECO layout has a sign-off configuration
 of its own with a ``[frozen]`` table. ``tests/eco/trial`` holds a trial fix
 that is never released.
 
+Instance names are not drawn in any layer, so a change file may rename a
+reused cell after the patched RTL's register, and the stage holds the renamed
+cell to its old master and place. The RTL check then pairs registers by
+their new names. The frozen check matches placement by name and sees a
+renamed cell as removed, so the configuration's ``[frozen]`` table excepts
+the old names.
+
 Power grid and bumps
 --------------------
 

@@ -264,6 +264,15 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router
      - 12,649 with taps and macros
      - `compact floorplan <2026-12-23-compact-floorplan.rst>`_
+   * - ECO trial with renamed flops, on release 1.3
+     - metal-only ECO, rtl and frozen alone, whole run at 1,056 MHz (FAIL on lock alone, the checkout lacking the compact limits file)
+     - +39.4 at 1,056 MHz (extracted, all modes)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router
+     - unchanged
+     - `ECO rename <2026-12-23-eco-rename.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
