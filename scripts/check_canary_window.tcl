@@ -73,6 +73,13 @@ proc arrival_ps {corner pin edge} {
   return $latest
 }
 
+# The delay line's inputs that take each setting bit directly
+array set setting_loads {
+  0 {u_select0_n/A u_mux1_0/B2 u_mux1_1/B2 u_mux1_2/B2 u_mux1_3/B2}
+  1 {u_select1_n/A u_mux2_0/A2 u_mux2_1/A2}
+  2 {u_select2_n/A u_select2_high/A}
+}
+
 set table [open $table_path w]
 puts $table "corner\tsetting\tcanary\tedge\twindow_ps"
 foreach corner {ss ff} {
@@ -87,12 +94,18 @@ foreach setting {0 1 2 3 4 5 6 7} {
   foreach bit {0 1 2} pin $setting_pins {
     set_case_analysis [expr {1 - (($setting >> $bit) & 1)}] $pin
   }
+  # Each setting bit is read at every delay-line cell input that takes it. The
+  # cells are dont_touch and keep their names, while repair may rebuffer the
+  # setting nets and leave a port's net name on the other polarity.
   foreach bit {0 1 2} {
     set expected [expr {($setting >> $bit) & 1}]
-    foreach net [get_nets -quiet "*.u_delay_line.setting\\\[$bit\\\]"] {
-      set driver [get_pins -of_objects $net -filter "direction == output"]
-      if {[sta::pin_sim_logic_value $driver] ne $expected} {
-        fail "setting $setting does not reach [get_full_name $net]"
+    set pins [get_pins -quiet [lmap load $setting_loads($bit) {string cat "*.u_delay_line." $load}]]
+    if {[llength $pins] != [llength $setting_loads($bit)] * [llength $canaries]} {
+      fail "[llength $pins] delay-line inputs of setting bit $bit for [llength $canaries] canaries"
+    }
+    foreach pin $pins {
+      if {[sta::pin_sim_logic_value $pin] ne $expected} {
+        fail "setting $setting does not reach [get_full_name $pin]"
       }
     }
   }
