@@ -33,3 +33,20 @@ gable_mcu_1056,setup_slack_ns,0.039357
 gable_mcu_1056,synth_cells,49225
 gable_mcu_1056,timed_endpoints,58233
 gable_mcu_1056,wire_length_um,389692
+gable_mcu_compact,bench_core_ipc_milli,863
+gable_mcu_compact,bench_fabric_beats_per_kcycle,1000
+gable_mcu_compact,bench_load_to_use_cycles,3
+gable_mcu_compact,bench_peak_ipc_milli,1000
+gable_mcu_compact,cell_area_um2,6961.66
+gable_mcu_compact,core_area_um2,18475.1
+gable_mcu_compact,die_area_um2,19073.2
+gable_mcu_compact,excepted_endpoints,35010
+gable_mcu_compact,exceptions,15
+gable_mcu_compact,hold_slack_ns,0.008005
+gable_mcu_compact,max_delays_ns,1
+gable_mcu_compact,period_ns,1.0416
+gable_mcu_compact,power_mw,19.9594
+gable_mcu_compact,setup_slack_ns,0.039854
+gable_mcu_compact,synth_cells,49225
+gable_mcu_compact,timed_endpoints,58238
+gable_mcu_compact,wire_length_um,365075
