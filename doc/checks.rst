@@ -52,8 +52,8 @@ Checks
      - ``check_canary_window.tcl``
      - DEF, SPEF at SS and FF
      - every window 0 to 250 ps, and within 40 ps of every other at the same
-       setting, at SS and FF, with each setting read at the ten delay-line
-       cell inputs that take it in every canary
+       setting, at SS and FF, with the setting read at the ten cell inputs of
+       every delay line that take its bits
      - the placed design (55 to 357 ps at SS), and a copy of the script that
        holds the window register at the wrong polarity (20,480 inputs
        that the setting does not reach, on the compact layout)

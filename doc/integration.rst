@@ -586,6 +586,29 @@ lattice, the cells and the flow are in the specification ("Spare cells" and
 "Metal fixes"), and the trial fix that proved the flow is in
 ``runs/2026-12-21-eco-trial.rst``.
 
+Compact derivative
+------------------
+
+The compact derivative is a candidate for a lower-cost part, the same block
+at 960 MHz in a die of 159.462 x 119.61 um (19,073 um2). Its ports, budgets,
+registers, modes, scan chains and BIST are the standard block's, and so are
+these notes, apart from what follows.
+
+- The pins keep their sides and order, on the same layers, at positions
+  scaled to the new edges. They are fixed in ``flow/compact/pins.csv``.
+- The keep-out is the southeast square of 31.9 um, with the same rules as on
+  the standard block.
+- The block needs eleven bumps, six VDD and five VSS, on a 45 um
+  checkerboard centred on its die, at the sites of ``flow/compact/bumps.csv``
+  (x = 12.231 to 147.231 um, y = 14.805 to 104.805 um). The southeast site
+  over the keep-out has none.
+- Its sustained power is 19.96 mW with a static drop at 1.25 times of
+  0.63% on VDD and 0.81% on VSS, and its standby power 2.76 mW
+  (``runs/2026-12-23-compact-signoff.rst``). The chip's share of the drop
+  must fit in the rest of the 3%.
+- ``make OUTLINE=compact views`` writes its hand-off views to
+  ``build/compact/views``.
+
 Open items
 ----------
 

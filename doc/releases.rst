@@ -49,6 +49,27 @@ view. Power is taken at TT, and every IR percentage is of 0.70 V.
      - no such register
      - ``runs/2026-12-21-release.rst``
 
+Compact derivative candidate
+---------------------------
+
+The compact derivative is a candidate and not a release. It is the same
+block, netlist and grade (960 MHz) in a 4:3 die of 19,073 um2, 84.7% of the
+standard outline, and ``REVISION`` still reads 0x4741_0103. The standard
+outline stays as released in 1.3, and its routed DEF is rebuilt byte for
+byte by the flow that now takes the outline as a make variable.
+
+Its changes are all in the layout. The bank rows stand against the north
+and south core edges with one crossbar channel of 33.45 um between them, the
+fabric strip and the pin channels are narrower, the placement density target
+is 0.70, the spare lattice has a pitch of 75 rows, and the scan enable tree
+has a strong buffer at its pin. Three floorplans were tried, and all routed
+without overflow or violations
+(``runs/2026-12-23-compact-floorplan.rst``). The layout of commit ``61990ad``
+gave SIGNOFF PASS at 960 MHz with setup at SS +39.9 ps, hold +8.0 ps,
+19.96 mW sustained, 2.76 mW in standby and 0.81% of drop at 1.25 times
+(``runs/2026-12-23-compact-signoff.rst``, which compares every figure with
+the standard outline's).
+
 Release 1.3
 -----------
 

@@ -23,7 +23,22 @@ grades (28 checks each) with every figure equal to
 standby run, power window, gate assertion run, mutant test, view read-back and
 the unit equivalence, with exit status 0 in 189 minutes
 ([runs/2026-12-22-release-1-3.rst](runs/2026-12-22-release-1-3.rst)).
-[signoff/pending](signoff/pending) is empty. Earlier releases (1.2 at
+[signoff/pending](signoff/pending) is empty.
+
+**Candidate, not a release: the compact outline at 960 MHz.** The same block
+in a 4:3 die of 159.462 x 119.61 um (19,073 um2, 84.7% of the standard
+outline), built with `make OUTLINE=compact` and signed off with
+`signoff/gable_mcu_compact.toml`: SIGNOFF PASS (28 checks) with `--record`
+on the layout of commit `61990ad`, figures in `runs/signoff.csv` under
+`gable_mcu_compact`, and every own check, the IR report, standby power, the
+power windows, the gate assertions, the mutant tests and the views passing
+([runs/2026-12-23-compact-signoff.rst](runs/2026-12-23-compact-signoff.rst),
+floorplan attempts in
+[runs/2026-12-23-compact-floorplan.rst](runs/2026-12-23-compact-floorplan.rst)).
+`REVISION` stays 0x4741_0103. Its outline, plan and review are in the
+specification ("Compact outline") and the design review (C1 to C18).
+
+Earlier releases (1.2 at
 `34cccd8`, 1.1 at `ed094be`, 1.0 at `b255648`), the two candidates, the RTL
 changes after freeze at `415eb3a` and the ECO trial are in
 [doc/releases.rst](doc/releases.rst).
@@ -56,46 +71,50 @@ from the sources of commit `fa3ce3c`, with that run's extraction
 (crossbar timing, SRAM power, IR drop) is an estimate, because the SRAM is
 the platform's abstract with a typical-only view. Every IR percentage is of
 0.70 V, the TT supply at which the workload's power is taken, not of 0.63 V
-at SS.
+at SS. The compact column comes from the compact outline's whole run with
+`--record` and its own checks on the layout of commit `61990ad`
+([runs/2026-12-23-compact-signoff.rst](runs/2026-12-23-compact-signoff.rst)).
+Its limits are the standard block's at 960 MHz, with the die at most
+19,135 um2.
 
-| target | limit | run | release 1.3, 960 MHz |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | sign-off `slack` | +101.6 ps, extracted parasitics, propagated clocks (+255.3 at TT, +315.8 at FF) |
-| setup at SS in shift, 100 MHz | met | sign-off `slack` | +869.9 ps (+911.0 at TT, +934.7 at FF) |
-| hold at SS, TT and FF, every mode | met | sign-off `slack` | +8.2 ps at FF, +12.6 ps at TT, +18.0 ps at SS |
-| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | sign-off `sdc`, `clocks` | pass, port skew 9.1 ps at SS on clk_core (limit 52.1) |
-| clock slew at TT | at most 60 ps | sign-off `clocks` | 39.1 ps |
-| static IR drop at the sustained workload's power | at most 2.4% per net | sign-off `ir` in the sustained window, `make ir-report` | VDD 0.59% (4.13 mV), VSS 0.84% (5.88 mV), of 0.70 V |
-| static IR drop at 1.25 times the sustained workload's power | at most 3% | `make ir-report` | VDD 0.74% (5.17 mV) at a clock buffer beside bank 7, VSS 1.05% (7.35 mV) at a core 1 flop beside bank 2, of 0.70 V |
-| power of the sustained workload at TT (both cores in the measured kernel, fabric streaming) | 10% below release 1.1's 23.23 mW | sign-off `power` in the sustained window, `make ir-report` | 20.61 mW (-11.3%): cores 7.72, crossbar 1.35, SRAMs 6.61, clock 2.80, other 1.00, leakage 1.12 |
-| standby power at TT (run bits clear, fabric idle, both clocks running) | 40% below release 1.1's 13.13 mW | sign-off `power` with `signoff/standby.toml` | 2.84 mW (-78.4%) |
-| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | `make ir-report` | the view gives 2.71 mW for a macro clocked every cycle; 7.64 mW in the sustained window against 5.03 mW from the estimate |
-| routing, DRC, LVS | no violations | sign-off `routing`, `drc`, `lvs` | 0 violations after the route repair (the router left 6), DRC no class beyond a stock block's, LVS pass |
-| signals on M1 to M7, power alone on M8 and M9 | as the limits | sign-off `routing` | pass |
-| `core_ipc_milli`, workload run | at least 800 | bench `test=workload` | 863 |
-| `fabric_beats_per_kcycle`, workload run | at least 950 | bench `test=workload` | 1000 |
-| load-to-use without a bank conflict | at most 4 cycles | bench `test=latency`, sign-off `goals` | 3 |
-| peak throughput, straight-line code | one instruction per core per cycle | bench `test=latency`, sign-off `goals` | 1000 per 1000 cycles |
-| bench on RTL and both netlists | BENCH PASS | sign-off `bench`, `gatesim` | every run passes (16 of 16 items); gate simulation 24 of 24 |
-| coverage | 90% of lines and branches | sign-off `coverage` | 98.7% lines, 97.8% branches |
-| mutants | 26 of 30 and 14 of 20 | sign-off `mutants` | 29 of 30 and 19 of 20 (survivors: the fetch gate held open, caught by the bench's assertions but simulated without them; the bank survivor of the mutant record) |
-| equivalence, final netlist with synthesis and RTL | proved | sign-off `equiv`, `rtl` | pass |
-| crossings | every one listed with its scheme | sign-off `crossings` | pass |
-| placed instances | about 50,000 | sign-off `placement`, `size` | 58,411 cells placed including clock-tree and hold buffers and 540 spares, 8 macros; 49,225 cells after synthesis |
-| utilization | 54% at the floorplan | `make floorplan`, sign-off `placement` | 54.8% at the floorplan in the fixed outline, 60.2% placed with scan, taps and repair, 58.7% routed (cells, taps and macros) |
-| outline | 4:3 at 54%, die at most 22,512 um2 | sign-off `placement`, `goals` | die 173.34 x 129.87 um (22,512 um2), keep-out 34.7 um square |
-| floorplan and layers: keep-out empty and blocked on M1 to M7, no supply below M8 over it, pin sides, macro pairs, chains | as the specification | `scripts/check_floorplan.py` | pass on the floorplan DEF |
-| SLVT share | at most 28% of instances | `make check-vt` | 15.2% |
-| canary compare to commit hold enables at SS | the resolution floor, 403 ps for the simulated tau of 13.3 ps | `make check-compare`, `make tau` | 531.0 ps (core 0), 525.2 ps (core 1) |
-| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | `make check-window` | SS 52.1 to 200.8 ps, spread at most 32.3 ps; FF 30.0 to 113.6 ps, spread at most 16.6 ps |
-| canary pairs | beside the main flop, one clock leaf | layout `canary` report | at most 1.51 um apart, pair skew at most 1.0 ps at SS |
-| full scan | 16 chains within one flop | `make check-scan` | 16 chains of 500 to 501 flops, 4 lock-up latches, each clock gate's flops together, spare flops off the chains; shift simulated on the final netlist |
-| memory BIST on the final netlist | passes | `make check-bist` | passes, all 2,048 words zero after |
-| no control output unknown after reset, four-state | none unknown | `make check-reset` | none unknown on the final netlist |
-| spare cells | about 1% of the instances, spread, denser over cores and crossbar, none in the keep-out or halos | layout `spares` report | 36 groups, 540 cells (1.0%), 49.9 um2, 22.68 um pitch with 12 groups on the offset lattice; all 540 present with inputs tied at every stage |
-| revision register | reads 1.3, each bit metal-programmable | bench `test=regs`, sign-off `gatesim`, layout `revision` report | `REVISION` reads 0x4741_0103 on RTL and both netlists; 32 tie cells in 16 abutting pairs (largest gap 0 um) |
-| fixed pins | every pin as in release 1.0 | `scripts/check_pins.py` in `make floorplan` and `make views` | all 286 signal pins as in `flow/pins.csv`, none moved |
-| metal-only ECO | base layers unchanged, equivalent, signed off | `make eco-metal`, `make eco-metal-signoff` | trial fix (revision 1.3 to 1.4, delayed and gated `irq_out`): 22 pins on 20 nets, 0 router violations, base-layer XOR empty on all 18 base layers and failing on the moved-cell copy, equivalent to the patched RTL, SIGNOFF PASS with `frozen` at 1,056 MHz and at 960 MHz |
+| target | limit | run | release 1.3, 960 MHz | compact outline, 960 MHz (candidate) |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | sign-off `slack` | +101.6 ps, extracted parasitics, propagated clocks (+255.3 at TT, +315.8 at FF) | +39.9 ps (+209.5 at TT, +289.0 at FF) |
+| setup at SS in shift, 100 MHz | met | sign-off `slack` | +869.9 ps (+911.0 at TT, +934.7 at FF) | +821.4 ps (+881.4 at TT, +916.4 at FF) |
+| hold at SS, TT and FF, every mode | met | sign-off `slack` | +8.2 ps at FF, +12.6 ps at TT, +18.0 ps at SS | +8.0 ps at FF, +15.3 ps at TT, +23.1 ps at SS |
+| port budgets (fabric 470 ps, register 40%, regulator 50% of clk_aon) | as the limits | sign-off `sdc`, `clocks` | pass, port skew 9.1 ps at SS on clk_core (limit 52.1) | pass, port skew 9.9 ps at SS on clk_core |
+| clock slew at TT | at most 60 ps | sign-off `clocks` | 39.1 ps | 39.1 ps |
+| static IR drop at the sustained workload's power | at most 2.4% per net | sign-off `ir` in the sustained window, `make ir-report` | VDD 0.59% (4.13 mV), VSS 0.84% (5.88 mV), of 0.70 V | VDD 0.50% (3.50 mV), VSS 0.65% (4.51 mV) |
+| static IR drop at 1.25 times the sustained workload's power | at most 3% | `make ir-report` | VDD 0.74% (5.17 mV) at a clock buffer beside bank 7, VSS 1.05% (7.35 mV) at a core 1 flop beside bank 2, of 0.70 V | VDD 0.63% (4.38 mV), VSS 0.81% (5.64 mV), each at a clock buffer |
+| power of the sustained workload at TT (both cores in the measured kernel, fabric streaming) | 10% below release 1.1's 23.23 mW | sign-off `power` in the sustained window, `make ir-report` | 20.61 mW (-11.3%): cores 7.72, crossbar 1.35, SRAMs 6.61, clock 2.80, other 1.00, leakage 1.12 | 19.96 mW: cores 7.19, crossbar 1.31, SRAMs 6.69, clock 2.69, other 0.97, leakage 1.10 |
+| standby power at TT (run bits clear, fabric idle, both clocks running) | 40% below release 1.1's 13.13 mW | sign-off `power` with `signoff/standby.toml` | 2.84 mW (-78.4%) | 2.76 mW |
+| SRAM power against 2.0 mW per macro accessed every cycle | view at or above the estimate | `make ir-report` | the view gives 2.71 mW for a macro clocked every cycle; 7.64 mW in the sustained window against 5.03 mW from the estimate | 7.72 mW in the sustained window from the view |
+| routing, DRC, LVS | no violations | sign-off `routing`, `drc`, `lvs` | 0 violations after the route repair (the router left 6), DRC no class beyond a stock block's, LVS pass | 0 violations from the router, DRC no class beyond a stock block's, LVS pass |
+| signals on M1 to M7, power alone on M8 and M9 | as the limits | sign-off `routing` | pass | pass |
+| `core_ipc_milli`, workload run | at least 800 | bench `test=workload` | 863 | 863 |
+| `fabric_beats_per_kcycle`, workload run | at least 950 | bench `test=workload` | 1000 | 1000 |
+| load-to-use without a bank conflict | at most 4 cycles | bench `test=latency`, sign-off `goals` | 3 | 3 |
+| peak throughput, straight-line code | one instruction per core per cycle | bench `test=latency`, sign-off `goals` | 1000 per 1000 cycles | 1000 per 1000 cycles |
+| bench on RTL and both netlists | BENCH PASS | sign-off `bench`, `gatesim` | every run passes (16 of 16 items); gate simulation 24 of 24 | every run passes (16 of 16); gate simulation 24 of 24 |
+| coverage | 90% of lines and branches | sign-off `coverage` | 98.7% lines, 97.8% branches | 98.7% lines, 97.8% branches |
+| mutants | 26 of 30 and 14 of 20 | sign-off `mutants` | 29 of 30 and 19 of 20 (survivors: the fetch gate held open, caught by the bench's assertions but simulated without them; the bank survivor of the mutant record) | 29 of 30 and 19 of 20, the same survivors |
+| equivalence, final netlist with synthesis and RTL | proved | sign-off `equiv`, `rtl` | pass | pass |
+| crossings | every one listed with its scheme | sign-off `crossings` | pass | pass |
+| placed instances | about 50,000 | sign-off `placement`, `size` | 58,411 cells placed including clock-tree and hold buffers and 540 spares, 8 macros; 49,225 cells after synthesis | 56,721 cells and 8 macros; 49,225 after synthesis (the same netlist) |
+| utilization | 54% at the floorplan | `make floorplan`, sign-off `placement` | 54.8% at the floorplan in the fixed outline, 60.2% placed with scan, taps and repair, 61.9% routed, by the floorplan check (58.7% routed as the router's design area over the whole core) | 64.9% at the floorplan (its own target 65%), 70.8% placed, 72.4% routed, by the floorplan check |
+| outline | 4:3 at 54%, die at most 22,512 um2 | sign-off `placement`, `goals` | die 173.34 x 129.87 um (22,512 um2), keep-out 34.7 um square | die 159.462 x 119.61 um (19,073 um2, limit 19,135), keep-out 31.9 um square |
+| floorplan and layers: keep-out empty and blocked on M1 to M7, no supply below M8 over it, pin sides, macro pairs, chains | as the specification | `scripts/check_floorplan.py` | pass on the floorplan DEF | pass on the floorplan, placed and routed DEFs; fails on the standard die (`make check-floorplan-selftest`) |
+| SLVT share | at most 28% of instances | `make check-vt` | 15.2% | 12.9% |
+| canary compare to commit hold enables at SS | the resolution floor, 403 ps for the simulated tau of 13.3 ps | `make check-compare`, `make tau` | 531.0 ps (core 0), 525.2 ps (core 1) | 441.7 ps (core 0), 443.1 ps (core 1) |
+| canary windows at every setting, SS and FF | 0 to 250 ps, spread at most 40 ps | `make check-window` | SS 52.1 to 200.8 ps, spread at most 32.3 ps; FF 30.0 to 113.6 ps, spread at most 16.6 ps | SS 52.8 to 201.9 ps, spread at most 32.5 ps; FF 29.7 to 114.2 ps, spread at most 16.8 ps |
+| canary pairs | beside the main flop, one clock leaf | layout `canary` report | at most 1.51 um apart, pair skew at most 1.0 ps at SS | at most 1.51 um apart, pair skew at most 1.1 ps at SS |
+| full scan | 16 chains within one flop | `make check-scan` | 16 chains of 500 to 501 flops, 4 lock-up latches, each clock gate's flops together, spare flops off the chains; shift simulated on the final netlist | 16 chains of 500 to 501 flops, 7 lock-up latches, shift simulated on the final netlist |
+| memory BIST on the final netlist | passes | `make check-bist` | passes, all 2,048 words zero after | passes |
+| no control output unknown after reset, four-state | none unknown | `make check-reset` | none unknown on the final netlist | none unknown |
+| spare cells | about 1% of the instances, spread, denser over cores and crossbar, none in the keep-out or halos | layout `spares` report | 36 groups, 540 cells (1.0%), 49.9 um2, 22.68 um pitch with 12 groups on the offset lattice; all 540 present with inputs tied at every stage | 40 groups, 600 cells (1.04%), 20.25 um pitch with 16 on the offset lattice, all present with inputs tied |
+| revision register | reads 1.3, each bit metal-programmable | bench `test=regs`, sign-off `gatesim`, layout `revision` report | `REVISION` reads 0x4741_0103 on RTL and both netlists; 32 tie cells in 16 abutting pairs (largest gap 0 um) | 0x4741_0103, tie pairs abutting |
+| fixed pins | every pin as in release 1.0 | `scripts/check_pins.py` in `make floorplan` and `make views` | all 286 signal pins as in `flow/pins.csv`, none moved | all 286 signal pins as in `flow/compact/pins.csv`, written from its first routed layout |
+| metal-only ECO | base layers unchanged, equivalent, signed off | `make eco-metal`, `make eco-metal-signoff` | trial fix (revision 1.3 to 1.4, delayed and gated `irq_out`): 22 pins on 20 nets, 0 router violations, base-layer XOR empty on all 18 base layers and failing on the moved-cell copy, equivalent to the patched RTL, SIGNOFF PASS with `frozen` at 1,056 MHz and at 960 MHz; with its two flops renamed after the patched RTL, `rtl` passes without a retimed entry at both grades, and the whole run at 1,056 MHz passed every check but `lock`, run on a checkout without the compact limits file ([runs/2026-12-23-eco-rename.rst](runs/2026-12-23-eco-rename.rst)) | not applied to the derivative |
 
 ## Building
 
@@ -109,7 +128,8 @@ link to a cache folder.
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: the check of `design_1056.json`, `signoff run signoff/gable_mcu.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/gable_mcu_1056.toml --only lock,design,bench`, then `make ci` |
-| `make ci` | synthesis, floorplan, placement, setup and hold of every mode, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan check |
+| `make ci` | synthesis, floorplan, placement, setup and hold of every mode, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan check; then the compact outline's floorplan and its check's failure on the standard die |
+| `make OUTLINE=compact TARGET` | any target below on the compact outline, in `build/compact` from the shared netlist in `build/synth`, at 960 MHz alone; `make OUTLINE=compact signoff` is the derivative's whole sign-off |
 | `make sim` | every testbench run in Verilator (`RUN=test=regs` for one) |
 | `make synth` | synthesis at SS, with the constraint check of every mode |
 | `make place` | floorplan, power grid, scan insertion and placement |
@@ -118,7 +138,7 @@ link to a cache folder.
 | `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one; `GRADE=1056` for the faster grade, as for every own check) |
 | `make recovery` | the threshold-voltage recovery on the routed database, from which `make final` builds the views |
 | `make path-classes` | setup endpoints of a saved stage sorted into the speed plan's classes (`PATH_DB`, `PATH_SPEF`, `PATH_SLACK`) |
-| `make signoff` | the whole flow to GDS, the whole sign-off runs of both grades side by side, and at each grade the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the two mutant tests and the hand-off views, then the unit equivalence |
+| `make signoff` | for the standard outline, the whole flow to GDS, the whole sign-off runs of both grades side by side, and at each grade the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the two mutant tests and the hand-off views, then the unit equivalence |
 | `make standby` | the sign-off power check on the standby window (`signoff/standby.toml`, or `standby_1056.toml` with `GRADE=1056`) in `build/signoff/standby` |
 | `make power-window` | the bench runs with the power monitor, and the check that each power window lies in its span |
 | `make check-gating` | all twelve bench runs with the assertions of the stopped-core gates and the aux-word copies (`make check-gating-selftest` shows them failing on two bad gates) |
