@@ -1304,7 +1304,9 @@ roughly doubles the resistance of the M6 part of the path, which we put at a
 quarter of the drop. We therefore expected about 1.2 to 1.5% on VSS at 1.25
 times, a margin of two against the limit, and kept the wide straps as they
 are. The figure stands or falls with ``make ir-report`` on the compact
-layout.
+layout, which read 0.63% on VDD and 0.81% on VSS at 1.25 times its own
+19.96 mW, better than expected because the worst VSS point lies 33 um from
+its bump.
 
 .. list-table::
    :header-rows: 1

@@ -120,3 +120,7 @@ grade), the canary window and compare checks of ``make eco-metal-signoff``
 on the new extraction, and a whole run on a checkout that holds the compact
 limits file, which would show whether ``lock`` then passes and the verdict
 is SIGNOFF PASS.
+
+On main, which holds the compact limits file, ``lock`` alone passes for both
+trial configurations (3 of 3 items at each grade). The whole run at
+1,056 MHz and a whole run at 960 MHz were not repeated there.
