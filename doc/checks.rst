@@ -143,6 +143,28 @@ The equivalence of the ECO netlist with the patched RTL was also run once
 against the release RTL, where it must fail: it ended NOT-EQUIVALENT, with
 ``irq_out`` the first output that differs.
 
+The compact outline adds one check of its own, and the floorplan check
+takes the outline (``--outline compact``) with its utilization target,
+placed ceiling, die-area limit, bumps and macro orientations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where it runs
+     - fails on
+     - seen to fail on
+   * - ``scripts/check_floorplan.py --outline compact``
+     - ``make OUTLINE=compact floorplan``, ``check-floorplan``,
+       ``check-floorplan-routed``, and CI
+     - a die over 19,135 um2 or off 4:3, a keep-out off its size, a pin
+       on the wrong side, utilization off its 65% target at the floorplan
+       or over 74% placed or routed, and every check of the standard outline
+     - ``make OUTLINE=compact check-floorplan-selftest``: the compact
+       floorplan DEF with the standard outline's die (die area
+       22,511.7 um2, keep-out, pin sides and bump centring fail); CI runs it
+       on every landing
+
 The power recovery adds the checks of the power windows and of the new
 clock gates and isolation, each seen to fail once on a bad input
 (``scripts/power.mk``):
