@@ -273,6 +273,24 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router
      - unchanged
      - `ECO rename <2026-12-23-eco-rename.rst>`_
+   * - compact outline, commit ``61990ad``, whole run with ``--record``
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks
+     - +39.9 at 960 MHz (extracted, all modes)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router
+     - 6,961.7 (sign-off's count)
+     - `compact sign-off <2026-12-23-compact-signoff.rst>`_
+   * - clean checkouts, both outlines
+     - ``make signoff`` and ``make OUTLINE=compact signoff``, exit 0
+     - as the rows above
+     - 0
+     - as the rows above
+     - 0
+     - 0
+     - as the rows above
+     - `clean sign-off <2026-12-23-clean-signoff.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

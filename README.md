@@ -37,6 +37,11 @@ floorplan attempts in
 [runs/2026-12-23-compact-floorplan.rst](runs/2026-12-23-compact-floorplan.rst)).
 `REVISION` stays 0x4741_0103. Its outline, plan and review are in the
 specification ("Compact outline") and the design review (C1 to C18).
+On clean clones, `make OUTLINE=compact signoff` of commit `27e30dc` exited 0
+in 135 minutes with the same routed DEF and SIGNOFF PASS, and `make signoff`
+of commit `61990ad` rebuilt release 1.3's routed DEF and exited 0 in
+210 minutes with SIGNOFF PASS at both grades
+([runs/2026-12-23-clean-signoff.rst](runs/2026-12-23-clean-signoff.rst)).
 
 Earlier releases (1.2 at
 `34cccd8`, 1.1 at `ed094be`, 1.0 at `b255648`), the two candidates, the RTL
@@ -59,6 +64,8 @@ Open items, each with its reason in "Open items" of
 | bump pad | 16 um is assumed until the package confirms it |
 | monitor supply | coupling from the straps that cross the keep-out is not analysed |
 | spare flops | outside scan and without reset, by choice |
+| scan enable on the standard outline | its top net reads 312.6 ps of slew at SS against 320 ps; the compact outline's root buffer is left off it to keep the released layout |
+| ECO trial with renamed flops | the whole runs were not repeated on a checkout with the compact limits file, and `frozen` excepts the two old names |
 
 ## Targets and results
 
