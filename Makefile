@@ -251,14 +251,21 @@ ir-report:
 	fi
 
 # Generated tables of the bump and grid plan, the pin list and the drop map
-# Run after a new layout and its sign-off run, and name the run's record in DOC_RECORD.
+# Run after a new layout and its sign-off run, and name the run's record in DOC_RECORD. Each
+# outline has its own documents (doc/grid.rst, doc/grid_compact.rst and so on); the compact
+# outline's plan also carries the generated sizing, worst drop and drop map at 1.00 times.
 DOC_DEF    ?= $(BUILD)/final/$(TOP).def
-DOC_RECORD ?= runs/2026-12-22-release-1-2.rst
+ifeq ($(OUTLINE),compact)
+DOC_RECORD ?= runs/2026-12-23-compact-signoff.rst
+else
+DOC_RECORD ?= runs/2026-12-22-release-1-3.rst
+endif
 
 .PHONY: doc-tables
 doc-tables:
-	python3 scripts/doc_tables.py --def $(DOC_DEF) --bumps flow/bumps.csv --run $(IR_RUN) --record $(DOC_RECORD) \
-	  --grid doc/grid.rst --integration doc/integration.rst --pins doc/pins.rst
+	python3 scripts/doc_tables.py --def $(DOC_DEF) --bumps $(BUMPS) --run $(IR_RUN) --record $(DOC_RECORD) \
+	  --grid doc/grid$(OS).rst --integration doc/integration$(OS).rst --pins doc/pins$(OS).rst \
+	  --pin-file $(OUTLINE_DIR)/pins.csv --outline $(OUTLINE) --platform $(PLATFORM_DIR)
 
 # Full sign-off from a clean checkout
 # The layout is built once and both grades' sign-off runs go side by side, each into

@@ -18,6 +18,24 @@ SPARSE_FACTOR = 1.4
 VIA_LAYERS = re.compile(r"^(?:VIA|via)(\d)_?(\d)")
 EDGE_ORDER = ("west", "north", "south", "east")
 
+# What differs between the outlines' documents. The standard outline's texts are those of its
+# first documents, so that its tables are written unchanged. The compact outline's documents
+# also carry the generated sizing, the measured worst drop and the drop map at 1.00 times.
+OUTLINES = {
+    "standard": {
+        "pins_title": "Gable-MCU pins",
+        "pin_origin": "which holds the pins of release 1.0",
+        "grid_title": "Gable-MCU bump and grid plan",
+        "measured": False,
+    },
+    "compact": {
+        "pins_title": "Gable-MCU compact outline: pins",
+        "pin_origin": "written once from the first routed layout on the compact die",
+        "grid_title": "Gable-MCU compact outline: bump and grid plan",
+        "measured": True,
+    },
+}
+
 
 class TableError(Exception):
     pass
@@ -99,6 +117,19 @@ def strap_box(shape):
     return (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
 
 
+def strap_rect(shape):
+    """The strap as drawn: special-wiring paths are widened across their direction and not
+    extended at their ends, as the streamed GDS shows. The keep-out test takes this box, since a
+    strap that stops at the keep-out's edge would otherwise seem to reach half a width into it."""
+    _, _, width, _, x1, y1, x2, y2 = shape
+    half = width / 2
+    if x1 == x2:
+        return (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+    if y1 == y2:
+        return (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+    return strap_box(shape)
+
+
 def number(value):
     return ("%.3f" % value).rstrip("0").rstrip(".")
 
@@ -123,7 +154,7 @@ def grid_rows(layout, macro_size):
         if not found:
             continue
         kinds = Counter(shape[3] for shape in found)
-        crossing = Counter(shape[0] for shape in found if overlaps(strap_box(shape), keepout))
+        crossing = Counter(shape[0] for shape in found if overlaps(strap_rect(shape), keepout))
         if "STRIPE" not in kinds:
             rows.append({"layer": layer, "kind": "rails" if "FOLLOWPIN" in kinds else "patches", "shapes": found,
                          "crossing": crossing})
@@ -162,6 +193,32 @@ def via_counts(layout):
         if keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]:
             inside[pair] += 1
     return counts, inside
+
+
+def sheet_resistances(platform):
+    """Sheet resistance of each metal in ohm per square: the platform's layer resistance per um
+    (setRC.tcl, in kilo-ohm per um) times the layer's minimum width (technology LEF). The
+    platform gives none for M8 and M9, which take M7's value, as the IR analysis does."""
+    rc = open(ir_report.need(os.path.join(platform, "setRC.tcl"))).read()
+    per_um = {layer: 1e3 * float(value) for layer, value in
+              re.findall(r"set_layer_rc -layer (M\d) -resistance ([0-9.eE+-]+)", rc)}
+    lef_dir = os.path.join(platform, "lef")
+    techs = sorted(name for name in os.listdir(lef_dir) if "tech" in name and name.endswith(".lef"))
+    if len(techs) != 1:
+        raise TableError("expected one technology LEF in %s, found %s" % (lef_dir, techs or "none"))
+    tech = open(os.path.join(lef_dir, techs[0])).read()
+    widths = {}
+    for layer, body in re.findall(r"^LAYER (M\d)\s*$(.*?)^END \1", tech, re.S | re.M):
+        width = re.search(r"^\s*WIDTH ([0-9.]+)", body, re.M)
+        if width:
+            widths[layer] = float(width.group(1))
+    sheet = {}
+    for layer in ("M1", "M2", "M5", "M6", "M7"):
+        if layer not in per_um or layer not in widths:
+            raise TableError("no resistance or width for %s in the platform" % layer)
+        sheet[layer] = per_um[layer] * widths[layer]
+    sheet["M8"] = sheet["M9"] = sheet["M7"]
+    return sheet
 
 
 # Tables
@@ -271,13 +328,13 @@ def words(items, last="and"):
     return "%s %s %s" % (", ".join(items[:-1]), last, items[-1])
 
 
-def map_table(run, layout, columns, rows):
+def map_table(run, layout, columns, rows, scale=ir_report.SCALE):
     supply = ir_report.read_supply(run, "VDD")
     maps = {}
     for net in NETS:
         nodes = ir_report.read_nodes(os.path.join(run, "ir", net + ".voltage.csv"))
         drops, _ = ir_report.worst(nodes, net, supply)
-        maps[net] = ir_report.drop_map(drops, layout["die"], columns, rows, ir_report.SCALE)
+        maps[net] = ir_report.drop_map(drops, layout["die"], columns, rows, scale)
     width = layout["die"][0] / columns
     height = layout["die"][1] / rows
     header = ["y (um)"] + ["x %.0f to %.0f" % (column * width, (column + 1) * width) for column in range(columns)]
@@ -287,9 +344,138 @@ def map_table(run, layout, columns, rows):
         for column in range(columns):
             cells.append("%.2f / %.2f" % tuple(1e3 * maps[net].get((column, row), 0.0) for net in NETS))
         table.append(cells)
-    text = ["Worst drop in each region at %.2f times the workload's power, VDD / VSS in mV, north at the top. "
-            "The limit is %.1f mV." % (ir_report.SCALE, 1e3 * ir_report.LIMIT_PCT / 100 * supply), ""]
+    limit = 1e3 * ir_report.LIMIT_PCT / 100 * supply
+    if scale == ir_report.SCALE:
+        text = ["Worst drop in each region at %.2f times the workload's power, VDD / VSS in mV, north at the top. "
+                "The limit is %.1f mV." % (scale, limit), ""]
+    else:
+        text = ["Worst drop in each region at %.2f times the workload's power, VDD / VSS in mV, north at the top. "
+                "The limit is %.1f mV at %.2f times the power, so %.1f mV at %.2f times."
+                % (scale, limit, ir_report.SCALE, limit * scale / ir_report.SCALE, scale), ""]
     return text + list_table(header, table)
+
+
+def strap_gaps(row, net):
+    """The normal pitch of a net's straps on a layer and its widest gap."""
+    values = row["nets"][net]
+    return values["pitch"], max([values["pitch"]] + [gap for _, _, gap in values["sparse"]])
+
+
+def rail_pitch(row):
+    positions = sorted({round(shape[5], 3) for shape in row["shapes"] if shape[0] == "VDD"})
+    return Counter(round(b - a, 3) for a, b in zip(positions, positions[1:])).most_common(1)[0][0]
+
+
+def farthest_from_bumps(nodes, bumps, net):
+    own = [(x, y) for _, x, y, bump_net in bumps if bump_net == net]
+    if not own:
+        raise TableError("no %s bump" % net)
+    distance, name, x, y = max((min(math.hypot(x - bx, y - by) for bx, by in own), name, x, y)
+                               for name, x, y, _ in nodes)
+    return distance, name, x, y
+
+
+def sizing_section(run, signoff, layout, rows, bumps, pad, sheet):
+    """The strap sizing against the drop limit, by the standard outline's method: a strap that
+    collects a current i per um and is fed at both ends a length L apart drops at most
+    i r L^2 / 8, and the M8 and M9 mesh is taken as a sheet fed at the centre of a disc through
+    the pad, out to the cell farthest from its net's nearest bump."""
+    supply = ir_report.read_supply(run, "VDD")
+    power = signoff["figures"]["power_mw"]
+    limit = ir_report.LIMIT_PCT / 100 * supply
+    current = ir_report.SCALE * power / supply
+    die = layout["die"]
+    keepout = layout["keepout"]
+    area = die[0] * die[1] - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    density = current * 1e-3 / area
+    by_layer = {row["layer"]: row for row in rows}
+    for layer in ("M1", "M2", "M5", "M6", "M7", "M8", "M9"):
+        if layer not in by_layer:
+            raise TableError("the grid has no %s" % layer)
+    counts = Counter(net for _, _, _, net in bumps)
+
+    def level(label, resistance, strip, length):
+        return [label, "%.2f" % resistance, number(strip[0]) if strip[0] == strip[1] else "%s, up to %s"
+                % (number(strip[0]), number(strip[1])), number(length[0]) if length[0] == length[1]
+                else "%s, up to %s" % (number(length[0]), number(length[1])),
+                "%.2f" % (1e3 * density * strip[0] * resistance * length[0] ** 2 / 8),
+                "%.2f" % (1e3 * density * strip[1] * resistance * length[1] ** 2 / 8)]
+
+    rail = {layer: sheet[layer] / by_layer[layer]["shapes"][0][2] for layer in ("M1", "M2")}
+    rails = 1 / (1 / rail["M1"] + 1 / rail["M2"])
+    pitch = rail_pitch(by_layer["M1"])
+    worst_net = {layer: max(NETS, key=lambda net: strap_gaps(by_layer[layer], net)[1]) for layer in ("M5", "M6", "M7", "M8")}
+    gaps = {layer: strap_gaps(by_layer[layer], worst_net[layer]) for layer in worst_net}
+    table = [
+        level("M1 and M2 rails in parallel", rails, (pitch, pitch), gaps["M5"]),
+        level("M5", sheet["M5"] / by_layer["M5"]["width"], gaps["M5"], gaps["M6"]),
+        level("M6", sheet["M6"] / by_layer["M6"]["width"], gaps["M6"], gaps["M7"]),
+        level("M7", sheet["M7"] / by_layer["M7"]["width"], gaps["M7"], gaps["M8"]),
+    ]
+    lower = sum(float(row[5]) for row in table) * 1e-3
+
+    mesh_pitch = by_layer["M9"]["nets"]["VSS"]["pitch"]
+    mesh_width = by_layer["M9"]["width"]
+    mesh_sheet = sheet["M9"] * mesh_pitch / mesh_width
+    inner = pad / 2
+    mesh = []
+    for net in NETS:
+        nodes = ir_report.read_nodes(os.path.join(run, "ir", net + ".voltage.csv"))
+        distance, name, x, y = farthest_from_bumps(nodes, bumps, net)
+        shape = distance ** 2 * math.log(distance / inner) - (distance ** 2 - inner ** 2) / 2
+        drop = density * mesh_sheet * shape / 2
+        needed = density * sheet["M9"] * mesh_pitch * shape / 2 / (limit - lower) if limit > lower else float("inf")
+        mesh.append(["%s (%d bumps)" % (net, counts[net]), "%.1f mA" % (current / counts[net]),
+                     "%.1f um, ``%s`` at (%.1f, %.1f) um" % (distance, name, x, y), "%.2f" % (1e3 * drop),
+                     "%.2f" % (1e3 * (drop + lower)), "%.2f" % needed])
+
+    text = ["The sign-off run's sustained workload draws %.2f mW at TT (the power check's window). At %.2f times "
+            "that power, %.2f mW at %.2f V is %.1f mA on each net. Spread over the %s um2 of the die outside the "
+            "keep-out, that is %.2f uA/um2. The limit is %.1f%% of %.2f V, %.1f mV on each net at %.2f times the "
+            "power. Sheet resistances are the platform's layer resistances times the layers' widths (%s ohm per "
+            "square), with M7's value for M8 and M9, for which the platform gives none."
+            % (power, ir_report.SCALE, ir_report.SCALE * power, supply, current, "{:,.0f}".format(area),
+               1e6 * density, ir_report.LIMIT_PCT, supply, 1e3 * limit, ir_report.SCALE,
+               ", ".join("%s %.3f" % (layer, sheet[layer]) for layer in ("M1", "M2", "M5", "M6", "M7"))),
+            "",
+            "A strap of resistance r per um that collects a current i per um, fed at both ends a length L apart, "
+            "drops at most i r L^2 / 8. Each level collects the strip of its own pitch and is fed by the straps of "
+            "the next level up, with the normal pitches and, pessimistically, the widest gaps of both together "
+            "(the rails collect their row pitch per net):",
+            ""]
+    text += list_table(["level", "r (ohm/um)", "collects a strip of (um)", "fed every (um)",
+                        "drop at %.2f times, normal pitch (mV)" % ir_report.SCALE,
+                        "drop at %.2f times, widest gaps (mV)" % ir_report.SCALE], table)
+    text += ["",
+             "The lower levels take at most %.2f mV, and the rest of the %.1f mV is left for the M8 and M9 mesh. "
+             "One net's straps of width %s um every %s um act as a sheet of %.2f ohm per square. A sheet fed at "
+             "the centre of a disc of radius a through a pad of radius b (%s um), with a uniform current density "
+             "J drawn from it, drops J R_sheet (a^2 ln(a/b) - (a^2 - b^2) / 2) / 2 from the pad to the rim. "
+             "Taking as a the distance from the cell farthest from its net's nearest bump gives a pessimistic "
+             "estimate, since the cells there also draw on other bumps:"
+             % (1e3 * lower, 1e3 * limit, number(mesh_width), number(mesh_pitch), mesh_sheet, number(inner)),
+             ""]
+    text += list_table(["net", "current per bump at %.2f times" % ir_report.SCALE, "farthest cell from a bump (a)",
+                        "mesh drop, estimate (mV)", "with the lower levels at worst (mV)",
+                        "strap width for %.1f mV (um)" % (1e3 * limit)], mesh)
+    return text
+
+
+def worst_section(run, bumps, ir_layout):
+    supply = ir_report.read_supply(run, "VDD")
+    limit = ir_report.LIMIT_PCT / 100 * supply
+    rows = []
+    for net in NETS:
+        nodes = ir_report.read_nodes(os.path.join(run, "ir", net + ".voltage.csv"))
+        _, (drop, name, x, y) = ir_report.worst(nodes, net, supply)
+        scaled = drop * ir_report.SCALE
+        rows.append([net, "%.2f mV (%.2f%%)" % (1e3 * drop, 100 * drop / supply),
+                     "%.2f mV (%.2f%%)" % (1e3 * scaled, 100 * scaled / supply), "%.1f mV" % (1e3 * (limit - scaled)),
+                     "(%.1f, %.1f) um, ``%s``: %s" % (x, y, name, ir_report.describe(x, y, net, bumps, ir_layout))])
+    text = ["Worst static drop of each net against the TT supply of %.2f V that the IR run feeds. The limit is "
+            "%.1f mV at %.2f times the power." % (supply, 1e3 * limit, ir_report.SCALE), ""]
+    return text + list_table(["net", "worst at 1.00 times", "worst at %.2f times" % ir_report.SCALE,
+                              "margin to %.1f mV" % (1e3 * limit), "where"], rows)
 
 
 def edge_of(pin, die):
@@ -368,6 +554,9 @@ def main():
     parser.add_argument("--grid", required=True)
     parser.add_argument("--integration", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--pin-file", default="flow/pins.csv", help="the pin file that the floorplan places the pins from")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="standard")
+    parser.add_argument("--platform", help="the platform folder, for the sheet resistances of the sizing")
     parser.add_argument("--columns", type=int, default=4)
     parser.add_argument("--rows", type=int, default=4)
     arguments = parser.parse_args()
@@ -392,13 +581,19 @@ def main():
         macro_size = (float(size.group(1)), float(size.group(2)))
         rows = grid_rows(layout, macro_size)
         counts, inside = via_counts(layout)
+        outline = OUTLINES[arguments.outline]
+        if outline["measured"]:
+            if not arguments.platform:
+                raise TableError("the %s outline's sizing needs --platform" % arguments.outline)
+            sheet = sheet_resistances(arguments.platform)
+            ir_layout = ir_report.read_layout(arguments.def_file, lef)
     except (TableError, ir_report.InputError, OSError, ValueError, KeyError) as error:
         print("FAIL doc tables: %s" % error)
         sys.exit(1)
 
     layout_name = "the routed DEF of %s (sha256 %s)" % (arguments.record, digest[:16])
     sources = {
-        "bumps": "flow/bumps.csv and " + layout_name,
+        "bumps": arguments.bumps + " and " + layout_name,
         "grid": layout_name,
         "drop map": "the IR run of %s" % arguments.record,
         "pins": layout_name,
@@ -411,17 +606,25 @@ def main():
         replace_section(arguments.grid, "drop map", map_table(arguments.run, layout, arguments.columns, arguments.rows),
                         sources["drop map"])
         replace_section(arguments.integration, "pins by edge", pin_summary(layout["pins"], layout["die"]), sources["pins"])
-    except (TableError, ir_report.InputError, OSError) as error:
+        if outline["measured"]:
+            replace_section(arguments.grid, "sizing", sizing_section(arguments.run, signoff, layout, rows, bumps, pad, sheet),
+                            "%s, its sign-off run in %s and the platform's layer resistances" % (layout_name, arguments.record))
+            replace_section(arguments.grid, "worst drop", worst_section(arguments.run, bumps, ir_layout),
+                            "the IR run of %s" % arguments.record)
+            replace_section(arguments.grid, "unscaled drop map", map_table(arguments.run, layout, arguments.columns,
+                                                                          arguments.rows, 1.0), sources["drop map"])
+    except (TableError, ir_report.InputError, OSError, ValueError, KeyError) as error:
         print("FAIL doc tables: %s" % error)
         sys.exit(1)
 
     with open(arguments.pins, "w") as handle:
-        handle.write("Gable-MCU pins\n==============\n\n")
+        handle.write("%s\n%s\n\n" % (outline["pins_title"], "=" * len(outline["pins_title"])))
         handle.write(".. Written by scripts/doc_tables.py from %s; do not edit by hand.\n\n" % layout_name)
         handle.write("Every signal pin of ``gable_mcu`` with its centre, from %s. Each pin is placed from the "
-                     "pin file ``flow/pins.csv``, which holds the pins of release 1.0, so the list does not change "
+                     "pin file ``%s``, %s, so the list does not change "
                      "when the layout is rebuilt. The supply pins are the M9 "
-                     "straps, given in \"Gable-MCU bump and grid plan\".\n\n" % layout_name)
+                     "straps, given in \"%s\".\n\n" % (layout_name, arguments.pin_file, outline["pin_origin"],
+                                                        outline["grid_title"]))
         handle.write("\n".join(pin_list(layout["pins"], layout["die"])) + "\n")
     print("doc tables: %d bumps, %d grid layers, %d pins from %s" % (len(bumps), len(rows), len(layout["pins"]), layout_name))
 
