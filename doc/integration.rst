@@ -12,10 +12,12 @@ on.
 
 The block is signed off at two grades on one layout: 960 MHz
 (``signoff/gable_mcu.toml``) and 1,056 MHz (``signoff/gable_mcu_1056.toml``),
-the same die binned at test. Figures come from the layout of release 1.3
-and its whole sign-off run at each grade, recorded in
+the same die binned at test. Release 1.4 ships release 1.3's routed layout
+of this outline unchanged (DEF sha256 820eb7c7). Figures come from that
+layout and its whole sign-off run at each grade, recorded in
 ``runs/2026-12-22-release-1-3.rst``; where one figure is given, it is the
-960 MHz grade's. The tables marked as generated are
+960 MHz grade's. These notes are the standard outline's; the compact
+outline has notes of its own (section "Compact outline"). The tables marked as generated are
 written by ``make doc-tables`` from that layout, so that they can be
 refreshed when the layout is rebuilt.
 
@@ -266,17 +268,19 @@ Clocks
    * - ``clk_core``
      - 960 MHz (1041.6 ps), or 1,056 MHz (946.9 ps) in the faster grade
      - 100 MHz
-     - 234.6 / 177.2 / 145.6 ps
+     - 261.6 / 189.8 / 150.1 ps
    * - ``clk_aon``
      - 19.2 MHz (52.083 ns), asynchronous to ``clk_core``
      - 100 MHz, from the same source as ``clk_core``
-     - 79.5 / 58.6 / 47.0 ps
+     - 149.1 / 112.9 / 92.8 ps
 
 The block was constrained with 30 ps of setup and 8 ps of hold uncertainty on
 both clocks, and with a ``BUFx2_ASAP7_75t_L`` driving every input, clocks
-included, and 5 fF on every output. The clk_core tree has 18.9 ps of skew at
-SS, and the port registers lie within 11.7 ps of the mean arrival in every
-mode and corner. Every crossing between the two clocks is synchronized inside the
+included, and 5 fF on every output. The arrivals are the sign-off run's
+clock arrival figures on release 1.3's layout (func mode, the same in shift
+and BIST, and at both grades). Its clock skew figure is 48.3 ps and its port
+skew figure 33.8 ps. Earlier editions of these notes gave release 1.0's
+arrivals (234.6 / 177.2 / 145.6 ps on clk_core). Every crossing between the two clocks is synchronized inside the
 block, so the chip needs no phase relation between them in operation. In
 scan shift both must come from one source, because the chains pass from one
 clock to the other through lock-up latches.
@@ -344,7 +348,7 @@ The external budgets below are the specification's, set in
 is the part of the period that belongs to the chip, and it counts from the
 mean arrival of the port's clock at the block's registers, not from the clock
 pin. At SS a fabric input may thus arrive up to 470 ps after the clk_core edge
-as the block's registers see it, which is 234.6 ps after the edge at the
+as the block's registers see it, which is 208.4 ps after the edge at the
 ``clk_core`` pin. The chip must balance its own clock to the fabric master
 against that arrival. All minimum delays are 0, so the chip must hold every
 input at least until the block's clock edge at its registers.
@@ -577,7 +581,8 @@ Spare cells and metal fixes
 The block holds 36 spare-cell groups (540 cells), each with inverters,
 buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and one scan flop, with
 inputs tied low and outputs open. ``REVISION`` (0x000C) reads the block
-identifier and the revision, the RTL of release 1.3 reading 0x4741_0103 (release 1.2 read 0x4741_0102), and each
+identifier and the revision of the logic and its metal fixes, 0x4741_0103
+in releases 1.3 and 1.4 on both outlines (release 1.2 read 0x4741_0102), and each
 revision bit sits on its own TIEHI and TIELO pair. A fix in metal and vias
 alone uses these with ``make eco-metal``, which reconnects them on the
 routed database, routes the changed nets and proves that no base layer
@@ -586,28 +591,19 @@ lattice, the cells and the flow are in the specification ("Spare cells" and
 "Metal fixes"), and the trial fix that proved the flow is in
 ``runs/2026-12-21-eco-trial.rst``.
 
-Compact derivative
-------------------
+Compact outline
+---------------
 
-The compact derivative is a candidate for a lower-cost part, the same block
-at 960 MHz in a die of 159.462 x 119.61 um (19,073 um2). Its ports, budgets,
+Release 1.4 also ships the compact outline, the same block and netlist at
+960 MHz in a die of 159.462 x 119.61 um (19,073 um2). Its ports, budgets,
 registers, modes, scan chains and BIST are the standard block's, and so are
-these notes, apart from what follows.
-
-- The pins keep their sides and order, on the same layers, at positions
-  scaled to the new edges. They are fixed in ``flow/compact/pins.csv``.
-- The keep-out is the southeast square of 31.9 um, with the same rules as on
-  the standard block.
-- The block needs eleven bumps, six VDD and five VSS, on a 45 um
-  checkerboard centred on its die, at the sites of ``flow/compact/bumps.csv``
-  (x = 12.231 to 147.231 um, y = 14.805 to 104.805 um). The southeast site
-  over the keep-out has none.
-- Its sustained power is 19.96 mW with a static drop at 1.25 times of
-  0.63% on VDD and 0.81% on VSS, and its standby power 2.76 mW
-  (``runs/2026-12-23-compact-signoff.rst``). The chip's share of the drop
-  must fit in the rest of the 3%.
-- ``make OUTLINE=compact views`` writes its hand-off views to
-  ``build/compact/views``.
+these notes, apart from what "Gable-MCU integration notes: compact outline"
+(``doc/integration_compact.rst``) gives: the outline and keep-out, the pins,
+the clock arrival at the registers, power, drop and views, and how to tell
+the two outlines' views apart. Its bumps and grid are in "Gable-MCU compact
+outline: bump and grid plan" and its pins in "Gable-MCU compact outline:
+pins". Software sees no difference between the outlines: both read
+``REVISION`` 0x4741_0103.
 
 Open items
 ----------

@@ -297,7 +297,8 @@ not listed read 0.
      - 7:0 minor, 15:8 major, 31:16 block
      - RO
      - 0x4741_0103
-     - revision of the layout (1.3 in release 1.3) under the block identifier 0x4741
+     - revision of the logic and its metal fixes under the block identifier
+       0x4741: 1.3 in releases 1.3 and 1.4, on both outlines
    * - 0x0100
      - ``RUN``
      - clk_core

@@ -1803,9 +1803,19 @@ Revision register
 ~~~~~~~~~~~~~~~~~
 
 ``REVISION`` lets software tell a die that was fixed in metal from the
-original. Bits 31:16 hold the block identifier 0x4741, which is ordinary
+original. It identifies the logic and its metal fixes, not the layout or
+the outline. Bits 31:16 hold the block identifier 0x4741, which is ordinary
 constant logic in the clk_aon read mux. Bits 15:8 (major) and 7:0 (minor)
-come from ``gable_revision``, and release 1.3 reads 0x4741_0103.
+come from ``gable_revision``, and releases 1.3 and 1.4 read 0x4741_0103.
+
+The standard and compact outlines share one netlist and one function, and
+both read the same value. A tie change on one outline alone would give the
+two outlines different netlists, each with its own equivalence reference,
+so the revision changes only with a change of logic or a metal fix that is
+made on every outline that ships. Software therefore cannot tell the
+outlines apart, and has no need to; the chip's views tell them apart
+("Gable-MCU integration notes: compact outline", section "Telling the views
+apart").
 
 Every revision bit has its own pair of kit tie cells placed side by side, a
 ``TIEHIx1_ASAP7_75t_R`` (output H) and a ``TIELOx1_ASAP7_75t_R`` (output L).
