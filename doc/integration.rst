@@ -278,8 +278,10 @@ The block was constrained with 30 ps of setup and 8 ps of hold uncertainty on
 both clocks, and with a ``BUFx2_ASAP7_75t_L`` driving every input, clocks
 included, and 5 fF on every output. The arrivals are the sign-off run's
 clock arrival figures on release 1.3's layout (func mode, the same in shift
-and BIST, and at both grades). Its clock skew figure is 48.3 ps and its port
-skew figure 33.8 ps. Earlier editions of these notes gave release 1.0's
+and BIST, and at both grades). Its clock skew figure is 48.3 ps. The
+port registers lie within 9.1 ps of their clock's mean arrival in func and
+BIST at every corner (the ``clocks`` check, against 52.1 ps), and within
+33.8 ps in shift, where every scan flop counts as a port register. Earlier editions of these notes gave release 1.0's
 arrivals (234.6 / 177.2 / 145.6 ps on clk_core). Every crossing between the two clocks is synchronized inside the
 block, so the chip needs no phase relation between them in operation. In
 scan shift both must come from one source, because the chains pass from one

@@ -328,8 +328,11 @@ the block's registers, which is the compact layout's own:
      - 96.1 / 69.5 / 55.0 ps
 
 These are the sign-off run's clock arrival figures (func mode, the same in
-shift and BIST). Its clock skew figure is 41.3 ps and its port skew figure
-29.9 ps, against 48.3 ps and 33.8 ps on the standard outline. At SS a
+shift and BIST). Its clock skew figure is 41.3 ps (48.3 ps on the standard
+outline). The port registers lie within 9.9 ps of their clock's mean
+arrival in func and BIST at every corner (9.1 ps on the standard outline),
+and within 29.9 ps in shift, where every scan flop counts as a port
+register. At SS a
 fabric input may thus arrive up to 470 ps after the clk_core edge as the
 block's registers see it, which is 189.5 ps after the edge at the
 ``clk_core`` pin, and the chip must balance its clock to the fabric master
