@@ -350,7 +350,7 @@ The external budgets below are the specification's, set in
 is the part of the period that belongs to the chip, and it counts from the
 mean arrival of the port's clock at the block's registers, not from the clock
 pin. At SS a fabric input may thus arrive up to 470 ps after the clk_core edge
-as the block's registers see it, which is 208.4 ps after the edge at the
+as the block's registers see it, and that edge comes 261.6 ps after the edge at the
 ``clk_core`` pin. The chip must balance its own clock to the fabric master
 against that arrival. All minimum delays are 0, so the chip must hold every
 input at least until the block's clock edge at its registers.

@@ -334,7 +334,7 @@ arrival in func and BIST at every corner (9.1 ps on the standard outline),
 and within 29.9 ps in shift, where every scan flop counts as a port
 register. At SS a
 fabric input may thus arrive up to 470 ps after the clk_core edge as the
-block's registers see it, which is 189.5 ps after the edge at the
+block's registers see it, and that edge comes 280.5 ps after the edge at the
 ``clk_core`` pin, and the chip must balance its clock to the fabric master
 against that arrival. All minimum delays are 0, as on the standard outline.
 
