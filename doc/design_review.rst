@@ -773,6 +773,44 @@ R17 the trial's register names.
      - sign-off ``rtl`` alone at both grades, ``frozen`` and the whole run
        at 1,056 MHz (``runs/2026-12-23-eco-rename.rst``)
 
+Release 1.4 documents
+---------------------
+
+Writing the compact outline's hand-off documents for release 1.4 found two
+faults in the documents and their generator. Neither touches a build input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The integration notes gave release 1.0's clock arrivals at the
+       registers (clk_core 234.6 ps at SS), against release 1.3's 261.6 ps.
+       A chip that held its fabric inputs to the notes' edge would release
+       them 27 ps before the block's registers clock them, a hold miss,
+       since every minimum delay is 0.
+     - serious
+     - The notes take the sign-off run's clock arrival figures of the
+       released layout, and the compact outline's notes its own
+       (280.5 ps at SS).
+     - read against ``report.json`` of each outline's sign-off run
+   * - D2
+     - The document generator took every strap as extended by half its
+       width at both ends, so two compact M7 straps that stop 0.07 um north
+       of the keep-out counted as lying over it, where the streamed GDS
+       shows them clear.
+     - minor
+     - The keep-out test takes each strap as drawn, widened across its
+       direction and not extended at its ends; the standard outline's
+       tables are written unchanged.
+     - ``make doc-tables`` and ``make OUTLINE=compact doc-tables`` on the
+       release layouts
+
 Found by the protocol models
 ----------------------------
 

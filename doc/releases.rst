@@ -24,6 +24,16 @@ view. Power is taken at TT, and every IR percentage is of 0.70 V.
      - commit
      - ``REVISION`` reads
      - record
+   * - 1.4, standard outline at 960 and 1,056 MHz and compact outline at
+       960 MHz
+     - the commit titled "RELEASE 1.4"; standard layout release 1.3's,
+       compact layout built from ``61990ad``
+     - 0x4741_0103 on both outlines
+     - ``runs/2026-12-23-release-1-4.rst``
+   * - compact outline candidate, released in 1.4
+     - ``27e30dc``, layout built from ``61990ad``
+     - 0x4741_0103
+     - ``runs/2026-12-23-compact-signoff.rst``
    * - 1.3, at 960 and 1,056 MHz
      - ``11fe349`` ("RELEASE 1.3"), layout built from ``fa3ce3c``
      - 0x4741_0103
@@ -49,26 +59,81 @@ view. Power is taken at TT, and every IR percentage is of 0.70 V.
      - no such register
      - ``runs/2026-12-21-release.rst``
 
-Compact derivative candidate
----------------------------
+Release 1.4
+-----------
 
-The compact derivative is a candidate and not a release. It is the same
+Release 1.4 is one commit, titled "RELEASE 1.4", that builds and signs off
+every outline and grade it ships:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline and grade
+     - sign-off configuration
+     - routed DEF, sha256
+     - built by
+   * - standard, 960 MHz
+     - ``signoff/gable_mcu.toml``
+     - 820eb7c7, release 1.3's
+     - ``make signoff``
+   * - standard, 1,056 MHz
+     - ``signoff/gable_mcu_1056.toml``
+     - the same layout
+     - ``make signoff``
+   * - compact, 960 MHz
+     - ``signoff/gable_mcu_compact.toml``
+     - 21e908bd
+     - ``make OUTLINE=compact signoff``
+
+Both outlines take the one synthesized netlist, so they share one function,
+and ``REVISION`` reads 0x4741_0103 on both: the register identifies the
+logic and its metal fixes, not the outline (specification, "Revision
+register"). The testbench, the workload and the latency programs are those
+of release 1.3.
+
+What changed against release 1.3:
+
+- The compact outline, the candidate below, is released. Its flow is the
+  standard one with the outline as a make variable (``OUTLINE=compact``),
+  its own settings in ``flow/compact`` and its own sign-off configurations.
+  Nothing that the standard outline's build reads changed in a way that
+  moves its routed DEF: a clean build of the release rebuilds the same
+  bytes.
+- The canary window check reads each delay line's setting at its ten cell
+  inputs instead of by net name (found on the compact layout, where repair
+  had left one setting net's name on the inverted side).
+- The compact outline has its own hand-off documents, written by the same
+  generator from its own layout and sign-off run: "Gable-MCU integration
+  notes: compact outline", "Gable-MCU compact outline: bump and grid plan"
+  and "Gable-MCU compact outline: pins". The integration notes say how to
+  tell the two outlines' views apart, and their clock arrivals are now
+  release 1.3's sign-off figures instead of release 1.0's.
+- The ECO trial renames its two flops after the patched RTL, and the
+  ``frozen`` check excepts their old names (design review, R17).
+
+The sign-off of the release, both makes on clean clones of the release
+commit, is in ``runs/2026-12-23-release-1-4.rst``.
+
+Compact outline candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline was a candidate before release 1.4. It is the same
 block, netlist and grade (960 MHz) in a 4:3 die of 19,073 um2, 84.7% of the
-standard outline, and ``REVISION`` still reads 0x4741_0103. The standard
-outline stays as released in 1.3, and its routed DEF is rebuilt byte for
-byte by the flow that now takes the outline as a make variable.
-
-Its changes are all in the layout. The bank rows stand against the north
-and south core edges with one crossbar channel of 33.45 um between them, the
-fabric strip and the pin channels are narrower, the placement density target
-is 0.70, the spare lattice has a pitch of 75 rows, and the scan enable tree
-has a strong buffer at its pin. Three floorplans were tried, and all routed
-without overflow or violations
+standard outline. Its changes are all in the layout. The bank rows stand
+against the north and south core edges with one crossbar channel of
+33.45 um between them, the fabric strip and the pin channels are narrower,
+the placement density target is 0.70, the spare lattice has a pitch of
+75 rows, and the scan enable tree has a strong buffer at its pin. Three
+floorplans were tried, and all routed without overflow or violations
 (``runs/2026-12-23-compact-floorplan.rst``). The layout of commit ``61990ad``
 gave SIGNOFF PASS at 960 MHz with setup at SS +39.9 ps, hold +8.0 ps,
 19.96 mW sustained, 2.76 mW in standby and 0.81% of drop at 1.25 times
 (``runs/2026-12-23-compact-signoff.rst``, which compares every figure with
-the standard outline's).
+the standard outline's). On clean clones, ``make OUTLINE=compact signoff``
+of commit ``27e30dc`` and ``make signoff`` of commit ``61990ad`` both exited
+0 with SIGNOFF PASS (``runs/2026-12-23-clean-signoff.rst``), on two
+different commits and with the window check changed between them, which
+is why release 1.4 is signed off again on one commit.
 
 Release 1.3
 -----------

@@ -8,48 +8,32 @@ in ASAP7 at 960 MHz with eight `fakeram_256x64` macros, on a power grid fed
 from the package bumps. The same layout is signed off at 1,056 MHz as a
 faster grade, binned at test.
 
-<img src="doc/layout.png" width="420" alt="routed layout of release 1.3">
+<img src="doc/layout.png" width="420" alt="routed layout of the standard outline"> <img src="doc/layout-compact.png" width="386" alt="routed layout of the compact outline">
 
-*The routed layout of release 1.3, with signal wiring on M2 to M7, the eight banks in two rows of four and the southeast keep-out empty.*
+*The routed layouts of release 1.4, shown with widths in proportion to the dies: the standard outline (release 1.3's layout, left) and the compact outline (right), with signal wiring on M2 to M7, the eight banks in two rows of four and the southeast keep-out empty.*
 
 ## Status
 
-**Signed off: release 1.3, the commit titled "RELEASE 1.3" (`11fe349`), at
-960 and 1,056 MHz on one layout.** The grades are `signoff/gable_mcu.toml` and
-`signoff/gable_mcu_1056.toml` (clk_core at 946.9 ps, `FRAME` at 22,000).
-`make signoff` on a clean clone of that commit gave SIGNOFF PASS at both
-grades (28 checks each) with every figure equal to
-[runs/signoff.csv](runs/signoff.csv), and passed every own check, IR report,
-standby run, power window, gate assertion run, mutant test, view read-back and
-the unit equivalence, with exit status 0 in 189 minutes
-([runs/2026-12-22-release-1-3.rst](runs/2026-12-22-release-1-3.rst)).
-[signoff/pending](signoff/pending) is empty.
+**Released: 1.4, the commit titled "RELEASE 1.4".** It ships two outlines
+of one netlist, and `REVISION` reads 0x4741_0103 on both:
 
-**Candidate, not a release: the compact outline at 960 MHz.** The same block
-in a 4:3 die of 159.462 x 119.61 um (19,073 um2, 84.7% of the standard
-outline), built with `make OUTLINE=compact` and signed off with
-`signoff/gable_mcu_compact.toml`: SIGNOFF PASS (28 checks) with `--record`
-on the layout of commit `61990ad`, figures in `runs/signoff.csv` under
-`gable_mcu_compact`, and every own check, the IR report, standby power, the
-power windows, the gate assertions, the mutant tests and the views passing
-([runs/2026-12-23-compact-signoff.rst](runs/2026-12-23-compact-signoff.rst),
-floorplan attempts in
-[runs/2026-12-23-compact-floorplan.rst](runs/2026-12-23-compact-floorplan.rst)).
-`REVISION` stays 0x4741_0103. Its outline, plan and review are in the
-specification ("Compact outline") and the design review (C1 to C18).
-On clean clones, `make OUTLINE=compact signoff` of commit `27e30dc` exited 0
-in 135 minutes with the same routed DEF and SIGNOFF PASS, and `make signoff`
-of commit `61990ad` rebuilt release 1.3's routed DEF and exited 0 in
-210 minutes with SIGNOFF PASS at both grades
-([runs/2026-12-23-clean-signoff.rst](runs/2026-12-23-clean-signoff.rst)).
+- the standard outline at 960 and 1,056 MHz (`signoff/gable_mcu.toml`,
+  `signoff/gable_mcu_1056.toml`), with release 1.3's routed DEF
+  (sha256 820eb7c7), built by `make signoff`;
+- the compact outline at 960 MHz (`signoff/gable_mcu_compact.toml`), a die
+  of 159.462 x 119.61 um, with routed DEF sha256 21e908bd, built by
+  `make OUTLINE=compact signoff`.
 
-Earlier releases (1.2 at
-`34cccd8`, 1.1 at `ed094be`, 1.0 at `b255648`), the two candidates, the RTL
-changes after freeze at `415eb3a` and the ECO trial are in
-[doc/releases.rst](doc/releases.rst).
+Its sign-off is both makes run side by side on clean clones of that
+commit, with an empty HOME and no build folder; their record,
+runs/2026-12-23-release-1-4.rst, follows the release commit.
+Release 1.3 and every earlier release and candidate are in
+[doc/releases.rst](doc/releases.rst). [signoff/pending](signoff/pending) is
+empty.
 
 Open items, each with its reason in "Open items" of
-[doc/integration.rst](doc/integration.rst):
+[doc/integration.rst](doc/integration.rst) (the compact outline's own in
+[doc/integration_compact.rst](doc/integration_compact.rst)):
 
 | open item | state |
 |---|---|
@@ -65,26 +49,31 @@ Open items, each with its reason in "Open items" of
 | monitor supply | coupling from the straps that cross the keep-out is not analysed |
 | spare flops | outside scan and without reset, by choice |
 | scan enable on the standard outline | its top net reads 312.6 ps of slew at SS against 320 ps; the compact outline's root buffer is left off it to keep the released layout |
-| ECO trial with renamed flops | the whole runs were not repeated on a checkout with the compact limits file, and `frozen` excepts the two old names |
+| one cell name for both outlines | both outlines' views are named `gable_mcu`; the chip tells them apart by the abstract's size, the DEF hash and the folder ("Telling the views apart" in [doc/integration_compact.rst](doc/integration_compact.rst)) |
+| ECO trial with renamed flops | its whole runs at both grades on the release's sources follow the release commit; `frozen` excepts the two old names |
 
 ## Targets and results
 
-Figures are release 1.3's at 960 MHz, the base grade: the whole sign-off run
-with `--record` and the own checks on the layout that `make final` built
-from the sources of commit `fa3ce3c`, with that run's extraction
-([runs/2026-12-22-release-1-3.rst](runs/2026-12-22-release-1-3.rst)). The
-1,056 MHz figures and those of earlier releases are in
-[doc/releases.rst](doc/releases.rst). Every figure through the macros
-(crossbar timing, SRAM power, IR drop) is an estimate, because the SRAM is
-the platform's abstract with a typical-only view. Every IR percentage is of
-0.70 V, the TT supply at which the workload's power is taken, not of 0.63 V
-at SS. The compact column comes from the compact outline's whole run with
-`--record` and its own checks on the layout of commit `61990ad`
-([runs/2026-12-23-compact-signoff.rst](runs/2026-12-23-compact-signoff.rst)).
-Its limits are the standard block's at 960 MHz, with the die at most
-19,135 um2.
+Each column gives one outline at 960 MHz, the base grade, from the run
+named here; the 1,056 MHz figures are in [doc/releases.rst](doc/releases.rst).
 
-| target | limit | run | release 1.3, 960 MHz | compact outline, 960 MHz (candidate) |
+- Standard outline: release 1.3's whole sign-off run with `--record` and the
+  own checks on the layout that `make final` built from the sources of
+  commit `fa3ce3c` (routed DEF 820eb7c7), with that run's extraction
+  ([runs/2026-12-22-release-1-3.rst](runs/2026-12-22-release-1-3.rst)).
+  Release 1.4 ships the same layout.
+- Compact outline: its whole sign-off run with `--record` and the own
+  checks on the layout of commit `61990ad` (routed DEF 21e908bd)
+  ([runs/2026-12-23-compact-signoff.rst](runs/2026-12-23-compact-signoff.rst)).
+  Its limits are the standard block's at 960 MHz, with the die at most
+  19,135 um2.
+
+Every figure through the macros (crossbar timing, SRAM power, IR drop) is
+an estimate, because the SRAM is the platform's abstract with a
+typical-only view. Every IR percentage is of 0.70 V, the TT supply at which
+the workload's power is taken, not of 0.63 V at SS.
+
+| target | limit | run | standard outline, 960 MHz (release 1.3 run, `fa3ce3c`) | compact outline, 960 MHz (`61990ad`) |
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C with OCV, func and mbist | met at 1.0416 ns | sign-off `slack` | +101.6 ps, extracted parasitics, propagated clocks (+255.3 at TT, +315.8 at FF) | +39.9 ps (+209.5 at TT, +289.0 at FF) |
 | setup at SS in shift, 100 MHz | met | sign-off `slack` | +869.9 ps (+911.0 at TT, +934.7 at FF) | +821.4 ps (+881.4 at TT, +916.4 at FF) |
@@ -156,7 +145,7 @@ link to a cache folder.
 | `make tau` | the canary flop's time constant at SS from the kit's transistor models, and the compare floor it gives (outside CI) |
 | `make eco-metal` | the metal-only ECO of `tests/eco/trial` on the routed release: reconnection, routing, the base-layer XOR and its bad-input test, resynthesis of the patched RTL and equivalence, in `build/eco_metal` |
 | `make eco-metal-signoff` | `make eco-metal`, then the whole sign-off run on the ECO layout (`build/signoff/eco_metal`) and the canary checks with its extraction |
-| `make doc-tables` | the generated tables of the grid plan, pins and integration notes, from the routed DEF and the sign-off run |
+| `make doc-tables` | the generated tables of the grid plan, pins and integration notes, from the routed DEF and the sign-off run (`OUTLINE=compact` writes the compact outline's documents) |
 
 ## Documents
 
@@ -165,6 +154,7 @@ link to a cache folder.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with the views, the port budgets and the open items
 - [doc/grid.rst](doc/grid.rst): the bump and grid plan, with the strap sizing and the measured drop by region
 - [doc/pins.rst](doc/pins.rst): every signal pin with its layer and centre
+- [doc/integration_compact.rst](doc/integration_compact.rst), [doc/grid_compact.rst](doc/grid_compact.rst), [doc/pins_compact.rst](doc/pins_compact.rst): the same for the compact outline, and how to tell the outlines' views apart
 - [doc/design_review.rst](doc/design_review.rst): the review table and the test or run that covers each finding
 - [doc/models.rst](doc/models.rst): the Murphi models and what they found
 - [doc/checks.rst](doc/checks.rst): the project's own checks and the bad input each was seen to fail on
