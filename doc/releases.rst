@@ -26,7 +26,7 @@ view. Power is taken at TT, and every IR percentage is of 0.70 V.
      - record
    * - 1.4, standard outline at 960 and 1,056 MHz and compact outline at
        960 MHz
-     - the commit titled "RELEASE 1.4"; standard layout release 1.3's,
+     - ``56287c0`` ("RELEASE 1.4"); standard layout release 1.3's,
        compact layout built from ``61990ad``
      - 0x4741_0103 on both outlines
      - ``runs/2026-12-23-release-1-4.rst``
@@ -111,8 +111,50 @@ What changed against release 1.3:
 - The ECO trial renames its two flops after the patched RTL, and the
   ``frozen`` check excepts their old names (design review, R17).
 
-The sign-off of the release, both makes on clean clones of the release
-commit, is in ``runs/2026-12-23-release-1-4.rst``.
+The sign-off of the release is both makes on clean clones of the release
+commit (``56287c0``), run side by side with an empty HOME and no build
+folder (``runs/2026-12-23-release-1-4.rst``). ``make signoff`` exited 0 in
+167 minutes and ``make OUTLINE=compact signoff`` in 120; both rebuilt their
+routed DEFs byte for byte, and each outline and grade gave SIGNOFF PASS
+(28 checks, ``record`` 19 of 19) with every own check, IR report, standby
+run, power window, gate assertion, mutant test and view read-back passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline and grade
+     - setup SS, FF (ps)
+     - hold SS, FF (ps)
+     - compare (ps)
+     - sustained, standby (mW)
+     - IR VDD, VSS at 1.25 times
+     - SLVT
+   * - standard, 960 MHz
+     - +101.6, +315.8
+     - +18.0, +8.2
+     - 525.2
+     - 20.61, 2.84
+     - 0.74%, 1.05%
+     - 15.2%
+   * - standard, 1,056 MHz
+     - +39.4, +240.3
+     - +18.0, +8.2
+     - 430.5
+     - 22.56, 3.01
+     - 0.81%, 1.15%
+     - 15.2%
+   * - compact, 960 MHz
+     - +39.9, +289.0
+     - +23.1, +8.0
+     - 441.7
+     - 19.96, 2.76
+     - 0.63%, 0.81%
+     - 12.9%
+
+In each clone, ``make doc-tables`` and ``make OUTLINE=compact doc-tables``
+left every committed document unchanged. The ECO trial, not shipped, gave
+SIGNOFF PASS at both grades on the release commit with ``lock`` passing
+(``runs/2026-12-23-eco-main.rst``).
 
 Compact outline candidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~

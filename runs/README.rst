@@ -291,6 +291,24 @@ without taps and macros. Each record gives the paths and the fix.
      - 0
      - as the rows above
      - `clean sign-off <2026-12-23-clean-signoff.rst>`_
+   * - release 1.4, clean clones of ``56287c0``, both outlines
+     - ``make signoff`` and ``make OUTLINE=compact signoff``, exit 0, SIGNOFF PASS at each outline and grade
+     - +101.6 standard, +39.9 compact at 960 MHz; +39.4 standard at 1,056 MHz (extracted, all modes)
+     - 0
+     - +8.2 standard, +8.0 compact (FF)
+     - 0
+     - 0
+     - 7,112.6 standard, 6,961.7 compact (sign-off's count)
+     - `release 1.4 <2026-12-23-release-1-4.rst>`_
+   * - ECO trial with renamed flops, on the release 1.4 commit
+     - metal-only ECO, whole runs at both grades (SIGNOFF PASS, ``lock`` passing)
+     - +101.6 at 960 MHz, +39.4 at 1,056 MHz (extracted, all modes)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router
+     - unchanged
+     - `ECO on main <2026-12-23-eco-main.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of

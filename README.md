@@ -25,8 +25,11 @@ of one netlist, and `REVISION` reads 0x4741_0103 on both:
   `make OUTLINE=compact signoff`.
 
 Its sign-off is both makes run side by side on clean clones of that
-commit, with an empty HOME and no build folder; their record,
-runs/2026-12-23-release-1-4.rst, follows the release commit.
+commit (`56287c0`), with an empty HOME and no build folder: both exited 0,
+rebuilt the two routed DEFs byte for byte and gave SIGNOFF PASS at each
+outline and grade, with every own check, IR report, standby run, power
+window, gate assertion, mutant test and view read-back passing
+([runs/2026-12-23-release-1-4.rst](runs/2026-12-23-release-1-4.rst)).
 Release 1.3 and every earlier release and candidate are in
 [doc/releases.rst](doc/releases.rst). [signoff/pending](signoff/pending) is
 empty.
@@ -50,7 +53,7 @@ Open items, each with its reason in "Open items" of
 | spare flops | outside scan and without reset, by choice |
 | scan enable on the standard outline | its top net reads 312.6 ps of slew at SS against 320 ps; the compact outline's root buffer is left off it to keep the released layout |
 | one cell name for both outlines | both outlines' views are named `gable_mcu`; the chip tells them apart by the abstract's size, the DEF hash and the folder ("Telling the views apart" in [doc/integration_compact.rst](doc/integration_compact.rst)) |
-| ECO trial with renamed flops | its whole runs at both grades on the release's sources follow the release commit; `frozen` excepts the two old names |
+| ECO trial with renamed flops | signed off at both grades on the release commit with `lock` passing ([runs/2026-12-23-eco-main.rst](runs/2026-12-23-eco-main.rst)); `frozen` excepts the two old names, and the trial is not applied to the compact outline |
 
 ## Targets and results
 
@@ -67,6 +70,13 @@ named here; the 1,056 MHz figures are in [doc/releases.rst](doc/releases.rst).
   ([runs/2026-12-23-compact-signoff.rst](runs/2026-12-23-compact-signoff.rst)).
   Its limits are the standard block's at 960 MHz, with the die at most
   19,135 um2.
+
+The clean-clone sign-off of release 1.4 (commit `56287c0`,
+[runs/2026-12-23-release-1-4.rst](runs/2026-12-23-release-1-4.rst)) rebuilt
+both layouts and gave again both columns' setup (func at SS, TT and FF;
+shift at SS), hold (SS and FF), sustained and standby power, IR drop at
+1.00 and 1.25 times, compare slack and SLVT share; the other figures were
+not compared by hand, and the sign-off `record` check compared its 19.
 
 Every figure through the macros (crossbar timing, SRAM power, IR drop) is
 an estimate, because the SRAM is the platform's abstract with a
@@ -110,7 +120,7 @@ the workload's power is taken, not of 0.63 V at SS.
 | spare cells | about 1% of the instances, spread, denser over cores and crossbar, none in the keep-out or halos | layout `spares` report | 36 groups, 540 cells (1.0%), 49.9 um2, 22.68 um pitch with 12 groups on the offset lattice; all 540 present with inputs tied at every stage | 40 groups, 600 cells (1.04%), 20.25 um pitch with 16 on the offset lattice, all present with inputs tied |
 | revision register | reads 1.3, each bit metal-programmable | bench `test=regs`, sign-off `gatesim`, layout `revision` report | `REVISION` reads 0x4741_0103 on RTL and both netlists; 32 tie cells in 16 abutting pairs (largest gap 0 um) | 0x4741_0103, tie pairs abutting |
 | fixed pins | every pin as in release 1.0 | `scripts/check_pins.py` in `make floorplan` and `make views` | all 286 signal pins as in `flow/pins.csv`, none moved | all 286 signal pins as in `flow/compact/pins.csv`, written from its first routed layout |
-| metal-only ECO | base layers unchanged, equivalent, signed off | `make eco-metal`, `make eco-metal-signoff` | trial fix (revision 1.3 to 1.4, delayed and gated `irq_out`): 22 pins on 20 nets, 0 router violations, base-layer XOR empty on all 18 base layers and failing on the moved-cell copy, equivalent to the patched RTL, SIGNOFF PASS with `frozen` at 1,056 MHz and at 960 MHz; with its two flops renamed after the patched RTL, `rtl` passes without a retimed entry at both grades, and the whole run at 1,056 MHz passed every check but `lock`, run on a checkout without the compact limits file ([runs/2026-12-23-eco-rename.rst](runs/2026-12-23-eco-rename.rst)) | not applied to the derivative |
+| metal-only ECO | base layers unchanged, equivalent, signed off | `make eco-metal`, `make eco-metal-signoff` | trial fix (revision 1.3 to 1.4, delayed and gated `irq_out`): 22 pins on 20 nets, 0 router violations, base-layer XOR empty on all 18 base layers and failing on the moved-cell copy, equivalent to the patched RTL, with its two flops renamed after the patched RTL, `rtl` passes without a retimed entry; on the release commit SIGNOFF PASS at 960 and 1,056 MHz, 30 checks each with `lock` and `frozen`, setup at SS +101.6 and +39.4 ps, hold +8.2 ps, window and compare checks passing ([runs/2026-12-23-eco-main.rst](runs/2026-12-23-eco-main.rst); the rename in [runs/2026-12-23-eco-rename.rst](runs/2026-12-23-eco-rename.rst)) | not applied to the derivative |
 
 ## Building
 
