@@ -19,8 +19,16 @@ CAUSE_EXTERNAL = 0x8000000B
 
 MSTATUS_MIE = 1 << 3
 MSTATUS_MPIE = 1 << 7
+MSTATUS_MPP = 3 << 11
 MIE_MEIE = 1 << 11
 MISA_VALUE = 0x40001104
+
+# mstatush, the identity and configuration pointer, the event counters and
+# selectors, and the PMP registers: present, read 0, writes ignored
+READ_ZERO_CSRS = frozenset(
+    [0x310, 0xF11, 0xF12, 0xF13, 0xF15]
+    + list(range(0xB03, 0xB20)) + list(range(0xB83, 0xBA0))
+    + list(range(0x323, 0x340)) + list(range(0x3A0, 0x3F0)))
 
 
 def signed(value):
@@ -203,7 +211,7 @@ class Hart:
 
     def csr_read(self, address):
         if address == 0x300:
-            return self.mstatus
+            return self.mstatus | MSTATUS_MPP
         if address == 0x301:
             return MISA_VALUE
         if address == 0x304:
@@ -230,6 +238,8 @@ class Hart:
             return (self.minstret >> 32) & MASK32
         if address == 0xF14:
             return self.index
+        if address in READ_ZERO_CSRS:
+            return 0
         raise Trap(CAUSE_ILLEGAL)
 
     def csr_write(self, address, value):

@@ -164,8 +164,8 @@ class ExecutionTest(unittest.TestCase):
         causes = [record[0] for record in records]
         self.assertEqual(causes, [11, 4, 7, 2, 3])
         self.assertEqual(records[0][1], 0x14)
-        self.assertEqual(records[0][2], 0x80)
-        self.assertEqual(records[1][2], 0x80)
+        self.assertEqual(records[0][2], 0x1880)
+        self.assertEqual(records[1][2], 0x1880)
         self.assertEqual(cluster.harts[0].mstatus & 8, 8)
 
     def test_fetch_fault(self):

@@ -47,6 +47,17 @@ module gable_core_decode (
   assign rs2 = instr[24:20];
   assign rd  = instr[11:7];
 
+  // CSRs that read 0 and ignore writes
+  // mstatush, mvendorid, marchid, mimpid, mconfigptr, the event counters and
+  // their selectors, and the protection registers of zero PMP entries. They
+  // share mtval's index.
+  wire read_zero = (csr_address == 12'h310) ||
+                   (csr_address >= 12'hF11 && csr_address <= 12'hF15) ||
+                   (csr_address >= 12'hB03 && csr_address <= 12'hB1F) ||
+                   (csr_address >= 12'hB83 && csr_address <= 12'hB9F) ||
+                   (csr_address >= 12'h323 && csr_address <= 12'h33F) ||
+                   (csr_address >= 12'h3A0 && csr_address <= 12'h3EF);
+
   // CSR address to local index
   reg       csr_known;
   reg [3:0] csr_lookup;
@@ -69,8 +80,8 @@ module gable_core_decode (
       12'hB82: csr_lookup = 4'd12;
       12'hF14: csr_lookup = 4'd13;
       default: begin
-        csr_lookup = 4'd0;
-        csr_known = 1'b0;
+        csr_lookup = 4'd7;
+        csr_known = read_zero;
       end
     endcase
   end

@@ -94,6 +94,13 @@ def build(name):
     else:
         cluster.run()
 
+    # The ISA program's trap log must end before the next area
+    if name == "isa":
+        import isa
+        for hart in cluster.harts:
+            if 16 * hart.trap_count > isa.TRAP_LOG_BYTES:
+                raise SystemExit("isa: hart %d took %d traps, more than its log holds" % (hart.index, hart.trap_count))
+
     mask = bytearray(b"\xff" * (WORDS * 8))
     for start, length in unchecked:
         mask[start:start + length] = bytes(length)

@@ -9,7 +9,7 @@ import random
 
 from common import DATA_BASE, FINISH, HEADER, SIGNATURE_BYTES, START, TRAP_HANDLER, Signature
 
-TRAP_LOG_BYTES = 0x200
+TRAP_LOG_BYTES = 0x300
 MASK32 = 0xFFFFFFFF
 
 
@@ -18,12 +18,13 @@ def hex32(value):
 
 
 class Part:
-    def __init__(self, hart, generator):
+    def __init__(self, hart, generator, data_base=None, data_bytes=None):
         self.hart = hart
         self.random = generator
         self.lines = []
         self.data = {}
-        self.data_base = DATA_BASE[hart]
+        self.data_base = DATA_BASE[hart] if data_base is None else data_base
+        self.data_bytes = (0x800, 0x400)[hart] if data_bytes is None else data_bytes
         self.data_next = 0
         limit = SIGNATURE_BYTES[hart] - TRAP_LOG_BYTES
         self.signature = Signature(self.lines, limit)
@@ -42,7 +43,7 @@ class Part:
         """Allocate an initialised 64-bit data word; return its offset from s9."""
         offset = self.data_next
         self.data_next += 8
-        if self.data_next > (0x800, 0x400)[self.hart]:
+        if self.data_next > self.data_bytes:
             raise ValueError("data area overflow")
         self.data[offset] = value
         return offset
@@ -267,6 +268,23 @@ def csrs(part):
     part.sig("a5")
 
 
+def machine_status(part):
+    # MPP holds M alone
+    part.emit("li a0, 0x1800", "csrrs x0, mstatus, a0", "csrr a1, mstatus", "csrw mstatus, x0", "csrr a2, mstatus",
+              "li a0, -1", "csrw mstatus, a0", "csrr a3, mstatus", "csrw mstatus, x0")
+    for register in ("a1", "a2", "a3"):
+        part.sig(register)
+    # identity, configuration pointer and the registers that read 0
+    part.emit("li a0, 0xbad0")
+    for address in (0xF11, 0xF12, 0xF13, 0xF15, 0x310, 0xB03, 0xB9F, 0x323, 0x33F, 0x3A0, 0x3EF):
+        part.emit("mv a1, a0", "csrr a1, 0x%03X" % address)
+        part.sig("a1")
+    part.emit("li a1, -1", "csrw 0x310, a1", "csrw 0xB03, a1", "csrw 0x33F, a1", "csrw 0x3B0, a1",
+              "csrr a2, 0x310", "csrr a3, 0xB03", "csrr a4, 0x33F", "csrr a5, 0x3B0")
+    for register in ("a2", "a3", "a4", "a5"):
+        part.sig(register)
+
+
 def traps(part):
     rng = part.random
     part.emit("csrsi mstatus, 8")
@@ -274,6 +292,9 @@ def traps(part):
     part.emit(".half 0x0000")
     part.emit(".word 0xFFFFFFFF", ".word 0x0000000B")
     part.emit("csrr a3, cycle", "csrr a3, 0x7C0", "csrrw a3, mhartid, zero")
+    part.emit("csrw 0xF11, zero", "csrrs a3, 0xF12, a1", "csrrwi a3, 0xF13, 1", "csrw 0xF15, zero")
+    part.emit("csrr a3, 0x302", "csrr a3, 0x306", "csrr a3, 0x320", "csrr a3, 0x321", "csrr a3, 0x3F0",
+              "csrr a3, 0xB20", "csrr a3, 0xF10", "csrr a3, 0xF16")
     base = part.slot(0x1122334455667788)
     part.emit("lh a3, %d(s9)" % (base + 1), "lw a3, %d(s9)" % (base + 2), "lhu a3, %d(s9)" % (base + 7))
     part.emit("sh a3, %d(s9)" % (base + 3), "sw a3, %d(s9)" % (base + 6))
@@ -398,14 +419,16 @@ def compressed(part):
 
 def source(seed=1):
     generator = random.Random(seed)
-    core0 = Part(0, generator)
-    core1 = Part(1, generator)
+    # The code runs past DATA0, so both data areas sit higher
+    core0 = Part(0, generator, data_base=0x1900, data_bytes=0x400)
+    core1 = Part(1, generator, data_base=0x1D00, data_bytes=0x280)
     core0.prologue()
     core0.lines.append(".option norvc")
     dependencies(core0)
     core0.lines.append(".option rvc")
     store_then_load(core0)
     system_and_fetch(core0)
+    machine_status(core0)
     core0.epilogue()
     core1.prologue()
     loads_and_stores(core1)
