@@ -1175,6 +1175,152 @@ module gable_tb;
     start_cores(2'b00);
   endtask
 
+  // External interrupt while every Nth capture of one group of core 0 is
+  // forced (tests/cases/irq_replay.S). The line rises at several phases
+  // against the replays, because with N = 2 whether a core without the
+  // mend locks the interrupt out depends on that phase. The wait runs from
+  // the edge that raises the line to the fabric read of the handler's count.
+  localparam int IRQ_REPLAY_DELAY = 500;
+  localparam int IRQ_REPLAY_BOUND = 1000;
+  localparam int IRQ_REPLAY_ATTEMPTS = 8;
+  localparam logic [31:0] CAUSE_MACHINE_EXTERNAL = 32'h8000_000B;
+  // words of tests/cases/irq_replay.S: ACK0 counts the handler's entries
+  localparam int IRQ_REPLAY_STOP = 'h1FA0 / 8;
+  localparam int IRQ_REPLAY_CAUSE = SIG0_WORD;        // 31:0 mcause, 63:32 mepc within the loop
+  localparam int IRQ_REPLAY_END = SIG0_WORD + 2;      // 31:0 mcause again, 63:32 end mark 0x600D
+  localparam int IRQ_REPLAY_FINISHED = SIG0_WORD + 3; // 31:0 entries finished
+
+  function automatic string group_name(int group);
+    case (group)
+      0: return "ALU";
+      1: return "branch";
+      2: return "multiplier";
+      default: return "load-return";
+    endcase
+  endfunction
+
+  task automatic irq_replay_case(int group, int interval, output int missed, output int worst);
+    logic [63:0] data;
+    logic [31:0] predict_start;
+    logic [31:0] predict_wait;
+    int entries = 0;
+    int taken_count = 0;
+    string waits = "";
+    string what = $sformatf("%s group, N = %0d", group_name(group), interval);
+    missed = 0;
+    worst = 0;
+
+    load_case("irq_replay");
+    case_name = $sformatf("irq_replay (%s)", what);
+    load_image();
+    start_cores(2'b01);
+    register_write(ADDR_IRQ_MASK, 32'hFF);
+    poll_word(READY0, 1, 20000, {what, ": core 0 interrupt ready"});
+
+    for (int attempt = 0; attempt < IRQ_REPLAY_ATTEMPTS; attempt++) begin
+      longint unsigned injected;
+      longint unsigned raised;
+      int waited;
+      bit taken;
+
+      // every Nth capture of the group on core 0, then the line
+      register_read(ADDR_PREDICT, predict_start);
+      register_write(ADDR_INJECT, 32'h3 | (group << 4) | (0 << 8) | (interval << 16));
+      injected = cycle;
+      register_read(ADDR_PREDICT, predict_wait);
+      while (cycle - injected < IRQ_REPLAY_DELAY + attempt) @(posedge clk_core);
+      if (predict_wait == predict_start)
+        fail($sformatf("%s, attempt %0d: no prediction in the %0d cycles after INJECT was written", what, attempt,
+                       cycle - injected));
+      #(core_period * 0.3);
+      irq_ext = 8'h01;
+      raised = cycle;
+      do fabric_read(ACK0, data);
+      while (data[31:0] == entries && cycle - raised < IRQ_REPLAY_BOUND);
+      waited = int'(cycle - raised);
+      taken = data[31:0] != entries;
+
+      if (taken) begin
+        taken_count++;
+        if (waited > worst) worst = waited;
+        waits = {waits, $sformatf(" %0d", waited)};
+        // stop injection, lower the line; the handler waits for MEIP to fall
+        register_write(ADDR_INJECT, 0);
+        #(core_period * 0.6);
+        irq_ext = 8'h00;
+      end else begin
+        missed++;
+        waits = {waits, " -"};
+        if (missed == 1) begin
+          logic [31:0] retired [2];
+          logic [31:0] predict_miss [2];
+          register_read(ADDR_PREDICT, predict_miss[0]);
+          register_read(ADDR_RETIRED, retired[0]);
+          register_read(ADDR_PREDICT, predict_miss[1]);
+          register_read(ADDR_RETIRED, retired[1]);
+          fail($sformatf("%s, attempt %0d: interrupt not taken %0d cycles after irq_ext[0] rose (bound %0d); core 0 then committed %0d instructions over %0d predictions",
+                         what, attempt, waited, IRQ_REPLAY_BOUND, retired[1] - retired[0],
+                         predict_miss[1] - predict_miss[0]));
+        end else begin
+          fail($sformatf("%s, attempt %0d: interrupt not taken %0d cycles after irq_ext[0] rose (bound %0d)",
+                         what, attempt, waited, IRQ_REPLAY_BOUND));
+        end
+        // lower the line first, so that the interrupt is not taken once injection stops
+        irq_ext = 8'h00;
+        repeat (20) @(posedge clk_core);
+        register_write(ADDR_INJECT, 0);
+      end
+
+      // the handler's count, and its end before the next attempt
+      fabric_read(ACK0, data);
+      entries = int'(data[31:0]);
+      if (entries > 0) poll_word(IRQ_REPLAY_FINISHED, entries, 20000, {what, ": handler finished"});
+    end
+    $display("%s: waits in cycles from irq_ext[0] to the handler's entry (bound %0d, - for none):%s",
+             what, IRQ_REPLAY_BOUND, waits);
+
+    // end the program and check the handler's records
+    fabric_write(IRQ_REPLAY_STOP, 64'h1);
+    fabric_idle();
+    poll_word(DONE_WORD, DONE_VALUE, 20000, {what, ": program done"});
+    start_cores(2'b00);
+    expect_equal({what, ": handler entries"}, entries, taken_count);
+    if (taken_count > 0) begin
+      fabric_read(IRQ_REPLAY_CAUSE, data);
+      expect_equal({what, ": mcause in the handler"}, data[31:0], CAUSE_MACHINE_EXTERNAL);
+      expect_equal({what, ": mepc within the loop"}, data[63:32], 1);
+      fabric_read(IRQ_REPLAY_END, data);
+      expect_equal({what, ": mcause at the end of the handler"}, data[31:0], CAUSE_MACHINE_EXTERNAL);
+      expect_equal({what, ": handler end mark"}, data[63:32], 32'h600D);
+      // The model takes the interrupt once; here the handler ran once per
+      // attempt, which the two counts just checked say. The rest must match.
+      expected[ACK0] = 64'(taken_count);
+      expected[IRQ_REPLAY_FINISHED][31:0] = 32'(taken_count);
+      compare_memory();
+    end
+  endtask
+
+  task automatic test_irq_replay();
+    int groups [3] = '{0, 1, 3};
+    int cases_failed = 0;
+    int worst_all = 0;
+    foreach (groups[index]) begin
+      for (int interval = 1; interval <= 2; interval++) begin
+        int missed;
+        int worst;
+        int errors_before = errors;
+        irq_replay_case(groups[index], interval, missed, worst);
+        if (worst > worst_all) worst_all = worst;
+        if (errors != errors_before) cases_failed++;
+        $display("irq_replay case %s group N = %0d: %s, %0d of %0d attempts missed the interrupt, longest wait %0d cycles",
+                 group_name(groups[index]), interval, errors == errors_before ? "pass" : "FAIL", missed,
+                 IRQ_REPLAY_ATTEMPTS, worst);
+      end
+    end
+    $display("irq_replay: %0d of 6 cases failed, longest wait %0d cycles (bound %0d)", cases_failed, worst_all,
+             IRQ_REPLAY_BOUND);
+  endtask
+
   // controller stepping at its limits, with the regulator on a random delay
   task automatic test_loop();
     logic [31:0] data;
@@ -1659,6 +1805,7 @@ module gable_tb;
       "resets": test_resets();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "irq_replay": test_irq_replay();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk_core);

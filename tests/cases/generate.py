@@ -30,11 +30,13 @@ CASES = {
     "steady": ("steady.S", {}),
     "smoke": ("smoke.S", {}),
     "counters": ("counters.S", {}),
+    "irq_replay": ("irq_replay.S", {}),
 }
 
 # Words the testbench writes through the fabric port while the program runs.
 ENVIRONMENT = {
     "ordering": {0x1F00: 1, 0x1F40: 1},
+    "irq_replay": {0x1FA0: 1},
 }
 
 # Endless programs are stopped after this many rounds; every later pass
@@ -51,7 +53,7 @@ def interrupt_request(index, memory):
     return ready == 1 and acknowledge == 0
 
 
-INTERRUPTS = {"irq": interrupt_request}
+INTERRUPTS = {"irq": interrupt_request, "irq_replay": interrupt_request}
 
 
 def load_source(name):
