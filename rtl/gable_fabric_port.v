@@ -1,12 +1,13 @@
 // Fabric port: two-entry skid buffer on requests and a response register.
 // Both directions are one flop from the port, so a read whose bank grants it in
 // the first cycle after the accepting edge answers in the cycle that starts two
-// edges after that edge. Ready and response valid are ANDed with the reset, which
-// asserts asynchronously, so nothing is accepted or answered from the moment a
-// reset arrives.
+// edges after that edge. Ready and response valid are also ANDed with the reset
+// pin, so nothing is accepted or answered from the moment a reset arrives. The
+// pin reaches nothing else here, because the buffers feed the banks.
 module gable_fabric_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        port_rst_n,
   input  wire        hold,
 
   input  wire        fab_req_valid,
@@ -41,9 +42,9 @@ module gable_fabric_port (
   reg        rsp_valid;
   reg [63:0] rsp_rdata;
 
-  assign fab_req_ready = ready & rst_n;
+  assign fab_req_ready = ready & rst_n & port_rst_n;
 
-  wire accept = fab_req_valid & fab_req_ready;
+  wire accept = fab_req_valid & ready & rst_n;
   wire pop = head_valid & fab_gnt;
 
   wire head_from_input = accept & (~head_valid | (pop & ~tail_valid));
@@ -116,7 +117,7 @@ module gable_fabric_port (
     end
   end
 
-  assign fab_rsp_valid = rsp_valid & rst_n;
+  assign fab_rsp_valid = rsp_valid & rst_n & port_rst_n;
   assign fab_rsp_rdata = rsp_rdata;
 
 endmodule

@@ -108,7 +108,9 @@ module gable_mcu #(
   assign scan_out = 16'd0;
 
   // Resets
-  gable_reset_sync u_reset_sync_core (
+  gable_reset_sync #(
+    .SYNC_ASSERT (1)
+  ) u_reset_sync_core (
     .clk         (clk_core),
     .reset_in_n  (rst_core_n),
     .test_mode   (test_mode),
@@ -240,6 +242,7 @@ module gable_mcu #(
   gable_fabric_port u_fabric_port (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .port_rst_n    (rst_core_n),
     .hold          (bist_busy),
     .fab_req_valid (fab_req_valid),
     .fab_req_ready (fab_req_ready),

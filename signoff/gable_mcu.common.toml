@@ -84,14 +84,8 @@ reason = "four-phase level handshakes of the register bridge and the code crossi
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_core_n", "rst_aon_n"]
-to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reset_sync_aon.stage1", "u_reset_sync_aon.stage2", "u_reg_bridge_aon.u_core_reset_catch.stage1", "u_reg_bridge_aon.u_core_reset_catch.stage2", "u_eru.u_controller.u_aon_reset_catch.stage1", "u_eru.u_controller.u_aon_reset_catch.stage2"]
-reason = "each reset clears its synchronizers at once and leaves them on the second edge of their clock"
-
-[[crossing]]
-scheme = "other"
-modes = ["func", "mbist"]
-from = ["rst_core_n", "rst_aon_n"]
-reason = "every other flop has a synchronous reset from a synchronizer that asserts asynchronously; assertion lasts at least two edges, so a flop that samples it late is reset on the next edge, and release is synchronous"
+to = ["u_reset_sync_core.stage1", "u_reset_sync_aon.stage1", "u_reset_sync_aon.stage2", "u_reg_bridge_aon.u_core_reset_catch.stage1", "u_reg_bridge_aon.u_core_reset_catch.stage2", "u_eru.u_controller.u_aon_reset_catch.stage1", "u_eru.u_controller.u_aon_reset_catch.stage2"]
+reason = "each reset clears its synchronizers and leaves them on the second edge of their clock; the clk_core synchronizer's second stage has no clear, so it asserts on a clk_core edge, and beyond the synchronizers the raw resets reach no register, clock gate or SRAM input"
 
 [[crossing]]
 scheme = "other"
