@@ -1,7 +1,7 @@
 // Revision number of the block on metal-programmable tie cells
 module gable_revision #(
   parameter [7:0] MAJOR = 8'd1,
-  parameter [7:0] MINOR = 8'd3
+  parameter [7:0] MINOR = 8'd5
 ) (
   output wire [15:0] revision
 );

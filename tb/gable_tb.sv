@@ -35,7 +35,7 @@ module gable_tb;
   localparam logic [15:0] ADDR_INJECT = 16'h0230;
 
   // block identifier and revision 1.3
-  localparam logic [31:0] REVISION = 32'h4741_0103;
+  localparam logic [31:0] REVISION = 32'h4741_0105;
 
   // clocks and resets
   real core_period = 1.0416;
