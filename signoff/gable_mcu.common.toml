@@ -130,4 +130,4 @@ max = 4
 # Peak throughput on straight-line code, one instruction per core per cycle
 [[goal]]
 figure = "bench_peak_ipc_milli"
-min = 950
+min = 1000
