@@ -278,6 +278,8 @@ doc-tables:
 # detailed routing. Two runs and a layout run then need some 30 GB of the machine's 47 GB and 12
 # of its 15 cores. A whole run took 31 minutes with -j 4, against 15 minutes with -j 8.
 SIGNOFF_PAIR_JOBS ?= 4
+# --record after a change that moves the figures, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 grade_parasitics = $(BUILD)/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics
 
 # The runs stand on lines of their own, apart from the recursive makes, so that make -n lists
@@ -288,7 +290,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed
 signoff: synth equiv final power-sources
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -j $(SIGNOFF_PAIR_JOBS) \
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/$(TOP)$(call grade_suffix,$(grade)) > $(BUILD)/signoff/run_$(grade).log 2>&1 & run_$(grade)=$$!;) \
 	$(foreach grade,$(GRADES),wait $$run_$(grade) || touch $(SIGNOFF_FAILED); cat $(BUILD)/signoff/run_$(grade).log;)
 	$(foreach grade,$(GRADES),\
