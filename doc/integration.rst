@@ -306,13 +306,18 @@ may be asserted and released in any order, and either may be asserted alone.
      - the cores, the crossbar, the error-rate unit and controller, the fabric
        port and every clk_core register, the run bits included. Reads
        outstanding on the fabric port are discarded, and a store still in a
-       store buffer or merge buffer is lost. ``fab_req_ready``,
-       ``fab_rsp_valid``, ``irq_out``, ``mbist_done`` and ``mbist_fail`` are
-       low.
+       store buffer or merge buffer is lost. ``fab_req_ready`` and
+       ``fab_rsp_valid`` fall at once, and ``irq_out``, ``mbist_done`` and
+       ``mbist_fail`` are low from the second ``clk_core`` edge.
      - the SRAM contents and every write that a bank has granted. The clk_aon
-       registers keep answering, and a transfer to a clk_core register waits
-       with ``reg_ack`` low and completes after the reset. The regulator port
-       finishes a transfer it has begun.
+       registers keep answering. For a transfer to a clk_core register, if
+       ``reg_ack`` rose before ``rst_core_n`` fell, the write is not made
+       again and a read returns the value before the reset. If ``reg_ack``
+       rises at the first or second clk_aon edge after ``rst_core_n`` falls,
+       either outcome is possible. Otherwise ``reg_ack`` stays low until the
+       domain leaves reset, the write is in the register after the reset and
+       a read returns the value after it. The regulator port finishes a
+       transfer it has begun.
    * - ``rst_aon_n``
      - the register and regulator ports. ``reg_ack`` and ``vreg_req`` drop,
        ``vreg_code`` returns to 0x80 and a register transfer in flight gets
@@ -583,8 +588,8 @@ Spare cells and metal fixes
 The block holds 36 spare-cell groups (540 cells), each with inverters,
 buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and one scan flop, with
 inputs tied low and outputs open. ``REVISION`` (0x000C) reads the block
-identifier and the revision of the logic and its metal fixes, 0x4741_0103
-in releases 1.3 and 1.4 on both outlines (release 1.2 read 0x4741_0102), and each
+identifier and the revision of the logic and its metal fixes, 0x4741_0105
+on both outlines (releases 1.3 and 1.4 read 0x4741_0103), and each
 revision bit sits on its own TIEHI and TIELO pair. A fix in metal and vias
 alone uses these with ``make eco-metal``, which reconnects them on the
 routed database, routes the changed nets and proves that no base layer
@@ -605,7 +610,7 @@ the clock arrival at the registers, power, drop and views, and how to tell
 the two outlines' views apart. Its bumps and grid are in "Gable-MCU compact
 outline: bump and grid plan" and its pins in "Gable-MCU compact outline:
 pins". Software sees no difference between the outlines: both read
-``REVISION`` 0x4741_0103.
+``REVISION`` 0x4741_0105.
 
 Open items
 ----------

@@ -15,7 +15,7 @@ and grid are in "Gable-MCU compact outline: bump and grid plan".
 
 Software sees no difference between the outlines. Both run the same
 netlist, so every register, reset value, interrupt and latency is the same,
-and ``REVISION`` reads 0x4741_0103 on both. The register identifies the
+and ``REVISION`` reads 0x4741_0105 on both. The register identifies the
 logic and its metal fixes, not the outline.
 
 Telling the views apart

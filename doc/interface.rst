@@ -157,7 +157,8 @@ All ports are listed for ``NUM_CORES`` = 2. Directions are seen from the block.
      - in
      - async
      - south
-     - BIST start, acted on at its synchronized rising edge
+     - BIST start, acted on at its synchronized rising edge; a pin that is
+       high when the clk_core reset ends starts nothing until it has been low
    * - ``mbist_done``
      - 1
      - out
@@ -215,13 +216,16 @@ after the accepting edge (read latency 2). Each cycle that the bank does not
 grant the fabric adds one cycle. ``fab_req_ready`` is a flop of a two-entry skid
 buffer, so one beat per cycle is sustained.
 
-``fab_req_ready`` and ``fab_rsp_valid`` are low while the clk_core domain is in
-reset, and while the memory BIST runs. After ``rst_core_n`` rises,
-``fab_req_ready`` rises at the second rising edge of ``clk_core``. Reads
-outstanding when ``rst_core_n`` is asserted are discarded, and the fabric
-master must be reset with ``rst_core_n``. A reset keeps the SRAM contents and every write that a bank
-has granted. Beats accepted but not yet granted are dropped, and so is a core
-store whose merged word still waits in a merge buffer. The fabric master must
+``fab_req_ready`` and ``fab_rsp_valid`` fall as soon as ``rst_core_n`` falls,
+and are low while the clk_core domain is in reset and while the memory BIST
+runs. After ``rst_core_n`` rises, ``fab_req_ready`` rises at the second rising
+edge of ``clk_core``. Reads outstanding when ``rst_core_n`` is asserted are
+discarded, and the fabric master must be reset with ``rst_core_n``. A reset
+keeps the SRAM contents and every write that a bank has granted: the banks
+take the reset at the second ``clk_core`` edge after ``rst_core_n`` falls, so a
+write granted before that edge is made whole. Beats accepted but not yet
+granted are dropped, and so is a core store whose merged word still waits in
+a merge buffer. The fabric master must
 be idle before it starts the BIST, because ``fab_req_ready`` is a flop and
 can be high in the first cycle of the BIST.
 
@@ -235,8 +239,18 @@ raises ``reg_ack`` (with ``reg_rdata`` valid for a read), the master lowers
 ``reg_ack`` is low. Registers at 0x0000 to 0x00FF are in the clk_aon domain and
 answer in a few clk_aon cycles. All others cross into clk_core through a
 four-phase level handshake and answer in at most 8 clk_aon cycles while
-clk_core runs. While the clk_core domain is in reset, ``reg_ack`` stays low for
-a clk_core register, and the transfer completes once the domain leaves reset.
+clk_core runs.
+
+A transfer to a clk_core register that meets a clk_core reset has an outcome
+set by when ``reg_ack`` rises at the port:
+
+- before ``rst_core_n`` falls: the write is not made again, and a read returns
+  the value before the reset;
+- at the first or second clk_aon edge after ``rst_core_n`` falls: either
+  outcome is possible;
+- later: ``reg_ack`` stays low until the domain leaves reset, the write is in
+  the register after the reset, and a read returns the value after it.
+
 Each half of the crossing waits for its synchronizers to settle after either
 reset ends, so a clk_core register access that starts within 16 clk_aon cycles
 of the end of a reset can take up to 16 clk_aon cycles.
@@ -296,9 +310,9 @@ not listed read 0.
      - clk_aon
      - 7:0 minor, 15:8 major, 31:16 block
      - RO
-     - 0x4741_0103
+     - 0x4741_0105
      - revision of the logic and its metal fixes under the block identifier
-       0x4741: 1.3 in releases 1.3 and 1.4, on both outlines
+       0x4741, the same on both outlines
    * - 0x0100
      - ``RUN``
      - clk_core
@@ -348,7 +362,8 @@ not listed read 0.
      - 31:0
      - RO
      - 0
-     - instructions committed by core i since its run bit was set
+     - instructions committed by core i since its run bit was last set, and
+       held while the bit is clear
    * - 0x0150 + 4i
      - ``PREDICT[i]``
      - clk_core
@@ -376,7 +391,9 @@ not listed read 0.
      - 19:0
      - RW
      - 20000
-     - frame length in clk_core cycles (a value below 16 acts as 16)
+     - frame length in clk_core cycles (a value below 16 acts as 16); a
+       write takes effect in the running frame, which ends at once if it has
+       already lasted the new length
    * - 0x0208
      - ``THRESHOLD``
      - clk_core
@@ -397,7 +414,8 @@ not listed read 0.
      - 7:0 code, 15:8 lower limit, 23:16 upper limit
      - RW
      - code 0x80, limits 0x80 and 0xFF
-     - voltage code and the controller's limits; writing a code that differs from the current one sends it to the regulator
+     - voltage code and the controller's limits; writing a code that differs from the current one sends it to the regulator.
+       Only the newest code is sent: a code replaced before the controller takes it is never sent
    * - 0x0220 + 4i
      - ``FRAME_COUNT[i]``
      - clk_core
@@ -411,7 +429,8 @@ not listed read 0.
      - 0 enable, 1 repeat, 5:4 group, 9:8 core, 31:16 interval N
      - RW
      - 0
-     - error injection (see below)
+     - error injection (see below); a core field that names no core injects
+       nothing
 
 The window setting and the code are written by software only while the loop is
 disabled; with the loop enabled, writes to their fields are ignored and the
@@ -427,8 +446,8 @@ A high threshold of 0 makes every prediction a high event. Timer and counters ru
 whether or not the loop is enabled. A frame ends when the timer expires or at a
 high event, and ``FRAME_COUNT[i]`` then takes core i's count.
 
-- A high event occurs when any core's count reaches the high threshold before
-  the timer expires. ``IRQ_STATUS`` bit 0 is set and a new frame starts.
+- A high event occurs when a prediction leaves any core's count at or above
+  the high threshold before the timer expires. ``IRQ_STATUS`` bit 0 is set and a new frame starts.
 - A low frame is a frame that expires with every core's count below the low
   threshold.
 
@@ -436,11 +455,11 @@ With the loop enabled, the controller steps the supply first and the window
 second, so that the two never push the prediction rate the same way:
 
 - At a high event it raises the code by one if the code is below its upper
-  limit. With the code at its upper limit it narrows the window by one setting
+  limit. With the code at or above its upper limit it narrows the window by one setting
   if the window is above its lower limit, because predictions at the highest
   supply point to a window that is too wide.
 - At the end of a low frame it lowers the code by one if the code is above its
-  lower limit. With the code at its lower limit it widens the window by one
+  lower limit. With the code at or below its lower limit it widens the window by one
   setting if the window is below its upper limit.
 - No step is taken while a code transfer to the regulator is in progress.
 
@@ -449,13 +468,20 @@ Error injection
 
 The groups are 0 ALU result, 1 branch target, 2 multiplier result, 3 load return
 (write-back register). With ``INJECT`` enabled, the chosen core's chosen group
-is forced to mismatch at its next capture. A capture is a valid result
-entering the group's end register; for the branch group it is every branch,
-jump, ``mret`` or trap that resolves in EX, taken or not. Without the repeat
-bit, ``INJECT`` enable clears itself after that capture. With it, every Nth
-capture of that group is forced, starting with the Nth after the write (N of 0
-acts as 1). Compares are off for the first instruction of a replay and in the
-flush cycle, so an injection that lands there is used up without a prediction.
+is forced to mismatch at its next capture. The captures of each group are:
+
+- ALU result: every instruction that leaves EX, traps and interrupts included;
+- branch target: every branch, jump, ``mret`` or trap, interrupts included,
+  that resolves in EX, taken or not;
+- multiplier result: every multiply that leaves MEM;
+- load return: every instruction that enters the write-back register, traps
+  and interrupts included.
+
+Without the repeat bit, ``INJECT`` enable clears itself after that capture.
+With it, every Nth capture of that group is forced, starting with the Nth
+after the write (N of 0 acts as 1). Compares are off for the first item of a
+replay, an instruction or an interrupt, and in the flush cycle, so an
+injection that lands there is used up without a prediction.
 
 Requests that meet
 ------------------

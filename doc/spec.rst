@@ -609,10 +609,13 @@ register, else the oldest in WB, MEM or EX, else the instruction at the
 decode PC. The decode PC is the next instruction for ID, whether it is in the
 fetch buffer, still being fetched or not yet requested.
 
-The first instruction of a replay runs alone until it commits. Its compares
-are ignored, so every replay commits at least one instruction even with the
-window at its widest and the code at its highest, and no interrupt is taken
-in the meantime. Each stage register captures it at the second edge after
+The first item of a replay runs alone until it commits. Its compares are
+ignored, so every replay commits at least one instruction or takes an
+interrupt, even with the window at its widest and the code at its highest.
+The item is the restart instruction, or an interrupt that is pending when
+the replay issues: an interrupt is held back only once the replay has issued
+an instruction, so a pending, enabled interrupt is taken at the latest by
+the next replay, whatever the injection interval. Each stage register captures it at the second edge after
 the edge at which it last moved, so its paths have two periods (the divider
 steps every second cycle). A load that waits in MEM for its grant is the
 exception. It moves to WB at its grant edge, which can be the first edge
@@ -652,18 +655,18 @@ alone drives both, and we leave out its table of window settings per voltage.
 The frame timer counts ``FRAME`` cycles (20,000 at reset, one 48 kHz frame at
 960 MHz; software writes 22,000 for one frame at 1,056 MHz)
 and each core's counter counts that core's predictions. Both run whether or
-not the loop is enabled. A high event is a core's count reaching the high
-threshold before the timer expires; it sets ``IRQ_STATUS`` bit 0 and starts a
+not the loop is enabled. A high event is a prediction that leaves a core's count at or above the
+high threshold before the timer expires; it sets ``IRQ_STATUS`` bit 0 and starts a
 new frame. A low frame is one that expires with every count below the low
 threshold. With ``LOOP`` enabled the controller moves the supply first and the
 window second:
 
 - at a high event it raises the code by one if the code is below its upper
-  limit, and otherwise narrows the window by one setting if the window is
-  above its lower limit,
+  limit, and with the code at or above its upper limit narrows the window by
+  one setting if the window is above its lower limit,
 - at the end of a low frame it lowers the code by one if the code is above its
-  lower limit, and otherwise widens the window by one setting if the window is
-  below its upper limit,
+  lower limit, and with the code at or below its lower limit widens the
+  window by one setting if the window is below its upper limit,
 - no step is taken while a code transfer to the regulator is in progress.
 
 We step the window only at the ends of the code range because a wider window
@@ -723,7 +726,13 @@ and the crossing bound. Synthesis and layout take the 1,056 MHz files.
 
 Each reset is asserted asynchronously and leaves its ``gable_reset_sync`` on
 the second edge of its clock. Every other flop has a synchronous reset,
-because ASAP7's scan flops have no asynchronous reset. In ``test_mode`` the
+because ASAP7's scan flops have no asynchronous reset. The clk_core
+synchronizer (``SYNC_ASSERT``) clears only its first stage at once, so the
+domain reset falls on the first clk_core edge after ``rst_core_n`` falls. A
+reset that arrived inside the SRAM's sampling window and reached its inputs
+through the bank logic could write part of a word, which no later reset
+repairs, so the raw pin reaches nothing in the domain but that first stage
+and the fabric port's two output gates. In ``test_mode`` the
 reset synchronizers are bypassed. A core's own reset is the domain reset
 ANDed with its run bit.
 
@@ -731,9 +740,11 @@ Reset of clk_core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The cores, the crossbar, the error-rate unit, the controller and the fabric
-port are reset. ``fab_req_ready`` and ``fab_rsp_valid`` are gated by the
-synchronizer's asynchronously asserted output, so no beat is accepted in the
-cycle the reset arrives, and reads outstanding at that moment are discarded.
+port are reset, at the second clk_core edge after ``rst_core_n`` falls. A
+write that a bank grants before that edge is made whole. ``fab_req_ready``
+and ``fab_rsp_valid`` are also gated by the ``rst_core_n`` pin, so no beat is
+accepted from the moment the reset arrives, and reads outstanding at that
+moment are discarded.
 The fabric master must be reset with ``rst_core_n``. The banks keep their
 contents, but a word waiting in a merge buffer and a store in a store buffer
 are lost. Every clk_core register returns to its reset value, the run bits
@@ -846,7 +857,8 @@ One controller runs March C- on all eight banks in parallel at speed:
 
 With 10 operations per row and 256 rows that is 2,560 cycles, about 2.7 us
 at 960 MHz. A start comes from the synchronized rising edge of
-``mbist_start`` or from a write to ``MBIST``. It is refused, with ``STATUS``
+``mbist_start`` or from a write to ``MBIST``. A pin that is high when the
+clk_core reset ends starts nothing until it has been low. A start is refused, with ``STATUS``
 refused set and nothing else changed, while any run bit is set or while the
 BIST runs.
 
@@ -1435,7 +1447,8 @@ Wrappers
      - two-flop synchronizer, no reset
    * - ``gable_reset_sync``
      - ``clk``, ``reset_in_n``, ``test_mode``, ``reset_out_n``
-     - asynchronous assertion, release on the second edge, bypassed in test mode
+     - asynchronous assertion (the first stage alone with ``SYNC_ASSERT``),
+       release on the second edge, bypassed in test mode through kit cells
    * - ``gable_delay_line``
      - ``d``, ``setting[2:0]``, ``q``
      - seven kit delay cells and an 8:1 tap mux; setting 0 is the mux alone
@@ -1562,21 +1575,30 @@ request), ``cores_idle`` (every run bit clear), the crossbar's BIST port, and
 Core architecture
 -----------------
 
-The core implements RV32IMC in machine mode only, with the following choices.
-The reference model follows them exactly.
+The core implements RV32IMC in machine mode only, following "The RISC-V
+Instruction Set Manual, Volume II: Privileged Architecture", version 1.12,
+with the following choices. The reference model follows them exactly.
 
 - Reset and run start at PC 0x0000.
-- CSRs: ``mstatus`` (MIE and MPIE only, MPP reads 0), ``misa`` (reads
-  0x40001104, writes ignored), ``mie`` (MEIE
+- CSRs: ``mstatus`` (MIE, MPIE, and MPP, which reads 3 because only M is
+  implemented), ``misa`` (reads 0x40001104, writes ignored), ``mie`` (MEIE
   only), ``mip`` (MEIP only, read only), ``mtvec`` (direct mode, bits 1:0 read
   0), ``mscratch``, ``mepc`` (bit 0 reads 0), ``mcause``, ``mtval`` (reads 0),
   ``mhartid`` (the core index), ``mcycle``, ``mcycleh``, ``minstret``,
-  ``minstreth``. Any other CSR address, and a write to ``mhartid``, is an
-  illegal instruction. A CSR write to a counter takes effect after the
+  ``minstreth``. ``mvendorid``, ``marchid``, ``mimpid`` and ``mconfigptr``
+  read 0. ``mstatush``, ``mhpmcounter3`` to ``mhpmcounter31`` and their upper
+  halves, ``mhpmevent3`` to ``mhpmevent31``, ``pmpcfg0`` to ``pmpcfg15`` and
+  ``pmpaddr0`` to ``pmpaddr63`` (no PMP entries) read 0 and ignore writes.
+  Any other CSR address (``medeleg``, ``mideleg``, ``mcounteren``,
+  ``mcountinhibit``, the user counters and the debug registers among them),
+  and a write to a read-only address (0xC00 to 0xFFF), is an illegal
+  instruction. A CSR write to a counter takes effect after the
   writing instruction has otherwise completed, and replaces that cycle's
-  count: the next instruction reads the value written, and an instruction
-  that writes ``minstret`` or ``minstreth`` is not counted. Writes to ``mip`` and ``mtval`` are ignored, and every
-  bit of ``mcause`` is writable.
+  count: the next instruction reads the value written for ``minstret`` and
+  ``minstreth``, and ``mcycle`` plus the cycles since the write, and an
+  instruction that writes ``minstret`` or ``minstreth`` is not counted.
+  Writes to ``mip`` and ``mtval`` are ignored, and every bit of ``mcause`` is
+  writable.
 - ``minstret`` and ``RETIRED`` count committed instructions. An instruction
   that traps (``ecall``, ``ebreak``, a fault, an interrupt taken before it) is
   not counted; ``mret`` is.
@@ -1611,7 +1633,7 @@ either side finds nothing to repeat.
 
 Each side also watches the other domain's reset where it needs to. The
 clk_aon half of the register bridge passes ``rst_core_n`` through a
-``gable_reset_sync`` of its own on clk_aon and then a ``gable_sync2``. The
+``gable_reset_sync`` of its own on clk_aon and then a ``gable_sync2``. This
 synchronizer asserts at once, so even a clk_core reset much shorter than a
 clk_aon cycle is seen within two clk_aon edges, and it is seen for at least
 two. The controller watches ``rst_aon_n`` on clk_core in the same way.
@@ -1675,10 +1697,11 @@ clk_core register waits until the previous acknowledge has been seen low on
 clk_aon.
 
 We wait a cycle after the acknowledge before taking the read data because
-the two can be caught on different sides of one clk_aon edge. A clk_core
-reset reaches the watching synchronizer before it can clear the read data
-flops (they reset at the next clk_core edge), so a read sampled while that
-reset arrived is always marked by it, and the take state returns to wait.
+the two can be caught on different sides of one clk_aon edge. A read whose
+acknowledge the clk_aon half takes at the first or second clk_aon edge after
+``rst_core_n`` falls, before the watching synchronizer shows the reset, can
+return the value from before the reset. From the third edge the take state
+sees the reset and returns to wait.
 
 Regulator crossing
 ~~~~~~~~~~~~~~~~~~
@@ -1755,8 +1778,8 @@ Reset of one domain in mid-transfer
 
 A clk_core reset during a register transfer, seen from clk_aon:
 
-1. The clk_core half drops its acknowledge and its read data at the first
-   clk_core edge of the reset, and from four cycles after the release
+1. The clk_core half drops its acknowledge and its read data at the second
+   clk_core edge after ``rst_core_n`` falls, and from four cycles after the release
    serves a request that is still high. A write may therefore reach the
    registers twice, once before the reset and once after, and only the
    second one remains. A write whose acknowledge reached the port before the
@@ -1792,9 +1815,12 @@ A clk_aon reset during a transfer, seen from clk_core:
    cycle after the reset is answered normally.
 
 For verification, a register transfer that overlaps a clk_core reset is
-acknowledged once. Its write is in the register after the reset, unless the
-acknowledge came before the reset, and its read returns either the value
-after the reset or, when the acknowledge came first, the value before it. No
+acknowledged once, and its outcome follows from when ``reg_ack`` rises at
+the port. If it rose before ``rst_core_n`` fell, the write is not made again
+and the read returns the value before the reset. If it rises at the first or
+second clk_aon edge after ``rst_core_n`` falls, either outcome is possible.
+If it rises later, the write is in the register after the reset and the
+read returns the value after it. No
 register write appears on the register bus after a reset of either domain
 unless the port requested it after that reset or had it in flight across a
 clk_core reset.
@@ -1806,7 +1832,9 @@ Revision register
 original. It identifies the logic and its metal fixes, not the layout or
 the outline. Bits 31:16 hold the block identifier 0x4741, which is ordinary
 constant logic in the clk_aon read mux. Bits 15:8 (major) and 7:0 (minor)
-come from ``gable_revision``, and releases 1.3 and 1.4 read 0x4741_0103.
+come from ``gable_revision``. Releases 1.3 and 1.4 read 0x4741_0103, and the
+logic with the CSR, interrupt and reset corrections reads 0x4741_0105
+(0x4741_0104 is the metal ECO trial's value on release 1.4's layout).
 
 The standard and compact outlines share one netlist and one function, and
 both read the same value. A tie change on one outline alone would give the
