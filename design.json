@@ -79,7 +79,6 @@
       "+test=bist",
       "+test=bist_fault +sram_stuck_high=f0 +sram_stuck_low=0c +sram_stuck_row=77 +sram_stuck_bit=41",
       "+test=regs",
-      "+test=irq_replay",
       "+test=loop"
     ]
   },

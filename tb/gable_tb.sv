@@ -1777,7 +1777,7 @@ module gable_tb;
   endtask
 
   // watchdog
-  longint unsigned watchdog_ns = 200_000;
+  longint unsigned watchdog_ns = 400_000;
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
@@ -1798,14 +1798,16 @@ module gable_tb;
       "workload": test_workload();
       "program": test_program();
       "latency": test_latency();
-      "replay": test_replay();
+      "replay": begin
+        test_replay();
+        test_irq_replay();
+      end
       "ordering": test_ordering();
       "regs": test_registers();
       "loop": test_loop();
       "resets": test_resets();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
-      "irq_replay": test_irq_replay();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10) @(posedge clk_core);
