@@ -191,7 +191,7 @@ clock gates and isolation, each seen to fail once on a bad input
        that ends at 46,000 ns, after the fabric starts at 45,409.8 ns
    * - ``make check-gating`` (``tests/power/gating_checks.sv``,
        ``scripts/gating_check.py``)
-     - all thirteen bench runs on the RTL with the assertions bound in
+     - all twelve bench runs on the RTL with the assertions bound in
      - a stopped-core clock gate closed while its core is not held in
        reset, or whose core's last edge was not in reset, or while the core
        drives a request, a retire, a prediction or a capture; a run that does

@@ -147,7 +147,7 @@ link to a cache folder.
 | `make signoff` | for the standard outline, the whole flow to GDS, the whole sign-off runs of both grades side by side, and at each grade the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the two mutant tests and the hand-off views, then the unit equivalence |
 | `make standby` | the sign-off power check on the standby window (`signoff/standby.toml`, or `standby_1056.toml` with `GRADE=1056`) in `build/signoff/standby` |
 | `make power-window` | the bench runs with the power monitor, and the check that each power window lies in its span |
-| `make check-gating` | all thirteen bench runs with the assertions of the stopped-core gates and the aux-word copies (`make check-gating-selftest` shows them failing on two bad gates) |
+| `make check-gating` | all twelve bench runs with the assertions of the stopped-core gates and the aux-word copies (`make check-gating-selftest` shows them failing on two bad gates) |
 | `make check-mutant-tests` | the two gating mutants that the candidate's bench let through, each in a copy of the RTL, must fail `test=program,case=isa` (`make check-gate-rules-selftest` holds each other gate open in turn) |
 | `make check-unit-equiv` | the core unit's RTL against release 1.1's, by the equivalence tool (`make check-unit-equiv-selftest` shows it failing on a bad gate) |
 | `make ir-report` | the static drop of both nets at 1.0 and 1.25 times the workload's power, with the power by group, from the sign-off run |
