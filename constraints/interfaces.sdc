@@ -64,8 +64,8 @@ if {[info exists resets_bypassed] && $resets_bypassed} {
 set_input_delay -clock clk_core 0 [get_ports {irq_ext* mbist_start}]
 # Synthesis times the resets as ordinary inputs of their clocks: it keeps the hold multiplexer of
 # every register whose enable a port with a setup exception reaches, and through the scan bypass
-# of the reset synchronizers the resets reach nearly every enable, so with the bound it would infer
-# no clock gate. Layout and sign-off read the bound. test_mode, held constant in every mode, gets a
+# of the clk_aon reset synchronizers rst_aon_n reaches the enables of that domain, so with the
+# bound it would infer no clock gate there. Layout and sign-off read the bound. test_mode, held constant in every mode, gets a
 # zero delay for the same reason: synthesis counts an enable that an untimed input reaches as
 # untimed.
 if {[info exists ::synthesis_run] && $::synthesis_run} {

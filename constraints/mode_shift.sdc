@@ -5,7 +5,9 @@ set constraints [file dirname [info script]]
 set aon_period 10000
 source [file join $constraints clocks.sdc]
 
-# The reset synchronizers are bypassed, so the resets come straight from their ports.
+# The clk_aon reset synchronizers are bypassed, so rst_aon_n comes straight from its port. The
+# clk_core domain reset is the second stage of its synchronizer, a scan flop, and rst_core_n only
+# clears the first stage and gates the fabric port's outputs.
 set_case_analysis 1 [get_ports test_mode]
 set resets_bypassed 1
 # scan_en has no case analysis here. Held at 1 it would stop every clock gate in the timer,

@@ -527,8 +527,12 @@ scan does not reach.
 
 For shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at
 100 MHz from one source. A full load takes 496 cycles, 4.96 us. ``test_mode``
-bypasses the reset synchronizers, so the tester drives both resets directly,
-as synchronous inputs with 40% of the period. ``scan_en`` is also the test
+bypasses the clk_aon reset synchronizer, so the tester drives ``rst_aon_n``
+directly, as a synchronous input with 40% of the period. The clk_core domain
+reset comes from the second stage of its synchronizer, which is a scan flop,
+so the patterns set it. The tester holds ``rst_core_n`` high, because it
+clears the synchronizer's first stage and gates ``fab_req_ready`` and
+``fab_rsp_valid``. ``scan_en`` is also the test
 enable of every clock gate. For capture ``scan_en`` goes low with
 ``test_mode`` still high. Capture is timed at the shift clock of 100 MHz, and
 an at-speed capture is not constrained. In operation both pins must be tied

@@ -176,7 +176,7 @@ All ports are listed for ``NUM_CORES`` = 2. Directions are seen from the block.
      - in
      - static
      - south
-     - bypasses the reset synchronizers for scan
+     - bypasses the clk_aon reset synchronizers for scan
    * - ``scan_en``
      - 1
      - in

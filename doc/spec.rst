@@ -732,8 +732,12 @@ domain reset falls on the first clk_core edge after ``rst_core_n`` falls. A
 reset that arrived inside the SRAM's sampling window and reached its inputs
 through the bank logic could write part of a word, which no later reset
 repairs, so the raw pin reaches nothing in the domain but that first stage
-and the fabric port's two output gates. In ``test_mode`` the
-reset synchronizers are bypassed. A core's own reset is the domain reset
+and the fabric port's two output gates. In ``test_mode`` the clk_aon
+synchronizer is bypassed. The clk_core one is not, because synthesis folds a
+bypass multiplexer into the reset logic of every register, and with
+``test_mode`` low that logic would still carry the raw pin structurally.
+Its second stage is a scan flop, so scan patterns set the domain reset. A
+core's own reset is the domain reset
 ANDed with its run bit.
 
 Reset of clk_core alone
@@ -837,8 +841,9 @@ behind one clock gate follow each other, because a hop between two gates'
 subtrees sees their skew in hold. A lock-up latch is inserted wherever a
 chain passes from one clock to the other. The spare flops stay off the
 chains. In shift both clocks run
-at 100 MHz, ``scan_en`` is high and ``test_mode`` bypasses the reset
-synchronizers. We expect about 8,000 flops with two cores, so about 500 per
+at 100 MHz, ``scan_en`` is high and ``test_mode`` bypasses the clk_aon reset
+synchronizer, while the clk_core domain reset comes from its synchronizer's
+second stage, a scan flop. We expect about 8,000 flops with two cores, so about 500 per
 chain and 5 us per load at 100 MHz (estimate). The SRAMs are not on the
 chains and are tested by the BIST. Their read data is unknown during a scan
 capture.
@@ -1448,7 +1453,7 @@ Wrappers
    * - ``gable_reset_sync``
      - ``clk``, ``reset_in_n``, ``test_mode``, ``reset_out_n``
      - asynchronous assertion (the first stage alone with ``SYNC_ASSERT``),
-       release on the second edge, bypassed in test mode through kit cells
+       release on the second edge; bypassed in test mode unless ``SYNC_ASSERT``
    * - ``gable_delay_line``
      - ``d``, ``setting[2:0]``, ``q``
      - seven kit delay cells and an 8:1 tap mux; setting 0 is the mux alone

@@ -18,14 +18,20 @@ module gable_reset_sync #(
       stage1 <= 1'b1;
   end
 
-  // Second stage
-  // With SYNC_ASSERT the output asserts on the first edge after the reset
-  // arrives instead of at once. Nothing behind it then sees the reset fall
-  // within a cycle, which matters where it reaches an SRAM's inputs.
+  // Second stage and scan bypass
+  // With SYNC_ASSERT only the first stage sees the raw reset, and the output
+  // asserts on the first edge after the reset arrives. Nothing behind it then
+  // sees the reset fall within a cycle, which matters where it reaches an
+  // SRAM's inputs. There is no scan bypass either: synthesis folds a bypass
+  // multiplexer into the reset logic of every register, where test_mode held
+  // low no longer blocks the raw reset. In scan the second stage is a scan
+  // flop, so the patterns control the reset.
   generate
     if (SYNC_ASSERT) begin : g_sync_assert
       always @(posedge clk)
         stage2 <= stage1;
+
+      assign reset_out_n = stage2;
     end else begin : g_async_assert
       always @(posedge clk or negedge reset_in_n) begin
         if (!reset_in_n)
@@ -33,33 +39,10 @@ module gable_reset_sync #(
         else
           stage2 <= stage1;
       end
+
+      // Scan must control the reset directly
+      assign reset_out_n = test_mode ? reset_in_n : stage2;
     end
   endgenerate
-
-  // Scan bypass
-  // Scan must control the reset directly. The bypass is built of kit cells
-  // so that it stays one gate: synthesis would fold a plain multiplexer into
-  // the reset logic of every register, where holding test_mode low no
-  // longer blocks the raw reset structurally.
-  wire test_mode_n;
-  wire reset_out;
-
-  INVx1_ASAP7_75t_L u_test_mode_inv (
-    .A (test_mode),
-    .Y (test_mode_n)
-  );
-
-  AOI22xp5_ASAP7_75t_SL u_bypass (
-    .A1 (test_mode),
-    .A2 (reset_in_n),
-    .B1 (test_mode_n),
-    .B2 (stage2),
-    .Y  (reset_out)
-  );
-
-  INVx1_ASAP7_75t_L u_out_inv (
-    .A (reset_out),
-    .Y (reset_out_n)
-  );
 
 endmodule

@@ -85,7 +85,14 @@ scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_core_n", "rst_aon_n"]
 to = ["u_reset_sync_core.stage1", "u_reset_sync_aon.stage1", "u_reset_sync_aon.stage2", "u_reg_bridge_aon.u_core_reset_catch.stage1", "u_reg_bridge_aon.u_core_reset_catch.stage2", "u_eru.u_controller.u_aon_reset_catch.stage1", "u_eru.u_controller.u_aon_reset_catch.stage2"]
-reason = "each reset clears its synchronizers and leaves them on the second edge of their clock; the clk_core synchronizer's second stage has no clear, so it asserts on a clk_core edge, and beyond the synchronizers the raw resets reach no register, clock gate or SRAM input"
+reason = "each reset clears its synchronizers and leaves them on the second edge of their clock; the clk_core synchronizer's second stage has no clear and no scan bypass, so the clk_core domain reset asserts on a clk_core edge and the raw reset reaches no register, clock gate or SRAM input of that domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_core_n", "rst_aon_n"]
+to = ["u_reg_bridge_aon.u_core_reset_sync.stage1", "u_eru.u_controller.u_aon_reset_sync.stage1"]
+reason = "the first stage of the two-flop synchronizer behind each reset catch, which samples the catch's output as the other domain's reset clears it at any time"
 
 [[crossing]]
 scheme = "other"
