@@ -53,10 +53,13 @@ Checks
      - DEF, SPEF at SS and FF
      - every window 0 to 250 ps, and within 40 ps of every other at the same
        setting, at SS and FF, with the setting read at the ten cell inputs of
-       every delay line that take its bits
-     - the placed design (55 to 357 ps at SS), and a copy of the script that
+       every delay line that take its bits; paths through the setting and
+       enable inputs of the delay lines are not windows and are left out
+     - the placed design (55 to 357 ps at SS), a copy of the script that
        holds the window register at the wrong polarity (20,480 inputs
-       that the setting does not reach, on the compact layout)
+       that the setting does not reach, on the compact layout), and
+       ``make check-window-selftest``: a copy of the layout with the delay
+       line of core 0's ALU bit 9 on its canary's output (-700.8 ps at SS)
    * - ``check-scan``
      - ``scan_expect.py``, ``tests/scan/gable_scan_tb.v``
      - netlist

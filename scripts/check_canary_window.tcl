@@ -80,6 +80,19 @@ array set setting_loads {
   2 {u_select2_n/A u_select2_high/A}
 }
 
+# Setting paths
+# The setting and the delay line's enable (the domain reset) are held while a
+# window is measured, so a path that changes them carries no window edge. The
+# case analysis below does not stop the timer from launching such paths, and
+# where those nets are slow (up to 1,303 ps at SS to one canary of the compact
+# outline) they would set the latest arrival at a canary.
+set static_loads [concat $setting_loads(0) $setting_loads(1) $setting_loads(2) u_select2_low/B u_select2_high/B]
+set static_inputs [get_pins [lmap load $static_loads {string cat "*.u_delay_line." $load}]]
+if {[llength $static_inputs] != [llength $static_loads] * [llength $canaries]} {
+  fail "[llength $static_inputs] setting and enable inputs for [llength $canaries] canaries"
+}
+set_false_path -through $static_inputs
+
 set table [open $table_path w]
 puts $table "corner\tsetting\tcanary\tedge\twindow_ps"
 foreach corner {ss ff} {

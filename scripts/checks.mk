@@ -49,7 +49,7 @@ define check_run
 	$(call check_verdict,$(1),$(CHECK_DIR)/$(1)/run.log)
 endef
 
-.PHONY: checks check-vt check-compare check-window check-scan check-bist check-reset
+.PHONY: checks check-vt check-compare check-window check-scan check-bist check-reset check-window-selftest
 
 checks:
 	$(MAKE) -k check-vt check-compare check-window check-scan check-bist check-reset
@@ -78,6 +78,25 @@ check-compare:
 
 check-window:
 	$(call check_timer,window,CHECK_TABLE=$(abspath $(CHECK_DIR)/window/windows.tsv),scripts/check_canary_window.tcl)
+
+# The window check must fail on a copy of the layout in which one delay line
+# hangs on its canary's output; placement parasitics, as the copy's nets have no extraction.
+WINDOW_BAD_DIR := $(CHECK_DIR)/window_bad
+
+.PHONY: check-window-selftest
+check-window-selftest:
+	$(call check_inputs,window selftest,$(CHECK_DEF) $(CHECK_SDC))
+	rm -rf $(WINDOW_BAD_DIR) && mkdir -p $(WINDOW_BAD_DIR)
+	python3 scripts/window_bad_def.py $(CHECK_DEF) $(WINDOW_BAD_DIR)/layout.def
+	{ CHECK_DEF=$(abspath $(WINDOW_BAD_DIR)/layout.def) CHECK_SDC=$(abspath $(CHECK_SDC)) \
+	  CHECK_TABLE=$(abspath $(WINDOW_BAD_DIR)/windows.tsv) timeout $(CHECK_TIMEOUT_S) $(LAYOUT_RUN) \
+	  scripts/check_canary_window.tcl > $(WINDOW_BAD_DIR)/run.log 2>&1 && status=0 || status=$$?; echo $$status > $(WINDOW_BAD_DIR)/run.log.status; }
+	@if [ "$$(cat $(WINDOW_BAD_DIR)/run.log.status)" != 0 ] && grep -q '^FAIL window: ss setting 0: core0.alu\[9\] .* below 0 ps' $(WINDOW_BAD_DIR)/run.log; then \
+	  grep -m 2 '^FAIL window' $(WINDOW_BAD_DIR)/run.log; \
+	  echo "PASS window selftest: the check fails on the copy with core0.alu[9]'s delay line on its canary's output"; \
+	else \
+	  tail -20 $(WINDOW_BAD_DIR)/run.log; echo "FAIL window selftest: the check did not fail on the bad copy"; exit 1; \
+	fi
 
 # Scan shift through every chain
 check-scan:
