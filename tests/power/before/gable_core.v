@@ -312,7 +312,7 @@ module gable_core #(
   wire interrupt_pending;
   wire id_fetch_fault = (id_pc[31:14] != 18'd0) || (id_half_available && !id_compressed && id_pc[31:1] == 31'h1FFF);
   wire id_illegal = id_compressed ? id_compressed_illegal : id_decode_illegal;
-  wire id_interrupt = interrupt_pending && !replay_q;
+  wire id_interrupt = interrupt_pending && !(replay_q && replay_issued_q);
   wire id_instruction_trap = id_illegal || id_ecall || id_ebreak;
 
   reg [4:0] id_cause;

@@ -43,7 +43,7 @@ module gable_core_csr #(
   // Read port
   always @(*) begin
     case (read_index)
-      4'd0:    read_data = {24'd0, mpie_q, 3'd0, mie_q, 3'd0};
+      4'd0:    read_data = {19'd0, 2'b11, 3'd0, mpie_q, 3'd0, mie_q, 3'd0};
       4'd1:    read_data = MISA;
       4'd2:    read_data = {20'd0, meie_q, 11'd0};
       4'd3:    read_data = mtvec;
