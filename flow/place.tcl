@@ -33,6 +33,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # Timing-driven global placement
+# The canary inputs are held from the start: the timing-driven placement
+# buffers nets too, and on the release with the logic fixes it put two or
+# three cells between a delay line and its canary, each of which widened
+# that canary's window by up to 34 ps at SS.
+canary_protect_inputs
 if {$first <= 0} {
   global_placement -timing_driven -density $place_density
   save_step global
@@ -44,7 +49,6 @@ if {$first <= 0} {
 # enable buffers are placed among the rest.
 if {$first <= 1} {
   canary_place
-  canary_protect_inputs
   scan_stitch_chains
   scan_build_enable_tree
   set_dont_touch [get_cells scan_lockup_*]
