@@ -309,6 +309,33 @@ without taps and macros. Each record gives the paths and the fix.
      - 0 router
      - unchanged
      - `ECO on main <2026-12-23-eco-main.rst>`_
+   * - logic fixes at ``ce4e59e``, clean clones, both outlines
+     - whole runs SIGNOFF PASS, own checks failed (window spread 100.3 ps compact, unit equivalence inconclusive); 0 inferred clock gates, 21.006 mW
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - `logic fixes <2026-12-24-logic-fixes.rst>`_
+   * - logic fixes at ``ef01d49``, clean clones, both outlines
+     - whole runs SIGNOFF PASS, window check failed on both layouts (buffers between delay lines and canaries)
+     - +104.4 standard at 960 MHz (extracted); 20.354 mW
+     - 0
+     - +8.1 standard (FF)
+     - 0
+     - 0
+     - 7,112.5 standard (sign-off's count)
+     - `logic fixes <2026-12-24-logic-fixes.rst>`_
+   * - logic fixes at ``71abda6``, clean clones, both outlines
+     - ``make signoff`` and ``make OUTLINE=compact signoff`` with ``--record``, exit 0, SIGNOFF PASS at each outline and grade, every own check passing
+     - +88.3 standard, +38.5 compact at 960 MHz; +29.4 standard at 1,056 MHz (extracted, all modes)
+     - 0
+     - +7.8 standard, +7.5 compact (FF)
+     - 0
+     - 0
+     - 7,143.1 standard, 6,935.2 compact (sign-off's count)
+     - `logic fixes <2026-12-24-logic-fixes.rst>`_
 
 Runs of the function checks have no layout figures and get no row. The
 `mutant survivors <2026-12-21-mutants.rst>`_ record answers the survivors of
