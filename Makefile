@@ -256,9 +256,9 @@ ir-report:
 # outline's plan also carries the generated sizing, worst drop and drop map at 1.00 times.
 DOC_DEF    ?= $(BUILD)/final/$(TOP).def
 ifeq ($(OUTLINE),compact)
-DOC_RECORD ?= runs/2026-12-23-compact-signoff.rst
+DOC_RECORD ?= runs/2026-12-24-logic-fixes.rst
 else
-DOC_RECORD ?= runs/2026-12-22-release-1-3.rst
+DOC_RECORD ?= runs/2026-12-24-logic-fixes.rst
 endif
 
 .PHONY: doc-tables

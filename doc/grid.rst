@@ -33,7 +33,7 @@ this grid every pad covers three straps of each net. The sign-off IR run
 feeds each bump at five points along each of its own net's straps under the
 pad (``signoff/power_sources.toml``, written by ``make power-sources``).
 
-.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand)
+.. generated: bump sites (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ which the specification keeps free of bumps for the process monitor and its
 quiet supply, and it would have carried VSS. VSS therefore has five bumps and
 VDD six, and the grid is sized for VSS.
 
-.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand)
+.. generated: left-out site (written by scripts/doc_tables.py from flow/bumps.csv and the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ and M4 carry no straps, only the landing pads of the via stacks that join the
 M2 rails to M5. Signals use M1 to M7, so every supply layer below M8 shares
 its tracks with signal routing.
 
-.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand)
+.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ from a VSS strap. Every pad still covers three straps of each net.
 Keep-out
 --------
 
-.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand)
+.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123); do not edit by hand)
 
 The keep-out is the box x 138.672 to 173.34 um, y 0 to 34.83 um. Over it lie 5 VDD straps on M8, 6 VSS straps on M8, 6 VDD straps on M9 and 6 VSS straps on M9, joined by 66 M8-M9 via arrays. No supply shape on M1, M2, M3, M5, M6 or M7, and no other via, lies over it.
 
@@ -380,7 +380,7 @@ in the eastern channel, and the closed layout before the compare floor had
 7.66 mV at a clock buffer in the same channel (run record "Sign-off of the
 closed layout").
 
-.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-22-release-1-3.rst; do not edit by hand)
+.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-24-logic-fixes.rst; do not edit by hand)
 
 Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV.
 
@@ -393,25 +393,25 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
      - x 87 to 130
      - x 130 to 173
    * - 97 to 130
-     - 3.06 / 4.00
-     - 4.67 / 7.35
-     - 4.14 / 6.00
-     - 2.26 / 1.73
+     - 3.05 / 3.54
+     - 3.21 / 4.20
+     - 3.33 / 4.28
+     - 2.14 / 2.02
    * - 65 to 97
-     - 3.70 / 4.00
-     - 3.90 / 6.16
-     - 3.56 / 4.52
-     - 2.61 / 2.88
+     - 4.52 / 3.86
+     - 3.99 / 4.02
+     - 3.25 / 3.18
+     - 3.04 / 3.50
    * - 32 to 65
-     - 4.12 / 2.99
-     - 3.24 / 4.36
-     - 3.30 / 3.96
-     - 2.76 / 3.54
+     - 4.16 / 4.24
+     - 4.07 / 3.94
+     - 3.18 / 3.85
+     - 3.17 / 4.10
    * - 0 to 32
-     - 2.03 / 1.99
-     - 2.53 / 2.91
-     - 5.17 / 7.28
-     - 1.52 / 3.20
+     - 3.13 / 3.74
+     - 2.95 / 3.16
+     - 1.76 / 3.09
+     - 1.60 / 3.25
 
 .. end of generated: drop map
 

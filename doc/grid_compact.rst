@@ -32,7 +32,7 @@ points along each of its own net's straps under the pad
 (``signoff/power_sources_compact.toml``, written by
 ``make OUTLINE=compact power-sources``).
 
-.. generated: bump sites (written by scripts/doc_tables.py from flow/compact/bumps.csv and the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea); do not edit by hand)
+.. generated: bump sites (written by scripts/doc_tables.py from flow/compact/bumps.csv and the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ One site is left out. It lies over the keep-out in the southeast corner and
 would have carried VSS, so VSS has five bumps and VDD six, as on the
 standard outline.
 
-.. generated: left-out site (written by scripts/doc_tables.py from flow/compact/bumps.csv and the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea); do not edit by hand)
+.. generated: left-out site (written by scripts/doc_tables.py from flow/compact/bumps.csv and the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ bars and joins the core grid's M6, and no straps on M3 and M4, only the
 landing pads of the via stacks from the M2 rails to M5. Signals use M1 to
 M7, so every supply layer below M8 shares its tracks with signal routing.
 
-.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea); do not edit by hand)
+.. generated: grid by layer (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ sees the same pattern of straps under its pad.
 Keep-out
 --------
 
-.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea); do not edit by hand)
+.. generated: keep-out (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb); do not edit by hand)
 
 The keep-out is the box x 127.548 to 159.462 um, y 0 to 32.13 um. Over it lie 6 VDD straps on M8, 6 VSS straps on M8, 5 VDD straps on M9 and 6 VSS straps on M9, joined by 61 M8-M9 via arrays. No supply shape on M1, M2, M3, M5, M6 or M7, and no other via, lies over it.
 
@@ -260,9 +260,9 @@ layout existed, from the sustained-power limit (specification, "Compact
 outline", "Bumps and grid"). The table below is written from the routed
 layout and its sign-off run.
 
-.. generated: sizing (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea), its sign-off run in runs/2026-12-23-compact-signoff.rst and the platform's layer resistances; do not edit by hand)
+.. generated: sizing (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb), its sign-off run in runs/2026-12-24-logic-fixes.rst and the platform's layer resistances; do not edit by hand)
 
-The sign-off run's sustained workload draws 19.96 mW at TT (the power check's window). At 1.25 times that power, 24.95 mW at 0.70 V is 35.6 mA on each net. Spread over the 18,048 um2 of the die outside the keep-out, that is 1.97 uA/um2. The limit is 3.0% of 0.70 V, 21.0 mV on each net at 1.25 times the power. Sheet resistances are the platform's layer resistances times the layers' widths (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 0.401 ohm per square), with M7's value for M8 and M9, for which the platform gives none.
+The sign-off run's sustained workload draws 19.79 mW at TT (the power check's window). At 1.25 times that power, 24.74 mW at 0.70 V is 35.3 mA on each net. Spread over the 18,048 um2 of the die outside the keep-out, that is 1.96 uA/um2. The limit is 3.0% of 0.70 V, 21.0 mV on each net at 1.25 times the power. Sheet resistances are the platform's layer resistances times the layers' widths (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 0.401 ohm per square), with M7's value for M8 and M9, for which the platform gives none.
 
 A strap of resistance r per um that collects a current i per um, fed at both ends a length L apart, drops at most i r L^2 / 8. Each level collects the strip of its own pitch and is fed by the straps of the next level up, with the normal pitches and, pessimistically, the widest gaps of both together (the rails collect their row pitch per net):
 
@@ -291,8 +291,8 @@ A strap of resistance r per um that collects a current i per um, fed at both end
      - 1.32
      - 8.64
      - 11.25
-     - 0.36
-     - 0.36
+     - 0.35
+     - 0.35
    * - M7
      - 1.39
      - 11.25
@@ -300,7 +300,7 @@ A strap of resistance r per um that collects a current i per um, fed at both end
      - 0.12
      - 0.12
 
-The lower levels take at most 1.22 mV, and the rest of the 21.0 mV is left for the M8 and M9 mesh. One net's straps of width 1.6 um every 5.625 um act as a sheet of 1.41 ohm per square. A sheet fed at the centre of a disc of radius a through a pad of radius b (8 um), with a uniform current density J drawn from it, drops J R_sheet (a^2 ln(a/b) - (a^2 - b^2) / 2) / 2 from the pad to the rim. Taking as a the distance from the cell farthest from its net's nearest bump gives a pessimistic estimate, since the cells there also draw on other bumps:
+The lower levels take at most 1.21 mV, and the rest of the 21.0 mV is left for the M8 and M9 mesh. One net's straps of width 1.6 um every 5.625 um act as a sheet of 1.41 ohm per square. A sheet fed at the centre of a disc of radius a through a pad of radius b (8 um), with a uniform current density J drawn from it, drops J R_sheet (a^2 ln(a/b) - (a^2 - b^2) / 2) / 2 from the pad to the rim. Taking as a the distance from the cell farthest from its net's nearest bump gives a pessimistic estimate, since the cells there also draw on other bumps:
 
 .. list-table::
    :header-rows: 1
@@ -314,15 +314,15 @@ The lower levels take at most 1.22 mV, and the rest of the 21.0 mV is left for t
    * - VDD (6 bumps)
      - 5.9 mA
      - 57.8 um, ``PHY_EDGE_ROW_434_5_Right_2629`` at (158.3, 118.5) um
-     - 6.90
-     - 8.12
-     - 0.56
+     - 6.84
+     - 8.05
+     - 0.55
    * - VSS (5 bumps)
      - 7.1 mA
      - 63.9 um, ``PHY_EDGE_ROW_0_5_Right_2195`` at (127.5, 1.1) um
-     - 9.02
-     - 10.24
-     - 0.73
+     - 8.95
+     - 10.16
+     - 0.72
 
 .. end of generated: sizing
 
@@ -343,7 +343,7 @@ run's static IR analysis, which takes the sustained workload's power at TT
 percentage here is of 0.7 V. The drop is linear in the cell currents, so the
 drop at 1.25 times the power is 1.25 times the drop that the run measured.
 
-.. generated: worst drop (written by scripts/doc_tables.py from the IR run of runs/2026-12-23-compact-signoff.rst; do not edit by hand)
+.. generated: worst drop (written by scripts/doc_tables.py from the IR run of runs/2026-12-24-logic-fixes.rst; do not edit by hand)
 
 Worst static drop of each net against the TT supply of 0.70 V that the IR run feeds. The limit is 21.0 mV at 1.25 times the power.
 
@@ -356,15 +356,15 @@ Worst static drop of each net against the TT supply of 0.70 V that the IR run fe
      - margin to 21.0 mV
      - where
    * - VDD
-     - 3.50 mV (0.50%)
-     - 4.38 mV (0.63%)
-     - 16.6 mV
-     - (37.2, 78.0) um, ``clkbuf_leaf_12__008549_``: nearest VDD bump B11 at 27.1 um, bank 1 at 6.5 um, bank 0 at 8.6 um, keep-out at 101.3 um
+     - 4.19 mV (0.60%)
+     - 5.24 mV (0.75%)
+     - 15.8 mV
+     - (36.5, 59.7) um, ``core[0].u_core.u_canary_alu.g_bit[28].u_delay_line.u_delay2_0``: nearest VDD bump B11 at 20.8 um, bank 5 at 18.1 um, bank 4 at 18.3 um, keep-out at 95.1 um
    * - VSS
-     - 4.51 mV (0.65%)
-     - 5.64 mV (0.81%)
-     - 15.4 mV
-     - (90.3, 106.9) um, ``clkbuf_6_1__f_clk_core``: nearest VSS bump B21 at 33.2 um, bank 3 at 1.9 um, bank 2 at 13.2 um, keep-out at 83.5 um
+     - 5.67 mV (0.81%)
+     - 7.08 mV (1.01%)
+     - 13.9 mV
+     - (42.4, 114.5) um, ``hold11585``: nearest VSS bump B21 at 17.7 um, bank 1 at 1.3 um, bank 0 at 13.8 um, keep-out at 118.5 um
 
 .. end of generated: worst drop
 
@@ -373,7 +373,7 @@ from their nearest bump, in the northern half of the array, where M6 is
 thinned as everywhere on this outline. The drop there moves with the cells
 that a layout puts beside the banks, as on the standard outline.
 
-.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-23-compact-signoff.rst; do not edit by hand)
+.. generated: drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-24-logic-fixes.rst; do not edit by hand)
 
 Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV.
 
@@ -386,29 +386,29 @@ Worst drop in each region at 1.25 times the workload's power, VDD / VSS in mV, n
      - x 80 to 120
      - x 120 to 159
    * - 90 to 120
-     - 3.62 / 5.01
-     - 3.25 / 5.38
-     - 3.60 / 5.64
-     - 2.71 / 2.79
+     - 3.46 / 6.98
+     - 3.51 / 7.08
+     - 3.70 / 5.37
+     - 2.60 / 2.91
    * - 60 to 90
-     - 4.38 / 4.79
-     - 3.83 / 5.02
-     - 3.33 / 4.33
-     - 3.36 / 3.56
+     - 4.19 / 5.21
+     - 4.32 / 6.50
+     - 3.56 / 5.69
+     - 3.51 / 3.51
    * - 30 to 60
-     - 4.18 / 4.54
-     - 3.81 / 4.51
-     - 3.07 / 4.31
-     - 3.30 / 4.06
+     - 5.24 / 5.29
+     - 4.10 / 4.80
+     - 3.22 / 4.31
+     - 3.70 / 4.09
    * - 0 to 30
-     - 2.35 / 2.23
-     - 2.54 / 2.57
-     - 2.77 / 3.76
-     - 2.32 / 3.36
+     - 3.13 / 2.65
+     - 2.59 / 2.62
+     - 2.57 / 3.63
+     - 2.04 / 3.50
 
 .. end of generated: drop map
 
-.. generated: unscaled drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-23-compact-signoff.rst; do not edit by hand)
+.. generated: unscaled drop map (written by scripts/doc_tables.py from the IR run of runs/2026-12-24-logic-fixes.rst; do not edit by hand)
 
 Worst drop in each region at 1.00 times the workload's power, VDD / VSS in mV, north at the top. The limit is 21.0 mV at 1.25 times the power, so 16.8 mV at 1.00 times.
 
@@ -421,25 +421,25 @@ Worst drop in each region at 1.00 times the workload's power, VDD / VSS in mV, n
      - x 80 to 120
      - x 120 to 159
    * - 90 to 120
-     - 2.89 / 4.01
-     - 2.60 / 4.30
-     - 2.88 / 4.51
-     - 2.17 / 2.23
+     - 2.77 / 5.58
+     - 2.81 / 5.67
+     - 2.96 / 4.29
+     - 2.08 / 2.33
    * - 60 to 90
-     - 3.50 / 3.83
-     - 3.06 / 4.02
-     - 2.66 / 3.46
-     - 2.68 / 2.85
+     - 3.35 / 4.17
+     - 3.45 / 5.20
+     - 2.85 / 4.55
+     - 2.81 / 2.81
    * - 30 to 60
-     - 3.34 / 3.63
-     - 3.04 / 3.61
-     - 2.46 / 3.45
-     - 2.64 / 3.25
+     - 4.19 / 4.23
+     - 3.28 / 3.84
+     - 2.57 / 3.45
+     - 2.96 / 3.28
    * - 0 to 30
-     - 1.88 / 1.79
-     - 2.04 / 2.06
-     - 2.22 / 3.00
-     - 1.86 / 2.69
+     - 2.51 / 2.12
+     - 2.08 / 2.10
+     - 2.06 / 2.91
+     - 1.63 / 2.80
 
 .. end of generated: unscaled drop map
 

@@ -1,9 +1,9 @@
 Gable-MCU pins
 ==============
 
-.. Written by scripts/doc_tables.py from the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand.
+.. Written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123); do not edit by hand.
 
-Every signal pin of ``gable_mcu`` with its centre, from the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea). Each pin is placed from the pin file ``flow/pins.csv``, which holds the pins of release 1.0, so the list does not change when the layout is rebuilt. The supply pins are the M9 straps, given in "Gable-MCU bump and grid plan".
+Every signal pin of ``gable_mcu`` with its centre, from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123). Each pin is placed from the pin file ``flow/pins.csv``, which holds the pins of release 1.0, so the list does not change when the layout is rebuilt. The supply pins are the M9 straps, given in "Gable-MCU bump and grid plan".
 
 =====  =====================  =========  =====  =======  =======
 edge   pin                    direction  layer  x (um)   y (um)

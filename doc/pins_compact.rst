@@ -1,9 +1,9 @@
 Gable-MCU compact outline: pins
 ===============================
 
-.. Written by scripts/doc_tables.py from the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea); do not edit by hand.
+.. Written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb); do not edit by hand.
 
-Every signal pin of ``gable_mcu`` with its centre, from the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea). Each pin is placed from the pin file ``flow/compact/pins.csv``, written once from the first routed layout on the compact die, so the list does not change when the layout is rebuilt. The supply pins are the M9 straps, given in "Gable-MCU compact outline: bump and grid plan".
+Every signal pin of ``gable_mcu`` with its centre, from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb). Each pin is placed from the pin file ``flow/compact/pins.csv``, written once from the first routed layout on the compact die, so the list does not change when the layout is rebuilt. The supply pins are the M9 straps, given in "Gable-MCU compact outline: bump and grid plan".
 
 =====  =====================  =========  =====  =======  =======
 edge   pin                    direction  layer  x (um)   y (um)
