@@ -1033,3 +1033,69 @@ something the plan left out.
        of slew at placement, one after the clock tree and four after the
        repair on global routes (13 on the released standard layout).
      - ``make checks OUTLINE=compact`` (windows at SS and FF)
+
+Logic faults of release 1.4
+---------------------------
+
+Four faults were found in release 1.4's logic after its sign-off, and two
+more came up while they were mended. Each fix is in a new layout of both
+outlines with its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - ``csrrs x0, mstatus, a0`` with 0x1800, then ``csrr``: MPP read 0,
+       where a machine-only hart must read 3 (M) in bits 12:11.
+     - error
+     - The read mux returns 3 in MPP, and the reference model with it.
+     - ``test=program,case=isa`` (fails on release 1.4's RTL)
+   * - L2
+     - ``csrr a1, mvendorid`` (and ``marchid``, ``mimpid``) trapped as an
+       illegal instruction instead of reading 0.
+     - error
+     - The CSR list follows version 1.12 of the privileged architecture:
+       the identity registers, ``mconfigptr``, ``mstatush``, the event
+       counters and selectors and the PMP registers read 0.
+     - ``test=program,case=isa``
+   * - L3
+     - With every capture of the ALU, branch or load-return group forced,
+       an enabled interrupt was never taken: it issued after each replay's
+       first instruction, was itself a forced capture, and was flushed.
+     - serious
+     - The interrupt may be the first, uncompared item of a replay.
+     - ``test=replay`` (the six interrupt cases fail on release 1.4's RTL)
+   * - L4
+     - ``rst_core_n`` falling inside the SRAM's setup or hold window reached
+       its address, data, enables and clock gate enable through the bank
+       logic, so a granted write could be made in part.
+     - serious
+     - The clk_core synchronizer's second stage has no clear, so the domain
+       reset asserts on a clk_core edge; only the fabric port's ready and
+       response valid see the pin.
+     - sign-off ``crossings`` (fails on release 1.4's netlist)
+   * - L5
+     - A scan bypass of kit cells behind that synchronizer kept synthesis
+       from finding the reset, so it inferred no clock gate and the
+       standard outline drew 21.006 mW; a plain bypass multiplexer was
+       folded into every register's reset logic and leaked the pin.
+     - serious
+     - The clk_core synchronizer has no scan bypass; its second stage is a
+       scan flop that the patterns set.
+     - synthesis's clock gate count, sign-off ``crossings`` and ``power``,
+       ``make check-scan``
+   * - L6
+     - The window check took a path from the window register or the domain
+       reset through a delay line's setting or enable inputs as a window
+       edge (137.9 ps at SS on one compact canary).
+     - error
+     - Those inputs are left out of the measured paths. The setting nets
+       themselves reach some canaries more than a period late, so a window
+       step can flag predictions in more than one cycle; this is left open.
+     - ``make check-window-selftest``

@@ -34,7 +34,7 @@ pins with the file and fails on a moved pin. The table gives each port's
 span, and "Gable-MCU pins" (``doc/pins.rst``) lists every pin with its
 centre.
 
-.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-22-release-1-3.rst (sha256 820eb7c7192379ea); do not edit by hand)
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 58588c436231c123); do not edit by hand)
 
 .. list-table::
    :header-rows: 1
@@ -626,23 +626,30 @@ Open items
      - state
    * - Canary windows
      - Closed. Each canary and its delay line are placed as one block with
-       the main flop and share its clock leaf. With the sign-off extraction
-       the windows of release 1.3 run from 52.1 to 200.8 ps at SS and 30.0
-       to 113.6 ps at FF, with at most 32.3 ps of spread at one setting, the
-       same at both grades. The spread has 7.7 ps to spare at SS, so a
+       the main flop and share its clock leaf, and no cell may stand between
+       the line and its canary. With the sign-off extraction the windows of
+       the standard layout run from 52.3 to 201.6 ps at SS and 30.0 to
+       114.6 ps at FF, with at most 32.5 ps of spread at one setting, the
+       same at both grades. The spread has 7.5 ps to spare at SS, so a
        rebuilt layout must pass ``make check-window`` again.
+   * - Canary setting nets
+     - Listed. The delay lines' setting nets reach some canaries more than
+       a period late: the worst path from the window register misses the
+       next edge by 392.2 ps at SS on the standard layout. The canary D pins
+       carry no setup check, so a window step can flag predictions in more
+       than one cycle, each of which only replays.
    * - Canary taps over the slew aim
-     - Listed. 13 canary taps stay over 50 ps of slew after global route
-       (58 to 112 ps). Each main flop there keeps under 40 ps of slack at
+     - Listed. 17 canary taps stay over 50 ps of slew after global route on
+       the standard layout. Each main flop there keeps under 40 ps of slack at
        SS, which a tap buffer would cost, and the windows above include
        these taps.
    * - Canary compare floor
      - Closed at 403 ps, from the canary flop's time constant of 13.3 ps
        simulated at SS (``make tau``). The simulation covers SS alone, with
        the cell's own parasitics and 0.7 fF on QN, and no mismatch or
-       variation. The compare slack of release 1.3 is 525.2 ps at worst at
-       960 MHz and 430.5 ps at 1,056 MHz, so at the faster grade the floor
-       holds for a time constant up to 14.2 ps.
+       variation. The compare slack is 530.0 ps at worst at 960 MHz and
+       435.3 ps at 1,056 MHz, so at the faster grade the floor holds for a
+       time constant up to 14.3 ps.
    * - Pin positions
      - Closed in release 1.1. Every pin is placed from the pin file written
        from release 1.0, and ``make views`` fails on a pin that moved.
@@ -654,8 +661,8 @@ Open items
    * - Electromigration, dynamic drop, drop at SS
      - Not checked. The kit has no current-density rules.
    * - Power
-     - Release 1.3 draws 11.3% less than release 1.1 in the sustained
-       window at 960 MHz. The SRAM views draw a third of it, and the canary
+     - The standard layout draws 20.51 mW in the sustained window at
+       960 MHz, 11.7% less than release 1.1. The SRAM views draw a third of it, and the canary
        delay lines cannot be gated.
    * - Standby window
      - The standby figure is taken with the register port active in the
@@ -663,7 +670,7 @@ Open items
        cores sleep. A window with the port idle would read lower, and none
        has been measured.
    * - SLVT share
-     - 15.2% against the limit of 28%. The recovery after routing takes
+     - 14.8% against the limit of 28%. The recovery after routing takes
        cells with slack back to LVT and RVT; with it the share was 16.4% in
        the candidate and 15.2% in release 1.3, against 17.7% to 23.6%
        before.
@@ -677,6 +684,15 @@ Open items
        the sign-off mutant check, which simulates the RTL without the gate
        rule assertions. The sign-off bench with the assertions fails it, and
        ``make check-mutant-tests`` fails it in ``test=program,case=isa``.
+   * - Test-mode bypass mutant
+     - A stuck input on the test-mode arm of the clk_aon reset
+       synchronizers' bypass survives the sign-off mutant check, because the
+       bench never drives ``test_mode`` high. ``make check-scan`` drives it
+       on the netlist.
+   * - clk_core reset in scan
+     - The domain reset comes from its synchronizer's second stage, a scan
+       flop. Shift is simulated through every chain on the final netlist;
+       capture and pattern generation have not been run.
    * - M8 and M9 resistance
      - The platform gives none, and the IR analysis uses M7's 0.401 ohm per
        square.

@@ -88,7 +88,7 @@ it, and ``make OUTLINE=compact views`` fails on a pin that moved. "Gable-MCU
 compact outline: pins" (``doc/pins_compact.rst``) lists every pin with its
 centre.
 
-.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-23-compact-signoff.rst (sha256 21e908bd5d9b37ea); do not edit by hand)
+.. generated: pins by edge (written by scripts/doc_tables.py from the routed DEF of runs/2026-12-24-logic-fixes.rst (sha256 811ca5bd88adaaeb); do not edit by hand)
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,11 @@ view. Power is taken at TT, and every IR percentage is of 0.70 V.
      - commit
      - ``REVISION`` reads
      - record
+   * - logic fixes on main, not yet a release: standard outline at 960
+       and 1,056 MHz and compact outline at 960 MHz
+     - ``71abda6``, both layouts built from it
+     - 0x4741_0105 on both outlines
+     - ``runs/2026-12-24-logic-fixes.rst``
    * - 1.4, standard outline at 960 and 1,056 MHz and compact outline at
        960 MHz
      - ``56287c0`` ("RELEASE 1.4"); standard layout release 1.3's,
@@ -58,6 +63,68 @@ view. Power is taken at TT, and every IR percentage is of 0.70 V.
      - ``b255648``
      - no such register
      - ``runs/2026-12-21-release.rst``
+
+Logic fixes on main
+-------------------
+
+Commit ``71abda6`` mends four faults of release 1.4's logic (design review,
+"Logic faults of release 1.4"), and both outlines were laid out again from
+it. It is signed off but not released.
+
+- ``mstatus``.MPP reads 3, and the CSR list follows version 1.12 of the
+  privileged architecture: ``mvendorid``, ``marchid``, ``mimpid``,
+  ``mconfigptr``, ``mstatush``, the event counters and selectors and the PMP
+  registers read 0.
+- An interrupt may be the first item of a replay, so a pending, enabled
+  interrupt is taken under any injection interval. The bench's
+  ``test=replay`` now ends with six cases of it.
+- The clk_core reset synchronizer's second stage has no clear and no scan
+  bypass: the domain reset asserts on a clk_core edge and reaches no SRAM
+  input through logic, and in scan the patterns set it. ``fab_req_ready``
+  and ``fab_rsp_valid`` still fall as the pin falls.
+- The crossing list no longer takes every endpoint of the resets on the
+  reason that a flop sampling late is reset on the next edge, and the peak
+  throughput goal is 1,000 per 1,000 cycles.
+- The window check leaves out paths through the delay lines' setting and
+  enable inputs, and the flow holds the canary inputs from the start of
+  placement.
+
+``REVISION`` reads 0x4741_0105. Both makes ran on clean clones of
+``71abda6`` with ``SIGNOFF_FLAGS=--record``, exited 0 and gave SIGNOFF PASS
+at each outline and grade (28 checks with ``lock``), with every own check
+passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline and grade
+     - routed DEF
+     - setup SS, FF (ps)
+     - hold SS, FF (ps)
+     - compare (ps)
+     - sustained, standby (mW)
+     - IR VDD, VSS at 1.25 times
+   * - standard, 960 MHz
+     - 58588c43
+     - +88.3, +295.5
+     - +22.5, +7.8
+     - 530.0
+     - 20.51, 2.75
+     - 0.65%, 0.61%
+   * - standard, 1,056 MHz
+     - the same layout
+     - +29.4, +225.2
+     - +22.5, +7.8
+     - 435.3
+     - 22.46, 2.92
+     - 0.71%, 0.67%
+   * - compact, 960 MHz
+     - 811ca5bd
+     - +38.5, +286.6
+     - +23.5, +7.5
+     - 440.2
+     - 19.79, 2.63
+     - 0.75%, 1.01%
 
 Release 1.4
 -----------

@@ -674,7 +674,8 @@ flags more paths. Had high events widened it, each step would raise the rate
 that caused it, and the window would sit at its upper limit. With the supply
 moving first, a high rate at the highest code means the window is too wide,
 and a low rate at the lowest code means there is room to warn earlier. A
-window change can flag one spurious prediction, which only replays. Software
+window change can flag spurious predictions while the new setting settles
+(its nets reach some canaries more than a period late), which only replay. Software
 that wants a fixed window sets its two limits equal.
 
 Each new code crosses to the clk_aon half by a level handshake and goes out

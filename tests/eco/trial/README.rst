@@ -2,7 +2,10 @@ Trial ECO
 =========
 
 This patch exercises the metal-only ECO flow on the released design and is
-never released. Applied with ``patch -p1`` to a copy of ``rtl/``, it changes
+never released. It applies to release 1.4's sources and layout, so run it at
+commit ``a39c19b``: the corrected logic that followed (``REVISION``
+0x4741_0105) has a layout of its own, on which the change file's cells and
+the patch's revision no longer match. Applied with ``patch -p1`` to a copy of ``rtl/``, it changes
 the minor revision from 3 to 4, so ``REVISION`` reads 0x4741_0104, and it
 gives ``irq_out`` one more clk_core register stage without a reset.
 ``gable_regs`` keeps the old output register as ``irq_level``, and a new
