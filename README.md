@@ -143,7 +143,7 @@ link to a cache folder.
 | `make checks` | the project's own checks on the final design (`CHECK_STAGE=place` for the placed one; `GRADE=1056` for the faster grade, as for every own check); `make check-window-selftest` shows the window check failing on a layout copy with one delay line on its canary's output |
 | `make recovery` | the threshold-voltage recovery on the routed database, from which `make final` builds the views |
 | `make path-classes` | setup endpoints of a saved stage sorted into the speed plan's classes (`PATH_DB`, `PATH_SPEF`, `PATH_SLACK`) |
-| `make signoff` | for the standard outline, the whole flow to GDS, the whole sign-off runs of both grades side by side, and at each grade the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the two mutant tests and the hand-off views, then the unit equivalence |
+| `make signoff` | for the standard outline, the whole flow to GDS, the whole sign-off runs of both grades side by side, and at each grade the own checks with that run's extraction, the IR report, standby power, the power-window check, the gate assertions, the two mutant tests and the hand-off views, then the unit equivalence; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make standby` | the sign-off power check on the standby window (`signoff/standby.toml`, or `standby_1056.toml` with `GRADE=1056`) in `build/signoff/standby` |
 | `make power-window` | the bench runs with the power monitor, and the check that each power window lies in its span |
 | `make check-gating` | all twelve bench runs with the assertions of the stopped-core gates and the aux-word copies (`make check-gating-selftest` shows them failing on two bad gates) |
